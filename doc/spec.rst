@@ -1,0 +1,181 @@
+Carvel-IQI specification
+========================
+
+Carvel-IQI is the IQ impairment and phase-noise injector of the vector signal generator's baseband ASIC. It receives baseband samples from the waveform engine over four lanes, applies a programmable real 2x2 gain and phase matrix and a DC offset, rotates every sample by a frequency offset plus synthesized phase noise, and delivers two complex 16-bit samples per core cycle (153.6 MS/s at 76.8 MHz) to the DAC interface. It also carries the 144-bit capture bus from the loopback receiver south of it to the capture memory north of it. The ASIC holds two copies. Each copy is hardened once as the flat block ``iqi`` on sky130hd, with no hardened partition inside, so there is one sign-off level and no flat timing across levels.
+
+The behaviour at the ports and registers is defined in the Carvel-IQI interface document. This document describes how the block is built: units, pipelines, clocks, crossings, memories, floorplan and the derivations behind the figures in the interface document.
+
+Units
+-----
+
+=============================  =========================  ===========================  =========================================================================
+instance                       module                     clock                        contents
+=============================  =========================  ===========================  =========================================================================
+``u_lane0`` .. ``u_lane3``     ``lane_receiver``          lane_clkN, core_clk          input register, marker search, 16 x 16-bit buffer in flip-flops, 5-bit Gray write and read pointers, synchronizers
+``u_deskew``                   ``deskew``                 core_clk                     link state machine, release, read enable, pointer clearing, lane-to-sample mapping
+``u_matrix``                   ``iq_matrix``              core_clk                     2x2 matrix and DC offset for two samples, 8 multipliers, saturation
+``u_rotator``                  ``rotator``                core_clk                     complex multiply of two samples by cosine and sine, 8 multipliers, rounding, output register
+``u_cordic0``, ``u_cordic1``   ``cordic``                 core_clk                     pipelined CORDIC, one per sample, off the sample path
+``u_phase``                    ``phase_accumulator``      core_clk                     increments, pair sum, wrapped 32-bit accumulator
+``u_noise_source``             ``noise_source``           core_clk                     frame timing, uniform generator, inverse-CDF table in two 512x32 SRAMs, interpolation
+``g_stage[K].u_stage``         ``noise_stage``            core_clk, gated              serial 256-tap FIR, IIR corner, CIC interpolator, two 256x32 SRAMs
+``u_registers``                ``register_block``         reg_clk, core_clk            register port handshake, control and status registers, SRAM access bus
+``u_capture_south``, ``_north`` ``capture_stage``         core_clk                     one 144-bit register each, no reset
+=============================  =========================  ===========================  =========================================================================
+
+The noise stages are written ``u_stageK`` in this document. Their count is the parameter ``NOISE_STAGES`` (2 to 4). Kit cells named in the RTL stand only inside the wrappers ``sram_512x32``, ``sram_256x32``, ``clock_gate``, ``clock_mux``, while ``synchronizer`` and ``reset_synchronizer`` hold the two-flop chains that the crossing checks look for.
+
+Sample path
+-----------
+
+=======  ===========================================================  ===========
+cycle    stage                                                        unit
+=======  ===========================================================  ===========
+1        elastic-buffer read into the deskew register                 deskew
+2        lane-to-sample mapping, offset-binary conversion             deskew
+3 to 4   matrix products (two-stage multipliers)                      iq_matrix
+5        sums, rounding, DC offset, saturation                        iq_matrix
+6 to 7   rotation products (two-stage multipliers)                    rotator
+8        sums, rounding, saturation                                   rotator
+9        output register driving ``sample_data`` and ``sample_valid``  rotator
+=======  ===========================================================  ===========
+
+The read at core edge S + 1 loads cycle 1, so the first pair leaves after edge S + 9. The elastic-buffer read to output latency is 9 core cycles, against the limit of 12. A later pipeline change must keep it at or below 12 and change this document, the interface document and the DAC-side figure together.
+
+Each pipeline stage carries a valid bit with reset. The data registers have no reset, and the output register forces ``sample_data`` to zero while its valid bit is low, so no unknown value reaches the port.
+
+Time origin of the datapath
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_deskew`` raises ``release_pulse`` for one cycle, the cycle after edge S + 1, in which the deskew register holds pair 0. Call that cycle t = 0, and the cycle after edge S + 1 + t cycle t. ``link_running`` is high from cycle 0 while the link is RUNNING.
+
+* ``u_noise_source`` and the stages count frames from ``release_pulse``. Stage 0 drives n0(t) and n1(t) on ``noise0`` and ``noise1`` during cycle t, from registers.
+* ``u_phase`` takes the increments of cycle t and the CORDIC units turn them into cosine and sine, which must reach the rotator's product registers in cycle t + 20. There pair t + 16 sits in the matrix output register (cycle 5 of its path), so pair j is rotated by the phases of pair j - 16 as the interface document states. The 20 cycles are: pair-sum register, accumulator and phase register, CORDIC input register, 16 iteration registers, output register. Any change keeps the total at 20.
+* Before the release the accumulator, the pair sum and the noise increments are held at zero, so the phases of pairs j < 16 are 0.
+
+Phase accumulator
+~~~~~~~~~~~~~~~~~
+
+The pair sum P = inc0 + inc1 and the delayed D = inc0 are registered outside the loop. The loop is one registered 32-bit add, A <= A + P. In the same edge the phase register takes phi0 = A + D and phi1 = A + P, so both samples use increments of the same pair. The CORDIC units take bits 31:16 of phi0 and phi1.
+
+Lane receivers and link control
+-------------------------------
+
+Each lane receiver registers ``lane_dataN`` and ``lane_ctrlN`` at its lane clock. Marker search compares the registered word. Once the MARKER is seen, the next word is written into entry 0 and the write pointer advances by one Gray step per word.
+
+=============  =================================================================================================
+lane state     behaviour
+=============  =================================================================================================
+STOPPED        Entered at lane reset and whenever the synchronized ``run`` is low. Writes nothing. Steps the write pointer forward one Gray code per lane cycle until it is 0, then raises ``ack``.
+SEARCH         ``run`` high: ``ack`` low, compares each word with MARKER.
+ALIGNED        Writes every word. ``aligned`` high. On RESTART goes to LOST. When the buffer is full, raises ``overflow`` and stops writing.
+LOST           ``aligned`` low. Keeps writing while the buffer is not full, without reporting overflow, so that the core sees the loss before the buffer runs dry.
+=============  =================================================================================================
+
+The core side holds the read pointer, the read multiplexer and the synchronizers of the write pointer and of ``ack``, ``aligned`` and ``overflow``.
+
+Link state machine (``u_deskew``):
+
+=========  ==================================================================================================
+state      behaviour
+=========  ==================================================================================================
+STOP       ``run`` low to every lane. For each lane, once its synchronized ``ack`` is high, steps its read pointer forward one Gray code per cycle until it is 0. When every lane has acknowledged and every read pointer is 0, waits 8 core cycles, so that the cleared pointers have passed the lanes' synchronizers, then goes to ARM.
+ARM        ``run`` high. Waits until every ``ack`` is low, then goes to ARMED when every lane is aligned.
+ARMED      Waits for the strobe. Accepts it when every buffer is not empty, else refuses it.
+RUNNING    Reads one entry of every buffer per cycle.
+=========  ==================================================================================================
+
+From ARM, ARMED or RUNNING the machine returns to STOP when a lane's ``ack`` rises again (lane reset), when a lane is not aligned (RESTART or lane reset), when a lane reports overflow, or, in RUNNING, when a buffer is empty at a read. Only RUNNING sets the status bits LOST, OVERFLOW and UNDERFLOW, in that order of precedence. A core reset enters STOP.
+
+Each Gray pointer bus changes at most one bit per cycle of its source clock, outside the source's reset. Clearing by forward steps keeps this true, and the far side ignores the bus while the lane is stopped, so a reset jump of a pointer is never used.
+
+A lane reset while RUNNING clears the lane's pointer at once. Up to four pairs read before the core sees the loss can carry words that lane N did not receive in that order, and UNDERFLOW[N] can be set together with LOST[N].
+
+Release window
+~~~~~~~~~~~~~~
+
+Lane k captures the MARKER at lane edge m_k = T0 + s_k + phi_k, with phase phi_k between 0 and 1 core cycle. Entry 0 is written at m_k + 2. The core's first synchronizer flop takes the new pointer at the first core edge after that, T0 + s_k + 3, or one edge later when the edges nearly coincide. The second flop follows one edge later, at T0 + s_k + 4 or + 5. The strobe sampled at S is acted on in the cycle after S, so the pointer must be visible by edge S:
+
+    S >= T0 + max(s_k) + 5   (for every phase).
+
+The first read at S + 1 moves the read pointer to 1. The earliest lane's first synchronizer flop takes it at its first edge after S + 1, which is S + 1 + phi_e, or one lane cycle later near coincidence, and the second flop one lane cycle after that. That lane writes entry 16 (the 17th word) at m_e + 18 and must see the read pointer at 1 before that edge:
+
+    S + 2 + phi_e + 1 <= m_e + 18 = T0 + s_e + phi_e + 18,  so  S <= T0 + min(s_k) + 14   (for every phase).
+
+With skews from 0 to 4 words the strobe window is S = T0 + 9 to T0 + 14, six core cycles. The nominal strobe is placed at T0 + 11, two cycles from the lower edge and three from the upper, and gives a marker-to-output latency of 11 + 9 = 20 core cycles.
+
+Re-arm time
+~~~~~~~~~~~
+
+From a RESTART word received at lane edge r: the LOST state follows at r + 1, the core sees ``aligned`` low by r + 5 and drops ``run``, the lanes see ``run`` low by r + 9, step their write pointers to 0 in at most 31 lane cycles and raise ``ack``, which the core sees by r + 44. The core then steps each read pointer in at most 31 cycles (r + 75), waits 8 cycles and raises ``run`` (r + 84), which the lanes see by r + 87 and start searching. The specified gap of 128 words leaves 41 words of margin for skew, phase and the two metastability cycles. After a reset, the reset synchronizer adds 2 cycles to the same sequence.
+
+Register port handshake
+-----------------------
+
+The register port crosses from ``reg_clk`` to ``core_clk`` with a four-phase handshake on levels, with address, write flag and write data held in flip-flops without reset.
+
+* Register side. In IDLE, with the core seen ready and its busy and acknowledge levels seen low, a request from the port is taken: the address, write flag and data are loaded and ``request`` rises. When the synchronized ``core_ack`` is high, the read data (also held without reset in the core) is passed to ``reg_rdata`` with ``reg_ack`` for one cycle, ``request`` falls, and the side waits for ``core_ack`` low before IDLE.
+* Core side. When the synchronized ``request`` rises and the core is ready, ``core_busy`` rises, the transfer is carried out on the held values, the read data is loaded, and ``core_ack`` rises. Both fall when ``request`` is seen low.
+* Each side has a ready level, low during its reset and until the other side's levels have been seen idle after it. The register side restarts a request whose ``core_ack`` never came when it sees the core's ready level fall, and the core side accepts nothing while the register side is not ready.
+* The holding flip-flops change only in IDLE with the core seen idle, so a reset of either side never presents the core with a mixed address or data. After a register-side reset, that side waits until the core's busy and acknowledge levels are seen low before it takes a new request.
+
+The minimum reset lengths in the interface document (16 core cycles, 8 register cycles) are at least three cycles of the other side's clock plus the reset synchronizer, so every reset is seen by the other side before it ends.
+
+SRAM access bus
+~~~~~~~~~~~~~~~
+
+The register block reaches the SRAMs over one core-clock access bus: ``access_valid`` (one-cycle pulse), ``access_write``, ``access_address`` and ``access_wdata``, held until the answer. Each unit with SRAMs registers the bus at its column, decodes its window, performs the port-0 access and answers with a one-cycle ``access_done`` and ``access_rdata``, which is zero in every other cycle. The register block answers itself for addresses outside every built window.
+
+Phase-noise path
+----------------
+
+The noise source produces Gaussian samples on request. A draw of the uniform generator gives a 10-bit segment index and a 16-bit fraction. The index's top bit selects ``u_table_high`` or ``u_table_low``, the other nine bits the word. Each word holds a 16-bit base and a 16-bit slope, and the fraction interpolates inside the segment.
+
+Frames are 512 core cycles long and start 256 cycles after the release, once the clearing pass has written zero into every history word through port 0. In each frame the source draws one sample for each due stage, in order of rising stage number. A due stage writes its sample into its history through port 0, then runs 256 multiply-accumulates, one per core cycle, reading history and coefficient through port 1, then applies the IIR corner and adds the output of the slower stage. At the end of the frame the interpolators step as the interface document defines. Stage 0's CIC runs every cycle and gives two increments per cycle. The other stages' CICs step once per frame of the stage below, so a stage lowers the lowest shaped offset by its ratio and leaves the sample rate alone.
+
+Every stage takes its own Gaussian sample, so each stage adds noise below the band of the stage above it and removes nothing above it.
+
+A stage's port-1 side and FIR registers run on a clock gated by ``clock_gate``, enabled during its active cycles. Port 0 runs on the ungated core clock, so register access never waits for an active window.
+
+Memories
+--------
+
+===================================================  ======================================  ==========================================================  ==============
+instance                                             macro                                   port 0 (read and write)                                     port 1 (read)
+===================================================  ======================================  ==========================================================  ==============
+``u_noise_source/u_table_low``, ``u_table_high``     ``sky130_sram_2kbyte_1rw1r_32x512_8``   register load and readback                                  source lookup
+``u_stageK/u_history``                               ``sky130_sram_1kbyte_1rw1r_32x256_8``   clearing pass, history write (priority), register readback  FIR read
+``u_stageK/u_coefficients``                          ``sky130_sram_1kbyte_1rw1r_32x256_8``   register load and readback                                  FIR read
+===================================================  ======================================  ==========================================================  ==============
+
+The macros give read data after the falling edge and have a typical-corner Liberty view only, so every SRAM output is registered next to the macro, and every figure that depends on SRAM timing is an estimate. A port-1 read and a port-0 write of the same word in one cycle return the written word through a bypass in the wrapper. Chip selects are held inactive while ``scan_en`` is high. The macros' 0.04 ns slew limit on address and mask pins is met by no kit cell. It is listed in the sign-off configuration as a macro-pin case, and the SDC's own limit applies there.
+
+Clocks, resets and modes
+------------------------
+
+=================================  ============  ========  =========================================================================
+clock                              source port   period    domain
+=================================  ============  ========  =========================================================================
+``core_clk``                       ``core_clk``  13.02 ns  deskew, datapath, noise path, capture stages, register core side
+``lane_clk0`` .. ``lane_clk3``     own port      13.02 ns  lane receiver write side, timed as asynchronous to every other clock
+``reg_clk``                        ``reg_clk``   20 ns     register port side, asynchronous
+=================================  ============  ========  =========================================================================
+
+Setup uncertainty is 0.4 ns and hold uncertainty 0.05 ns in both modes. Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0. Mode ``shift`` holds ``test_mode`` at 1 and runs one test clock, entered at ``core_clk`` with a 50 ns period. The clock multiplexers ``u_lane_clock_muxN`` and ``u_reg_clock_mux`` then put the test clock onto the lane and register domains, and the former crossings become single-clock paths that must meet hold. ``scan_en`` is a timed input in ``shift``.
+
+Crossings
+---------
+
+==========================================================  ====================================  ===========================
+crossing                                                    scheme                                bound
+==========================================================  ====================================  ===========================
+Gray write pointer, lane to core, 5 bits per lane           two-flop synchronizer                 6.5 ns, bit skew 1.0 ns
+Gray read pointer, core to lane, 5 bits per lane            two-flop synchronizer                 6.5 ns, bit skew 1.0 ns
+buffer word, lane flip-flops to the deskew register         qualified by the synchronized pointer 6.5 ns
+``run``, core to lane, and ``ack``, ``aligned``,            two-flop synchronizer                 6.5 ns
+``overflow``, lane to core
+register request, acknowledge, busy and ready levels        four-phase handshake, held data       6.5 ns
+resets                                                      reset synchronizer                    6.5 ns
+==========================================================  ====================================  ===========================
+
+Each bound is a ``set_max_delay`` with ``set_false_path -hold`` on the crossing alone. The eight Gray buses are reported by the project's own script at every corner of ``func``: the largest delay of each bit to its first synchronizer flop and the skew between the bits.
