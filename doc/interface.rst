@@ -197,6 +197,8 @@ The cosine and sine of a 32-bit phase word phi are computed from p = phi[31:16] 
 3. (u, v) = (x, y) for q = 0, (-y, x) for q = 1, (-x, -y) for q = 2, (y, -x) for q = 3.
 4. cosine = sat16((u + 2) >>> 2), sine = sat16((v + 2) >>> 2).
 
+Note that phase 0 gives cosine 32767 and sine 1, so with the reset values of every register a sample can still change by up to 2 LSB at large amplitudes.
+
 Phase noise
 ~~~~~~~~~~~
 
