@@ -102,7 +102,7 @@ The link is re-armed as a whole. It re-arms after a core reset, after a reset of
 
 The engine must send the MARKER no earlier than 128 lane words after the first RESTART word of the restart, and no earlier than 128 lane words after the end of any reset of the core or of a lane. RESTART words after the first may fill part of the gap. This covers the stop, the clearing of every pointer, the acknowledge from each lane and the new arming. A MARKER sent earlier may be missed, in which case the strobe is refused.
 
-A lane that is not aligned ignores RESTART. A word with ``lane_ctrlN`` not 0 that is received while aligned, other than RESTART, is stored like a data word.
+A lane that is not aligned ignores RESTART. Every word received while aligned is stored like a data word, RESTART included, so the last pairs before ``sample_valid`` falls can carry RESTART words.
 
 Register port
 -------------
@@ -153,7 +153,7 @@ bits     field                access  meaning
 21:20    LINK_STATE           RO      0 STOP, 1 ARM, 2 ARMED, 3 RUNNING
 =======  ===================  ======  ===============================================================
 
-Writing 1 to a RW1C bit clears it. A bit that is set by an event in the same core cycle as the clearing write stays set.
+Writing 1 to a RW1C bit clears it. A bit that is set by an event in the same core cycle as the clearing write stays set. When the link leaves RUNNING, one cause is recorded for the whole link: LOST for every lane that lost alignment or was reset, otherwise OVERFLOW for the lanes that overflowed, otherwise UNDERFLOW for the lanes found empty.
 
 The link states are: STOP (the lanes are told to stop and the pointers are cleared), ARM (the lanes search for the marker), ARMED (all lanes aligned, waiting for the strobe) and RUNNING (buffers are read every core cycle).
 

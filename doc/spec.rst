@@ -56,12 +56,14 @@ Time origin of the datapath
 Phase accumulator
 ~~~~~~~~~~~~~~~~~
 
-The pair sum P = inc0 + inc1 and the delayed D = inc0 are registered outside the loop. The loop is one registered 32-bit add, A <= A + P. In the same edge the phase register takes phi0 = A + D and phi1 = A + P, so both samples use increments of the same pair. The CORDIC units take bits 31:16 of phi0 and phi1.
+The pair sum P = inc0 + inc1 and the delayed D = inc0 are registered outside the loop. The loop is one registered 32-bit add, A <= A + P. In the same edge the phase register takes phi0 = A + D. phi1 = A + P is the accumulator's next value, so the accumulator itself serves as the phase register of sample 1, and both samples use increments of the same pair. The CORDIC units take bits 31:16 of phi0 and phi1. P, D, A and phi0 have no reset: they are cleared while ``link_running`` is low, which the deskew unit holds low during a core reset, and A is also cleared at the release.
+
+The CORDIC keeps 18-bit x and y and a z that narrows with each iteration. The outputs never exceed 32767 in magnitude for any phase (the largest |x| or |y| is 131,067), so the final saturation of the interface document never acts and is not built.
 
 Lane receivers and link control
 -------------------------------
 
-Each lane receiver registers ``lane_dataN`` and ``lane_ctrlN`` at its lane clock. Marker search compares the registered word. Once the MARKER is seen, the next word is written into entry 0 and the write pointer advances by one Gray step per word.
+Each lane receiver registers ``lane_dataN`` and ``lane_ctrlN`` at its lane clock. Marker search compares the registered word. Once the MARKER is seen, the next word is written into entry 0 and the write pointer advances by one Gray step per word. Every word after the MARKER is stored, control words and RESTART included, so writes stay continuous. One flip-flop drives ``run`` to all four lanes.
 
 =============  =================================================================================================
 lane state     behaviour
@@ -85,11 +87,11 @@ ARMED      Waits for the strobe. Accepts it when every buffer is not empty, else
 RUNNING    Reads one entry of every buffer per cycle.
 =========  ==================================================================================================
 
-From ARM, ARMED or RUNNING the machine returns to STOP when a lane's ``ack`` rises again (lane reset), when a lane is not aligned (RESTART or lane reset), when a lane reports overflow, or, in RUNNING, when a buffer is empty at a read. Only RUNNING sets the status bits LOST, OVERFLOW and UNDERFLOW, in that order of precedence. A core reset enters STOP.
+From ARM, ARMED or RUNNING the machine returns to STOP when a lane's ``ack`` rises again (lane reset), when a lane is not aligned (RESTART or lane reset), when a lane reports overflow, or, in RUNNING, when a buffer is empty at a read. Only the cycle that leaves RUNNING sets the status bits, for the whole link at once: LOST for every lane that is not aligned or whose ``ack`` is high, otherwise OVERFLOW for the lanes that overflowed, otherwise UNDERFLOW for the empty lanes. A core reset enters STOP. In ARM a lane that is not yet aligned is normal. ARM stops on an ``ack`` that rises again after all were seen low, on an overflow, and on a buffer that fills while its lane is not aligned (a lane that aligned and then received RESTART before the others aligned). The read is suppressed in the cycle in which a fault is seen, so the last pair read is the last good one. The settle wait is 8 consecutive cycles with every ``ack`` high and every read pointer at 0. A lane raises ``ack`` one lane cycle after its write pointer reaches 0, and leaves STOPPED only when ``run`` is high.
 
 Each Gray pointer bus changes at most one bit per cycle of its source clock, outside the source's reset. Clearing by forward steps keeps this true, and the far side ignores the bus while the lane is stopped, so a reset jump of a pointer is never used.
 
-A lane reset while RUNNING clears the lane's pointer at once. Up to four pairs read before the core sees the loss can carry words that lane N did not receive in that order, and UNDERFLOW[N] can be set together with LOST[N].
+A lane reset while RUNNING clears the lane's pointer at once, a multi-bit step at the core's synchronizers. Its ``aligned`` and ``ack`` levels reach the core through synchronizers of their own. Should metastability let the core see the empty buffer one cycle before ``aligned`` falls, UNDERFLOW[N] is reported in place of LOST[N]. No simulation can show this case, and it is left as a known weakness.
 
 Release window
 ~~~~~~~~~~~~~~
@@ -102,7 +104,7 @@ The first read at S + 1 moves the read pointer to 1. The earliest lane's first s
 
     S + 2 + phi_e + 1 <= m_e + 18 = T0 + s_e + phi_e + 18,  so  S <= T0 + min(s_k) + 14   (for every phase).
 
-With skews from 0 to 4 words the strobe window is S = T0 + 9 to T0 + 14, six core cycles. The nominal strobe is placed at T0 + 11, two cycles from the lower edge and three from the upper, and gives a marker-to-output latency of 11 + 9 = 20 core cycles.
+With skews from 0 to 4 words the strobe window is S = T0 + 9 to T0 + 14, six core cycles. A simulation without metastability accepts one cycle more at each edge (T0 + max(s_k) + 4 to T0 + min(s_k) + 15, or + 14 when the edges coincide exactly), which the derivation keeps for the synchronizers' extra cycle. The nominal strobe is placed at T0 + 11, two cycles from the lower edge and three from the upper, and gives a marker-to-output latency of 11 + 9 = 20 core cycles.
 
 Re-arm time
 ~~~~~~~~~~~
