@@ -38,6 +38,13 @@ read_rtl {*}$options {*}$sources
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# gatesyn's layout estimate ran about 2 ns short of the placed design on the long sums,
+# so synthesis alone times against a larger setup uncertainty
+set synthesis_margin [expr {[info exists env(SYNTH_MARGIN)] ? $env(SYNTH_MARGIN) : 2.5}]
+foreach clock [all_clocks] {
+  set_clock_uncertainty -setup [expr {0.4 + $synthesis_margin}] $clock
+}
+
 synthesize
 
 report_results > $synth_dir/results.txt
