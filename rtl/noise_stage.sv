@@ -32,9 +32,9 @@ module noise_stage #(
 
   // fir cycles, counted from the cycle after the sample write (tap j is read in cycle j)
   localparam logic [8:0] FIRST_SUM = 9'd4;
-  localparam logic [8:0] LAST_GATED = 9'd260;
-  localparam logic [8:0] IIR_CYCLE = 9'd261;
-  localparam logic [8:0] SUM_CYCLE = 9'd262;
+  localparam logic [8:0] LAST_GATED = 9'd261;
+  localparam logic [8:0] IIR_CYCLE = 9'd262;
+  localparam logic [8:0] SUM_CYCLE = 9'd263;
   localparam logic signed [39:0] ROUNDING = 40'sd16384;
 
   function automatic logic signed [15:0] saturate(input logic signed [31:0] value);
@@ -227,6 +227,7 @@ module noise_stage #(
   logic signed [31:0] tap_product;
   logic signed [39:0] accumulator;
   logic signed [15:0] fir_output;
+  logic signed [15:0] fir_result;
   logic signed [24:0] iir_step;
   logic signed [23:0] iir_state;
 
@@ -240,7 +241,8 @@ module noise_stage #(
     partial_high <= history_tap * signed'(coefficient_tap[15:8]);
     tap_product <= (32'(partial_high) <<< 8) + 32'(partial_low);
     accumulator <= (cycle_count == FIRST_SUM ? ROUNDING : accumulator) + 40'(tap_product);
-    iir_step <= ((25'(fir_output) <<< 8) - 25'(iir_state)) >>> iir_shift;
+    fir_result <= fir_output;
+    iir_step <= ((25'(fir_result) <<< 8) - 25'(iir_state)) >>> iir_shift;
   end
 
   // iir corner and sum with the slower stage, the state stays between 0 and 256 times the fir output

@@ -67,16 +67,14 @@ module register_port (
   logic take;
   logic restart;
   logic finish;
-  logic ack_pending;
 
   assign take = !request && !releasing && reg_ready && settled && core_ready_seen && core_idle_seen && reg_req;
   assign restart = request && (!core_ready_seen || !core_reset_seen_n);
   assign finish = request && core_ready_seen && core_reset_seen_n && core_ack_seen;
 
-  // The core's reset reaches this side at once through its own reset synchronizer, and the
-  // acknowledge is gated by it, so reg_ack never shows during a core reset. The transfer is then
-  // restarted and carried out again after the reset.
-  assign reg_ack = ack_pending && core_reset_seen_n;
+  // The core's reset reaches this side at once through its own reset synchronizer, so no
+  // acknowledge rises once the core reset is asserted. The transfer is then restarted and
+  // carried out again after the reset.
 
   // A request whose acknowledge has not come when the core is seen not ready is dropped
   // and taken again from the port, so the core carries it out after its reset.
@@ -84,9 +82,9 @@ module register_port (
     if (!reg_reset_n) begin
       request <= 1'b0;
       releasing <= 1'b0;
-      ack_pending <= 1'b0;
+      reg_ack <= 1'b0;
     end else begin
-      ack_pending <= finish;
+      reg_ack <= finish;
       if (take) begin
         request <= 1'b1;
       end else if (restart || finish) begin
@@ -100,19 +98,15 @@ module register_port (
     end
   end
 
-  logic [31:0] read_hold;
-
   always_ff @(posedge reg_clock or negedge reg_reset_n) begin
     if (!reg_reset_n) begin
-      read_hold <= '0;
+      reg_rdata <= '0;
     end else if (finish && !held_write) begin
-      read_hold <= read_data;
+      reg_rdata <= read_data;
     end else begin
-      read_hold <= '0;
+      reg_rdata <= '0;
     end
   end
-
-  assign reg_rdata = core_reset_seen_n ? read_hold : '0;
 
   // held transfer
   always_ff @(posedge reg_clock) begin
