@@ -116,6 +116,8 @@ Every address is acknowledged. Reads of unused addresses and of stages that are 
 
 No transfer is accepted while the register port or the core is in reset, or within 16 ``reg_clk`` cycles after either reset ends. A request made then is held by the host and is carried out once both sides are ready. Exactly one acknowledge is given for each transfer, never one without a request.
 
+A core reset reaches the register side at once. No acknowledge rises after ``core_rst_n`` falls, and an acknowledge that is already high in that cycle belongs to a transfer carried out before the reset. A transfer still waiting for its acknowledge is carried out again after the core reset and then acknowledged once. A register reset abandons the transfer in flight. If the host still holds its request after the register reset, the request counts as a new transfer, so a write can be carried out twice with the same address and data.
+
 Register map
 ~~~~~~~~~~~~
 
