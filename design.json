@@ -90,16 +90,26 @@
     "top": "iqi_tb",
     "files": [
       "tb/iqi_model_pkg.sv",
+      "tb/iqi_tb_pkg.sv",
+      "tb/iqi_tb_engine.sv",
+      "tb/iqi_tb_host.sv",
       "tb/iqi_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 5,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=restart",
+      "+test=window",
+      "+test=resets",
+      "+test=registers",
+      "+test=noise",
+      "+test=ratio",
+      "+test=underflow",
+      "+test=matrix"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/iqi_model_pkg.sv",
