@@ -181,3 +181,40 @@ resets                                                      reset synchronizer  
 ==========================================================  ====================================  ===========================
 
 Each bound is a ``set_max_delay`` with ``set_false_path -hold`` on the crossing alone. The eight Gray buses are reported by the project's own script at every corner of ``func``: the largest delay of each bit to its first synchronizer flop and the skew between the bits.
+
+Floorplan
+---------
+
+Utilization is the area of standard cells, taps and macros over the core area, as the floorplan and the sign-off placement figure count it. The floorplan derives the core from the synthesized netlist: at 45% and an east-west to north-south ratio of 1.25, about 0.36 mm2 of cells, 0.05 mm2 of taps and 1.713 mm2 of macros give a core of about 4.73 mm2, 2,431 um by 1,945 um. The macros alone take 36% of it. Counting cells only against the area outside the macros would give a core in which the eight macros leave no room for the datapath, so that definition is not used.
+
+The core is arranged in three bands.
+
+==========  ===========  ======================================================================================================
+band        height       contents
+==========  ===========  ======================================================================================================
+south       about 719 um lane tiles at the west edge (lane 0 south), release logic east of them, the datapath, the accumulator, the CORDIC units and stage 0's full-rate CIC; the port-0 side of the lower macro row along its top
+SRAM field  955 um       columns from west to east: the two inverse-CDF tables, the capture channel, stage 2, stage 1, stage 0; each column's two macros face a logic channel that holds the column's logic
+north       about 271 um register port beside the capture channel, the port-0 side of the upper macro row, ``u_capture_north`` at the channel's top
+==========  ===========  ======================================================================================================
+
+The SRAM field row is 683 + 3 x 480 = 2,123 um of macros, a capture channel of 150 um and two gaps between stage columns. The gaps take what is left of the core width after edge margins of about 20 um, 59 um at the present cell area, and the floorplan stops if they would fall below 40 um. Each SRAM's top edge lies 0.8 um above a multiple of 6.9 um, which lines the macro pins up with the routing grid. The macros are placed flush with the field's edges so that no row shorter than the tap distance is left beside them, and rows under 30 um at the macro edges are removed.
+
+The macro pins fix the orientations. Port 1 has its read data and clock on the macro's north face in R0, port 0 its data, mask and clock on the south face.
+
+==================================  ===========  =========================  ==============================
+row                                 orientation  faces the logic channel    faces outward
+==================================  ===========  =========================  ==============================
+upper (table high, history)         MX           port 1 read data           port 0, reached from the north band
+lower (table low, coefficients)     R0           port 1 read data           port 0, reached from the south band
+==================================  ===========  =========================  ==============================
+
+The capture channel runs north-south between the tables and stage 2, at the seam between the lane tiles and the rest of the datapath. It carries the 144 capture bits and the SRAM access bus vertically, and a partial placement blockage keeps its area for the capture stages and their repeaters. The gaps between stage columns carry soft blockages, so that global placement does not fill their mouths. The lane receivers are held in four fences at the west edge of the south band, the register port's reg_clk half in a fence in the north band beside the channel, and each capture stage in a fence within 90 um of its edge.
+
+The core clock enters at the south edge under the gap between stages 2 and 1, near mid-width. The farthest sinks lie in the north corners, about 3,200 um of wire away, so the insertion delay at the slow corner is budgeted as 1.5 ns of trunk, 1.5 ns of distribution and 0.4 ns of clock gating against 3.5 ns. Each lane clock enters beside its tile and stays inside it, against 3.0 ns and 0.5 ns of skew.
+
+The grid is met1 rails, met4 vertical straps and met5 horizontal straps, with the macros' vccd1 and vssd1 joined to ``VPWR`` and ``VGND`` from met5. Signals route on met1 to met4 only.
+
+Scan
+----
+
+Scan flip-flops replace every flip-flop after the floorplan, and eight chains are stitched by location after the first global placement, with a lockup latch wherever a chain passes from one clock tree to another. Each chain starts and ends on a core_clk flip-flop, a synchronizer's first stage is always followed by its own second stage, and each ``scan_out`` bit is gated by ``test_mode``, so it is 0 in operation. ``scan_en`` gets its own buffer tree.
