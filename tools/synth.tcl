@@ -45,7 +45,8 @@ foreach clock [all_clocks] {
   set_clock_uncertainty -setup [expr {0.4 + $synthesis_margin}] $clock
 }
 
-synthesize
+# the inner stages guide the equivalence check and leave the netlist as it is
+synthesize -stages $synth_dir/stages
 
 report_results > $synth_dir/results.txt
 report_cell_usage > $synth_dir/cells.txt
