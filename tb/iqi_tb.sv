@@ -1413,6 +1413,19 @@ module iqi_tb;
       fail("the noise has a null at the rate of a slower stage");
     if (band(average, 1, 3) < 1.5 * band(average, 7, 11) || band(average, 3, 5) < 1.3 * band(average, 7, 11))
       fail("the slower stages add no noise below their own rates");
+
+    // no shift, and a frequency whose lower half carries every increment bit into the phase word
+    write_reg(ADDRESS_CONTROL, 32'h0);
+    for (int k = 0; k < STAGES; k++)
+      write_reg(stage_address(k), 32'h01);
+    write_reg(ADDRESS_NOISE_SHIFT, 32'd0);
+    write_reg(ADDRESS_FREQUENCY, 32'h0000_FFFF);
+    write_reg(ADDRESS_CONTROL, 32'h1);
+    nominal_start(skew, ENDLESS, 0, 0, t0);
+    while (now_edge() < u_engine.strobe_edge + 256 + 5 * 512)
+      @(posedge core_clk);
+    u_engine.end_data(4);
+    wait_burst_end(200);
   endtask
 
   // ratio run
@@ -1478,6 +1491,18 @@ module iqi_tb;
       compared++;
     end
     $display("[%0t] %0d pairs equal to the fresh run", $time, compared);
+    u_engine.end_data(4);
+    wait_burst_end(200);
+
+    // ratio 16 on stages 1 and 2: stage 2 is due again only at frame 256, past frame 128
+    write_reg(ADDRESS_CONTROL, 32'h0);
+    write_reg(stage_address(0), 32'h02);
+    for (int k = 1; k < STAGES; k++)
+      write_reg(stage_address(k), 32'h31);
+    write_reg(ADDRESS_CONTROL, 32'h1);
+    nominal_start(skew, ENDLESS, 0, 0, t0);
+    while (now_edge() < u_engine.strobe_edge + 256 + 260 * 512)
+      @(posedge core_clk);
     u_engine.end_data(4);
     wait_burst_end(200);
   endtask
@@ -1589,7 +1614,7 @@ module iqi_tb;
       "resets":    return 700;
       "registers": return 300;
       "noise":     return 1000;
-      "ratio":     return 1000;
+      "ratio":     return 2600;
       "underflow": return 300;
       "matrix":    return 100;
       default:     return 10;
