@@ -268,7 +268,35 @@ proc hold_in_region {name prefix x_min y_min x_max y_max} {
   if {$count == 0} {
     error "no cells of $prefix found for $name"
   }
-  puts "floorplan: $count cells of $prefix held in $name"
+  # gates that synthesis left without the unit's name join when all their inputs come from the group
+  set members [dict create]
+  foreach inst [$group getInsts] { dict set members [$inst getName] 1 }
+  set grown 1
+  set absorbed 0
+  while {$grown} {
+    set grown 0
+    foreach inst [$::block getInsts] {
+      if {[dict exists $members [$inst getName]] || [$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+      set inputs 0
+      set inside 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        incr inputs
+        set driver NULL
+        foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver $other } }
+        if {$driver eq "NULL" || ![dict exists $members [[$driver getInst] getName]]} { set inside 0; break }
+      }
+      if {$inputs > 0 && $inside} {
+        $group addInst $inst
+        dict set members [$inst getName] 1
+        incr absorbed
+        set grown 1
+      }
+    }
+  }
+  puts "floorplan: $count cells of $prefix and $absorbed gates behind them held in $name"
 }
 
 for {set lane 0} {$lane < 4} {incr lane} {

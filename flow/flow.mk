@@ -107,8 +107,9 @@ $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/picture.sha256
 	$(call flow_run,picture,$(PLACE)/picture.log,BUILD_DIR=$(FLOW_BUILD) PICTURE_DEF=$(PLACE)/$(FLOW_DESIGN).def \
 	  PICTURE_PNG=$@ $(call picture_recipe,flow/picture.tcl))
 
-# clock trees, then setup and hold repair at the slow and fast corners
-CTS_SCRIPTS = flow/settings.tcl flow/cts.tcl
+# clock trees, then setup and hold repair at the slow and fast corners, from here on in both modes
+SHIFT_SDC = constraints/$(FLOW_DESIGN)_shift.sdc
+CTS_SCRIPTS = flow/settings.tcl flow/cts.tcl flow/timing.tcl $(SHIFT_SDC)
 
 $(CTS)/inputs.sha256: $(PLACE)/$(FLOW_DESIGN).odb flow-inputs
 	$(call flow_inputs,$(PLACE)/$(FLOW_DESIGN).odb $(FLOW_SDC) $(KIT_FILES) $(CTS_SCRIPTS),$(call layout_recipe,flow/cts.tcl),$(layout_version))
@@ -117,7 +118,7 @@ $(CTS)/$(FLOW_DESIGN).odb $(CTS)/$(FLOW_DESIGN).def &: $(CTS)/inputs.sha256
 	$(call flow_run,cts,$(CTS)/cts.log,$(layout_environment) $(call layout_recipe,flow/cts.tcl))
 
 # global route, antenna repair, detailed route
-ROUTE_SCRIPTS = flow/settings.tcl flow/route.tcl flow/parasitics.tcl
+ROUTE_SCRIPTS = flow/settings.tcl flow/route.tcl flow/timing.tcl flow/parasitics.tcl $(SHIFT_SDC)
 
 $(ROUTE)/inputs.sha256: $(CTS)/$(FLOW_DESIGN).odb flow-inputs
 	$(call flow_inputs,$(CTS)/$(FLOW_DESIGN).odb $(FLOW_SDC) $(KIT_FILES) $(ROUTE_SCRIPTS),$(call layout_recipe,flow/route.tcl),$(layout_version))
@@ -129,7 +130,7 @@ $(ROUTE)/$(FLOW_DESIGN).odb $(ROUTE)/$(FLOW_DESIGN).def &: $(ROUTE)/inputs.sha25
 # (such as the sign-off run's), else the stage extracts its own
 ECO_PARASITICS ?=
 ECO_SPEF = $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef))
-ECO_SCRIPTS = flow/settings.tcl flow/eco.tcl flow/parasitics.tcl
+ECO_SCRIPTS = flow/settings.tcl flow/eco.tcl flow/timing.tcl flow/parasitics.tcl $(SHIFT_SDC)
 
 $(ECO)/inputs.sha256: $(ROUTE)/$(FLOW_DESIGN).odb flow-inputs
 	$(if $(ECO_PARASITICS),$(if $(ECO_SPEF),,$(error $(ECO_PARASITICS) holds no SPEF files)))

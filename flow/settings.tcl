@@ -107,8 +107,17 @@ set corner_rules [dict create $slow_corner max $typical_corner nom $fast_corner 
 # of up to 3.8 ns, against 3.5 ns, and without a bound it spends skew on the data paths.
 set clock_max_skew 0.3
 set clock_leaf_size 16
+# Clock pins are held to 150 ps at the typical corner. The builder's own aim of 163 ps at the
+# slow corner left lane flops at 154 ps there.
+set clock_max_slew 0.13
+set clock_tap_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_tap_step 500.0
+
+# repair
 set setup_margin 0.05
 set hold_margin 0.1
+# Sign-off's extraction read some data slews 1% over what the flow's had repaired to the limit.
+set slew_margin 10
 
 # global and detailed routing
 # Capacity is held back on met1 for pin access only. The capture channel needs nearly all of

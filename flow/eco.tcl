@@ -1,0 +1,135 @@
+source flow/settings.tcl
+source flow/timing.tcl
+source flow/parasitics.tcl
+
+read_libraries
+read_db $route_dir/$design.odb
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_constraints
+define_scenes
+source $platform_dir/setRC.tcl
+file mkdir $eco_dir
+
+# parasitics: the sign-off run's where given, else extracted here
+if {[info exists env(ECO_PARASITICS)] && $env(ECO_PARASITICS) ne ""} {
+  read_corners $timing_corners $env(ECO_PARASITICS)/CORNER.spef
+} else {
+  extract_corners $timing_corners $eco_dir
+}
+
+# what fails: setup, hold and limits, each 1 or 0
+proc misses {} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew and capacitance violations" $setup $hold $limits]
+  return [list [expr {$setup < 0}] [expr {$hold < 0}] [expr {$limits > 0}]]
+}
+
+# A design that meets timing and its limits is passed on as it stands.
+set failing [misses]
+if {1 ni $failing} {
+  puts "eco: nothing fails, the routed design is kept"
+  file copy -force $route_dir/$design.odb $eco_dir/$design.odb
+  file copy -force $route_dir/$design.def $eco_dir/$design.def
+  exit
+}
+
+# One round: edits on the global routes, legalization of the cells that changed, and a
+# detailed route of the nets that they touched.
+proc eco_round {failing} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+  }
+
+  # edits, each only for what fails
+  lassign $failing setup hold limits
+  global_route -start_incremental
+  if {$limits} {
+    repair_design -slew_margin $::slew_margin
+  }
+  if {$setup} {
+    repair_timing -setup -setup_margin $::setup_margin
+  }
+  if {$hold} {
+    repair_timing -hold -hold_margin $::hold_margin
+  }
+
+  # Hold repair can leave a few endpoints in every round. Each gets a delay cell on its own pin.
+  set count 0
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    set name eco_hold_[clock clicks]_$count
+    insert_buffer -buffer_cell $::eco_delay_cell -load_pins $pin -buffer_name $name -net_name $name
+    incr count
+  }
+  puts "eco: $count delay cells on named pins"
+
+  # Only new and resized cells move: the rest is locked around legalization.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters $::tie_cell -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # wires of every net whose pins changed or moved
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set now [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
+
+  detailed_route -output_drc $::eco_dir/drc.rpt -verbose 1
+
+  # Rerouted long nets can break antenna rules again.
+  if {[check_antennas] > 0} {
+    repair_antennas $::diode_cell -ratio_margin $::antenna_margin
+    detailed_route -output_drc $::eco_dir/drc.rpt -verbose 1
+  }
+}
+
+# Repairs on rerouted wires can leave new misses, so rounds go on while some remain.
+set round 0
+while {[incr round] <= $eco_rounds} {
+  puts "eco: round $round"
+  eco_round $failing
+  extract_corners $timing_corners $eco_dir
+  set failing [misses]
+  if {1 ni $failing} break
+}
+check_antennas -report_file $eco_dir/antenna.txt
+report_checks -path_delay max -group_path_count 3 > $eco_dir/paths.txt
+report_checks -path_delay min -group_path_count 3 > $eco_dir/hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/electrical.txt
+
+write_db $eco_dir/$design.odb
+write_def $eco_dir/$design.def
