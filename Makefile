@@ -1,0 +1,67 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/iqi.toml
+SIGNOFF_CORES ?= 8
+CI_OUT := build/ci
+
+include flow/flow.mk
+include scripts/checks.mk
+include tools/eqcheck.mk
+
+.PHONY: help test ci ci-function ci-flow early bench mutants coverage signoff signoff-run own-checks handoff clean
+
+help:
+	@echo "make test       CI: function checks, flow through placement, equivalence, early sign-off, floorplan check"
+	@echo "make bench      testbench on the RTL through the sign-off command"
+	@echo "make place      synthesis, floorplan and placement"
+	@echo "make final      through routing to GDS"
+	@echo "make signoff    every stage from a clean build, the sign-off command and the project's own checks"
+	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC in build/iqi/handoff"
+
+test: ci
+
+# the function checks and the layout run side by side
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants --out $(CI_OUT)/function
+
+ci-flow: place
+	$(MAKE) check-floorplan
+	$(MAKE) equivalence
+	$(MAKE) early
+
+early: $(PLACE)/$(FLOW_DESIGN).def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --early $(PLACE)/$(FLOW_DESIGN).def --out $(CI_OUT)/early
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --only design,bench --out build/bench
+
+mutants:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/mutants
+
+coverage:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only coverage --out build/coverage
+
+# a clean rebuild to GDS, the sign-off command, then the project's own checks on the same layout
+signoff:
+	$(MAKE) flow-clean
+	$(MAKE) final
+	$(MAKE) signoff-run
+	$(MAKE) own-checks
+
+signoff-run:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+own-checks:
+	$(MAKE) check-floorplan
+	$(MAKE) check-gray CHECK_SPEF=build/signoff/iqi/parasitics/CORNER.spef
+	$(MAKE) check-clock-tree
+	$(MAKE) check-scan
+	$(MAKE) check-reset-x
+
+clean:
+	rm -rf build/*
