@@ -56,12 +56,16 @@ signoff:
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
+# on the final layout, with the parasitics that the sign-off command extracted
+FINAL_CHECKS = CHECK_DB=$(FINAL)/$(FLOW_DESIGN).odb CHECK_DEF=$(FINAL)/$(FLOW_DESIGN).def \
+  CHECK_SPEF=build/signoff/iqi/parasitics/CORNER.spef RESET_X_NETLIST=$(FINAL)/$(FLOW_DESIGN).v
+
 own-checks:
-	$(MAKE) check-floorplan
-	$(MAKE) check-gray CHECK_SPEF=build/signoff/iqi/parasitics/CORNER.spef
-	$(MAKE) check-clock-tree
-	$(MAKE) check-scan
-	$(MAKE) check-reset-x
+	$(MAKE) check-floorplan $(FINAL_CHECKS)
+	$(MAKE) check-gray $(FINAL_CHECKS)
+	$(MAKE) check-clock-tree $(FINAL_CHECKS)
+	$(MAKE) check-scan $(FINAL_CHECKS)
+	$(MAKE) check-reset-x $(FINAL_CHECKS)
 
 clean:
 	rm -rf build/*

@@ -58,6 +58,8 @@ set tap_area 0.0
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # fill and decap cells carry no function, so the placed figure leaves them out as the plan's definition does
+  if {[$master getType] eq "CORE_SPACER" || [string match *decap* [$master getName]] || [string match *fill* [$master getName]]} continue
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   set placed_area [expr {$placed_area + $area}]
   if {[$master isBlock]} {

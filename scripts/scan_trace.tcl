@@ -9,6 +9,16 @@ proc is_buffer {master} {
   return $buffer_masters($name)
 }
 
+proc is_inverter {master} {
+  global inverter_masters
+  set name [$master getName]
+  if {![info exists inverter_masters($name)]} {
+    set cell [get_lib_cells -quiet $name]
+    set inverter_masters($name) [expr {[llength $cell] == 1 && [get_property $cell is_inverter]}]
+  }
+  return $inverter_masters($name)
+}
+
 proc is_scan_flop {master} {
   return [expr {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"}]
 }
@@ -29,16 +39,18 @@ proc output_net {inst} {
 }
 
 # scan loads of a net, through buffers: {port NAME}, {flop INST} or {latch INST}
+# repair may put inverter pairs on a chain link; a load reached through an odd number of them is an error
 proc scan_loads {net} {
   set loads {}
-  set pending [list $net]
+  set pending [list $net 0]
   set seen [dict create]
   while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
+    set pending [lassign $pending net inverted]
     if {$net eq "NULL" || [dict exists $seen $net]} continue
     dict set seen $net 1
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        if {$inverted} { error "scan_out [$bterm getName] is reached through an odd number of inverters" }
         lappend loads [list port [$bterm getName]]
       }
     }
@@ -48,21 +60,26 @@ proc scan_loads {net} {
       set master [$inst getMaster]
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SCD" && [is_scan_flop $master]} {
+        if {$inverted} { error "[$inst getName] is reached through an odd number of inverters" }
         lappend loads [list flop $inst]
       } elseif {$pin eq "D" && [is_latch $master]} {
+        if {$inverted} { error "[$inst getName] is reached through an odd number of inverters" }
         lappend loads [list latch $inst]
       } elseif {[is_buffer $master]} {
-        lappend pending [output_net $inst]
+        lappend pending [output_net $inst] $inverted
+      } elseif {[is_inverter $master]} {
+        lappend pending [output_net $inst] [expr {!$inverted}]
       } elseif {$pin eq "A" && [string match scan_out_gate_* [$inst getName]]} {
         # the gate that holds scan_out at 0 outside test mode passes the chain on input A
-        lappend pending [output_net $inst]
+        lappend pending [output_net $inst] $inverted
       }
     }
   }
   return $loads
 }
 
-proc from_scan_enable {net} {
+# 1 where the net carries scan_en through buffers and an even number of inverters, -1 where inverted, 0 elsewhere
+proc scan_enable_polarity {net} {
   global scan_enable_nets
   if {$net eq "NULL"} {
     return 0
@@ -76,10 +93,13 @@ proc from_scan_enable {net} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] && [is_buffer [$inst getMaster]]} {
+      set master [$inst getMaster]
+      if {![$iterm isOutputSignal]} continue
+      if {[is_buffer $master] || [is_inverter $master]} {
+        set sign [expr {[is_inverter $master] ? -1 : 1}]
         foreach input [$inst getITerms] {
           if {[$input isInputSignal]} {
-            set reached [from_scan_enable [$input getNet]]
+            set reached [expr {$sign * [scan_enable_polarity [$input getNet]]}]
           }
         }
       }
@@ -87,6 +107,10 @@ proc from_scan_enable {net} {
     set scan_enable_nets($net) $reached
   }
   return $scan_enable_nets($net)
+}
+
+proc from_scan_enable {net} {
+  return [expr {[scan_enable_polarity $net] == 1}]
 }
 
 # Returns a dict with flops (instance names in shift order), latches, and error,
