@@ -23,7 +23,13 @@ gds_file = os.path.join(final_dir, design + ".gds")
 technology = pya.Technology()
 technology.load(os.path.join(found["platform_dir"], "sky130hd.lyt"))
 options = technology.load_layout_options
-options.lefdef_config.lef_files = [found["tech_lef"], found["cell_lef"]] + found["sram_lefs"].split()
+# Relative names would count from the DEF's folder too, and a macro whose LEF is not found is placed
+# without its size, which shifts every mirrored macro by its height.
+lef_files = [found["tech_lef"], found["cell_lef"]] + found["sram_lefs"].split()
+missing = [path for path in lef_files if not os.path.isfile(path)]
+if missing:
+    sys.exit(f"gds: no LEF file {missing[0]}")
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lef_files]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
