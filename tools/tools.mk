@@ -1,4 +1,4 @@
-THREADS ?= 4
+THREADS ?= 8
 SYNTH_TOOL ?= gatesyn
 LAYOUT_TOOL ?= laypnr
 PICTURE_TOOL ?= openroad
