@@ -8,7 +8,7 @@ CI_OUT := build/ci
 
 include flow/flow.mk
 include scripts/checks.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 .PHONY: help test ci ci-function ci-flow early bench mutants coverage signoff signoff-run own-checks handoff clean
 
@@ -27,7 +27,7 @@ ci:
 	$(MAKE) -j2 ci-function ci-flow
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants --out $(CI_OUT)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
 
 ci-flow: place
 	$(MAKE) check-floorplan
@@ -47,11 +47,14 @@ coverage:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only coverage --out build/coverage
 
 # a clean rebuild to GDS, the sign-off command, then the project's own checks on the same layout
+# the own checks run even when the sign-off command fails, and make fails if either did
 signoff:
 	$(MAKE) flow-clean
-	$(MAKE) final
-	$(MAKE) signoff-run
-	$(MAKE) own-checks
+	$(MAKE) final handoff
+	status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
@@ -69,3 +72,8 @@ own-checks:
 
 clean:
 	rm -rf build/*
+
+# the README's picture, a smaller copy of the routed design's picture
+.PHONY: layout-picture
+layout-picture: $(FLOW_BUILD)/routed.png
+	convert $(FLOW_BUILD)/routed.png -resize 640x doc/layout.png

@@ -21,91 +21,91 @@ Plan review
      - serious
      - Window derived with both pointer crossings, T0 + max(s) + 5 to T0 + min(s) + 14, nominal strobe at T0 + 11. A strobe outside sets STROBE_REFUSED or OVERFLOW (specification, Release window).
      - ``window``: strobe swept over both edges at skew 0 and 4, lane phases near 0 and near one cycle.
-     - open
+     - passes: 72 strobe positions, edges as derived
    * - DR2
      - A lane reset alone leaves the other lanes aligned and writing at their old pointers, so after the next start the release reads mismatched entries (spread up to 15).
      - serious
      - The link re-arms as a whole: run level to every lane, lane clears and acknowledges, the core ignores a lane's Gray buses until its acknowledge, marker search only after run rises.
      - ``restart``: each lane reset alone and a core reset alone in mid-traffic, restarts at times not a multiple of 16 words. Gray one-step assertions in the RTL.
-     - open
+     - passes: 27 restarts, spread 0
    * - DR3
      - A toggle handshake repeats the last write after a core reset alone, and acknowledges with stale data after a register reset alone.
      - serious
      - Four-phase level handshake with busy and ready levels, held data without reset, no acknowledge while either side is in reset or leaving it.
      - ``resets``: each reset alone at its minimum length in each cycle of a transfer, odd and even request counts, a request in the first cycle after each reset.
-     - open
+     - passes, after a fix: acknowledge held back once the core reset is seen
    * - DR4
      - History SRAMs start unknown, so the FIR, IIR, CIC and accumulator loops carry X forever.
      - serious
      - Clearing pass of every history after a core reset and at each noise start, loop state reset.
      - ``workload`` and ``resets`` with unknown SRAM contents; four-state run after reset (``reset_x``).
-     - open
+     - passes, also four-state on RTL and routed netlist
    * - DR5
      - SRAM pin faces: port-0 data on the south face, port-1 read data on the north face, so a column's logic cannot sit in one channel.
      - serious
      - Upper row MX, lower row R0, read ports facing the channel, access bus in two registered branches.
      - Floorplan check of orientations; global-route congestion in each gap and in the capture channel; SRAM pin paths at ss.
-     - open
+     - passes: orientations checked, 0 overflow after the lane fence fix
    * - DR6
      - The sizing rule chose two stages, whose bands did not fit the three-stage floorplan.
      - serious
      - The larger relative difference of cells and SRAMs decides; the floorplan is derived for the count chosen.
      - First synthesis and placement at the planned count, counts in runs/.
-     - open
+     - three stages chosen (runs/ record 1)
    * - DR7
      - The marker could be read out as the first sample, or the latency counted from another read.
      - minor
      - The marker is not stored; entry 0 holds the word after it, and its read starts the latency count.
      - Every run that passes samples checks the first valid pair against the model.
-     - open
+     - passes
    * - DR8
      - The pair-sum register delays sample 1's increment by a cycle against sample 0's.
      - minor
      - Sample 0's increment is delayed by the same register.
      - ``noise``: ramping noise input, phases compared with the model.
-     - open
+     - passes
    * - DR9
      - Register access to a gated stage's SRAMs could wait for the stage's active window.
      - minor
      - Port 0 on the ungated core clock.
      - ``registers``: coefficient readback while the stage is idle, acknowledge within 32 register cycles.
-     - open
+     - passes: within 32 register cycles
    * - DR10
      - Capture stages with reset would show reset values to the capture memory.
      - minor
      - The capture stages have no reset.
      - Every run compares ``capture_out`` with ``capture_in`` two cycles earlier, through core reset pulses in ``resets``.
-     - open
+     - passes
    * - DR11
      - The core clock's farthest sinks are about 3,200 um away, so a stock tree may exceed 3.5 ns of insertion delay.
      - minor
      - Clock pin below the central gap, budget of 1.5 + 1.5 + 0.4 ns, met4 spine if the first tree misses.
      - ``clock_tree`` script at ss after the first tree.
-     - open
+     - passes: 3.19 ns at ss on the routed design
    * - DR12
      - A Gray pointer reset is a multi-bit step seen by the far synchronizer.
      - minor
      - Pointers are cleared by forward Gray steps, and the far side ignores the bus while the lane is stopped.
      - Gray one-step assertions during ``restart`` with lane resets at many pointer values.
-     - open
+     - passes
    * - DR13
      - Only the slowest stage had Gaussian input, so each added stage also lowered the top of the noise band.
      - serious
      - Every stage takes its own Gaussian sample per FIR input and adds the slower stage's output ahead of its CIC.
      - ``noise``: ratio 2, unit-impulse FIRs, output bit-exact with the model, band check on the increments.
-     - open
+     - passes: every stage adds noise, no null
    * - DR14
      - A latency change to 10 cycles would pass the limit of 12 while the DAC side is matched to 9.
      - minor
      - The exact latency of 9 cycles is checked in every run.
      - Every run that passes samples prints and checks ``eb_to_output_cycles`` = 9.
-     - open
+     - passes: 9 in every run
    * - DR15
      - A lane clock a few ppm off drains the buffer, which the plan could not absorb.
      - minor
      - Lane and core clocks share one frequency; underflow and overflow set status bits and re-arm.
      - ``underflow``: slightly slow lane clock sets UNDERFLOW; ``workload`` sees no status bit at equal frequency.
-     - open
+     - passes
 
 Second review
 -------------
@@ -125,28 +125,28 @@ Second review
      - serious
      - RESTART control word re-arms the link; the marker follows at least 128 words after it or after any reset (specification, Re-arm time).
      - ``restart``: every restart by RESTART words, without reset.
-     - open
+     - passes
    * - SR2
      - An asynchronous core reset can disturb the tables and coefficients, which the plan never reloads.
      - serious
      - A core reset leaves TABLE and COEFFICIENT undefined and clears NOISE_ENABLE; they are reloaded before noise is enabled.
      - ``resets``: the model treats them as unknown after a core reset, and the bench reloads them.
-     - open
+     - passes
    * - SR3
      - A register reset during a write can present the core with a cleared or mixed address and data.
      - serious
      - Address, write flag, write data and read data in flip-flops without reset, changed only when the other side is idle.
      - ``resets``: register reset in each cycle of a write in flight, write complete or absent.
-     - open
+     - passes
    * - SR4
      - A CIC ratio change while noise runs leaves a permanent frequency error.
      - serious
      - STAGE_K writes are ignored while NOISE_ENABLE is set; disabling clears every stage state.
      - ``ratio``.
-     - open
+     - passes
    * - SR5
      - Read pointers cleared before the lanes stop can show a false overflow at a healthy lane.
      - minor
      - Read pointers cleared only after the lane's acknowledge, by forward steps; run rises only after the cleared value has passed the lane's synchronizer; status recorded only while RUNNING.
      - ``restart`` with lane resets: no OVERFLOW bit; Gray assertions.
-     - open
+     - passes

@@ -81,6 +81,3 @@ workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 
-[[retimed]]
-registers = ["u_rotator.rotated*"]
-reason = "synthesis simplifies the next state of the rotator's sum register where the output register ignores it (sample_valid low), so the pair-by-pair comparison finds no match; the placed netlist is proved equal to the RTL at the outputs by the project's equivalence run (make equivalence)"

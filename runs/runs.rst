@@ -1,0 +1,19 @@
+Layout runs
+===========
+
+One row per run that decided something. WNS and TNS are setup figures at ss_100C_1v60 and hold the smallest hold slack, over func and shift, from the flow's own timing unless marked (s) for the sign-off command's. Overflow is global-route overflow, DRC the router's violations and, where named, the sign-off DRC deck. Area is the count of placed cells without taps and fill, with the utilization as the plan defines it. Runs 3 to 8 were made in a separate build folder from the scripts as they then were; runs 9 and 10 are the project's own build. Each record named in the last column is a file of this folder.
+
+===  =====================================  ======================  =========  ========  ==========  ============  ===============  ===================  ======
+run  what changed                           stage reached           WNS (ns)   TNS (ns)  hold (ns)   overflow      DRC              area                 record
+===  =====================================  ======================  =========  ========  ==========  ============  ===============  ===================  ======
+1    first placement at 13.02 ns            placement               -2.08      -16.25    not timed   not routed    not routed       37,367 cells, 46.8%  2
+2    synthesis margin, FIR result register  placement               +0.66      0         not timed   not routed    not routed       40,322 cells, 46.6%  2
+3    clock trees, fences of flops only      global route (stopped)  +0.31      0         +0.10       4,296 tracks  not reached      not measured         3
+4    loose guide regions                    detailed route          +0.22      0         +0.03       1,630 edges   0                not measured         3
+5    default tree leaves                    GDS                     +1.14      0         +0.07       0             0                not measured         4
+6    fences with gates, 16-flop leaves      GDS                     +1.31      0         -0.94 (s)   0             0                not measured         4
+7    test clock taps on the core trunk      GDS                     +1.32 (s)  0         -0.054 (s)  0             0                not measured         4
+8    clock repeaters, slew margin, ECO      GDS                     +2.04 (s)  0         +0.088 (s)  0             0, deck 0 (s)    45,569 cells, 47.2%  4
+9    main build, first whole sign-off run   GDS                     +2.01 (s)  0         +0.10 (s)   0             0, deck stopped  45,558 cells, 47.6%  5
+10   GDS stream with full LEF paths         GDS                     +2.01 (s)  0         +0.10 (s)   0             0, deck 0 (s)    45,558 cells, 47.6%  6
+===  =====================================  ======================  =========  ========  ==========  ============  ===============  ===================  ======
