@@ -17,3 +17,5 @@ run  what changed                           stage reached           WNS (ns)   T
 9    main build, first whole sign-off run   GDS                     +2.01 (s)  0         +0.10 (s)   0             0, deck stopped  45,558 cells, 47.6%  5
 10   GDS stream with full LEF paths         GDS                     +2.01 (s)  0         +0.10 (s)   0             0, deck 0 (s)    45,558 cells, 47.6%  6
 ===  =====================================  ======================  =========  ========  ==========  ============  ===============  ===================  ======
+
+``runs/signoff.csv`` is generated: the sign-off command writes it with ``--record``. It holds the main figures of run 10's layout, recorded by a run of the timing, layout, power and bench checks on that layout after the whole run, and the sign-off check ``record`` holds later runs to it within 2%.

@@ -37,7 +37,7 @@ Figures from the sign-off run and the project's own checks on the layout of run 
 The design is **not signed off**. The last whole sign-off run (run 10 in runs/runs.rst, commit `9e7e1ac`) passed 28 checks and gave SIGNOFF FAIL on two:
 
 - `rtl`: 32 bits of the rotator's sum register differ from the RTL only for product values that no input produces, because synthesis narrowed the sums to the reachable range. The project's equivalence run proves the placed netlist equal to the RTL at every output, and the testbench passes on the synthesized and routed netlists. The item stands in [signoff/pending](signoff/pending).
-- `record`: the run had no recorded figures yet. They were recorded after it (`runs/signoff.csv`).
+- `record`: the run had no recorded figures yet. They were recorded after it on the same layout (`runs/signoff.csv`), and no whole run has been made with them since.
 
 Every project check passed on the same layout: floorplan, Gray buses, clock trees, scan shift and four-state reset. The locked limits set the planned size to 72,000 cells, twice the specification's 36,000 for one copy; this is listed in signoff/pending as well.
 
