@@ -8,16 +8,16 @@ Hand-off views
 
 ``make handoff`` rebuilds every view from the checkout into ``build/iqi/handoff``.
 
-=====================  ===============================  ==================================================
-view                   file                             notes
-=====================  ===============================  ==================================================
-layout                 ``iqi.gds``                      SRAM layouts merged, pin shapes on datatypes 16 and 20
-abstract               ``iqi.lef``                      pins on met2 and met3, obstruction on met1 to met4, supply pins on met5
-netlist                ``iqi.v``                        routed netlist with scan, without fill and taps
-timing views           ``iqi_CORNER.lib``               one per corner, each written in a session with that corner alone
-parasitics             ``iqi_CORNER.spef``              one per corner
-constraints            ``iqi_func.sdc``, ``iqi_shift.sdc``  the block's own constraints by mode
-=====================  ===============================  ==================================================
+============  ===================================  =======================================================================
+view          file                                 notes
+============  ===================================  =======================================================================
+layout        ``iqi.gds``                          SRAM layouts merged, pin shapes on datatypes 16 and 20
+abstract      ``iqi.lef``                          pins on met2 and met3, obstruction on met1 to met4, supply pins on met5
+netlist       ``iqi.v``                            routed netlist with scan, without fill and taps
+timing views  ``iqi_CORNER.lib``                   one per corner, each written in a session with that corner alone
+parasitics    ``iqi_CORNER.spef``                  one per corner
+constraints   ``iqi_func.sdc``, ``iqi_shift.sdc``  the block's own constraints by mode
+============  ===================================  =======================================================================
 
 The SRAM macros have a typical-corner Liberty view only. Every figure of the timing views that passes through an SRAM is an estimate, and the constraints derate those macros by 10% instead of 5%.
 
@@ -31,13 +31,13 @@ The block uses met1 to met4 for signals. The chip's routing may cross it on met5
 Clocks
 ------
 
-=============  ========  ========================================================================
+=============  ========  ====================================================================
 clock          period    notes
-=============  ========  ========================================================================
+=============  ========  ====================================================================
 ``core_clk``   13.02 ns  from the sample-clock tree; insertion delay budget 3.5 ns at ss
 ``lane_clkN``  13.02 ns  recovered clock of lane N, same frequency as ``core_clk``, any phase
 ``reg_clk``    20 ns     asynchronous
-=============  ========  ========================================================================
+=============  ========  ====================================================================
 
 In test mode (``test_mode`` = 1) every domain runs on ``core_clk``, which then carries the 50 ns test clock.
 

@@ -8,33 +8,33 @@ Numbers are decimal unless written as hexadecimal (``0x``). A core edge is a ris
 Ports
 -----
 
-=================  ===  =====  =====  ===========  =====================================================
-port               dir  width  edge   clock        use
-=================  ===  =====  =====  ===========  =====================================================
-``core_clk``       in   1      south               core clock, 76.8 MHz
-``core_rst_n``     in   1      south               core reset, active low, asynchronous assertion
-``lane_clkN``      in   1      west                recovered clock of lane N (N = 0 to 3), 76.8 MHz
-``lane_rst_nN``    in   1      west                reset of lane N, active low
-``lane_dataN``     in   16     west   lane_clkN    decoded word of lane N
-``lane_ctrlN``     in   2      west   lane_clkN    control-character flags of lane N
-``release_strobe`` in   1      west   core_clk     link release strobe
-``sample_data``    out  64     east   core_clk     sample pair
-``sample_valid``   out  1      east   core_clk     sample pair valid
-``reg_clk``        in   1      north               register port clock, 50 MHz
-``reg_rst_n``      in   1      north               register port reset, active low
-``reg_req``        in   1      north  reg_clk      request
-``reg_write``      in   1      north  reg_clk      1 for a write, 0 for a read
-``reg_addr``       in   12     north  reg_clk      word address
-``reg_wdata``      in   32     north  reg_clk      write data
-``reg_ack``        out  1      north  reg_clk      acknowledge, one cycle per transfer
-``reg_rdata``      out  32     north  reg_clk      read data
-``capture_in``     in   144    south  core_clk     capture bus from the loopback receiver
-``capture_out``    out  144    north  core_clk     capture bus to the capture memory
-``test_mode``      in   1      south               0 in operation
-``scan_en``        in   1      south  core_clk     scan shift enable, 0 in operation
-``scan_in``        in   8      south  core_clk     scan chain inputs
-``scan_out``       out  8      south  core_clk     scan chain outputs
-=================  ===  =====  =====  ===========  =====================================================
+==================  ===  =====  =====  =========  ================================================
+port                dir  width  edge   clock      use
+==================  ===  =====  =====  =========  ================================================
+``core_clk``        in   1      south  -          core clock, 76.8 MHz
+``core_rst_n``      in   1      south  -          core reset, active low, asynchronous assertion
+``lane_clkN``       in   1      west   -          recovered clock of lane N (N = 0 to 3), 76.8 MHz
+``lane_rst_nN``     in   1      west   -          reset of lane N, active low
+``lane_dataN``      in   16     west   lane_clkN  decoded word of lane N
+``lane_ctrlN``      in   2      west   lane_clkN  control-character flags of lane N
+``release_strobe``  in   1      west   core_clk   link release strobe
+``sample_data``     out  64     east   core_clk   sample pair
+``sample_valid``    out  1      east   core_clk   sample pair valid
+``reg_clk``         in   1      north  -          register port clock, 50 MHz
+``reg_rst_n``       in   1      north  -          register port reset, active low
+``reg_req``         in   1      north  reg_clk    request
+``reg_write``       in   1      north  reg_clk    1 for a write, 0 for a read
+``reg_addr``        in   12     north  reg_clk    word address
+``reg_wdata``       in   32     north  reg_clk    write data
+``reg_ack``         out  1      north  reg_clk    acknowledge, one cycle per transfer
+``reg_rdata``       out  32     north  reg_clk    read data
+``capture_in``      in   144    south  core_clk   capture bus from the loopback receiver
+``capture_out``     out  144    north  core_clk   capture bus to the capture memory
+``test_mode``       in   1      south  -          0 in operation
+``scan_en``         in   1      south  core_clk   scan shift enable, 0 in operation
+``scan_in``         in   8      south  core_clk   scan chain inputs
+``scan_out``        out  8      south  core_clk   scan chain outputs
+==================  ===  =====  =====  =========  ================================================
 
 ``lane_clk0`` to ``lane_clk3`` and ``core_clk`` are derived from one reference, so they have exactly the same frequency and an arbitrary, fixed phase. A lane clock whose frequency differs from the core clock empties or fills its buffer and sets the underflow or overflow status bit.
 
@@ -51,13 +51,13 @@ Lane word format
 
 Each lane delivers one 16-bit word per lane clock. ``lane_ctrlN[1]`` flags the upper byte (``lane_dataN[15:8]``) as a control character and ``lane_ctrlN[0]`` the lower byte. A data word has ``lane_ctrlN`` = 0. Three control words are defined, each with ``lane_ctrlN`` = 3.
 
-==========  ==============  ============================================
-word        ``lane_dataN``  meaning
-==========  ==============  ============================================
-IDLE        ``0x1C1C``      K28.0 K28.0, fill before a marker
-MARKER      ``0xBCBC``      K28.5 K28.5, alignment marker
-RESTART     ``0x3C3C``      K28.1 K28.1, request to re-arm the link
-==========  ==============  ============================================
+=======  ==============  =======================================
+word     ``lane_dataN``  meaning
+=======  ==============  =======================================
+IDLE     ``0x1C1C``      K28.0 K28.0, fill before a marker
+MARKER   ``0xBCBC``      K28.5 K28.5, alignment marker
+RESTART  ``0x3C3C``      K28.1 K28.1, request to re-arm the link
+=======  ==============  =======================================
 
 Lane-to-sample mapping
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -121,39 +121,39 @@ A core reset reaches the register side at once. No acknowledge rises after ``cor
 Register map
 ~~~~~~~~~~~~
 
-=================  ==========================  ======  ==============  ==========================================
-address            register                    access  reset           fields
-=================  ==========================  ======  ==============  ==========================================
-``0x000``          ID                          RO      ``0x4951010S``  S = number of noise stages
-``0x001``          CONTROL                     RW      0               [0] NOISE_ENABLE, [1] OFFSET_BINARY
-``0x002``          STATUS                      RW1C    0               see below
-``0x004``          MATRIX_I                    RW      ``0x00004000``  [15:0] GAIN_II, [31:16] GAIN_IQ
-``0x005``          MATRIX_Q                    RW      ``0x40000000``  [15:0] GAIN_QI, [31:16] GAIN_QQ
-``0x006``          OFFSET                      RW      0               [15:0] OFFSET_I, [31:16] OFFSET_Q
-``0x008``          FREQUENCY                   RW      0               [31:0] phase step per sample
-``0x009``          NOISE_SHIFT                 RW      0               [3:0] left shift of the noise increment
-``0x00A``          NOISE_SEED                  RW      1               [31:0] seed of the uniform generator
-``0x010 + K``      STAGE_K                     RW      ``0x30``        [3:0] IIR_SHIFT, [5:4] RATIO (K >= 1)
-``0x400-0x7FF``    TABLE                       RW      unknown         entry i at ``0x400 + i``
-``0x800 + 0x200K`` COEFFICIENT of stage K      RW      unknown         256 words, tap j at offset j
-``0x900 + 0x200K`` HISTORY of stage K          RO      zero            256 words, word j at offset j
-=================  ==========================  ======  ==============  ==========================================
+==================  ======================  ======  ==============  =======================================
+address             register                access  reset           fields
+==================  ======================  ======  ==============  =======================================
+``0x000``           ID                      RO      ``0x4951010S``  S = number of noise stages
+``0x001``           CONTROL                 RW      0               [0] NOISE_ENABLE, [1] OFFSET_BINARY
+``0x002``           STATUS                  RW1C    0               see below
+``0x004``           MATRIX_I                RW      ``0x00004000``  [15:0] GAIN_II, [31:16] GAIN_IQ
+``0x005``           MATRIX_Q                RW      ``0x40000000``  [15:0] GAIN_QI, [31:16] GAIN_QQ
+``0x006``           OFFSET                  RW      0               [15:0] OFFSET_I, [31:16] OFFSET_Q
+``0x008``           FREQUENCY               RW      0               [31:0] phase step per sample
+``0x009``           NOISE_SHIFT             RW      0               [3:0] left shift of the noise increment
+``0x00A``           NOISE_SEED              RW      1               [31:0] seed of the uniform generator
+``0x010 + K``       STAGE_K                 RW      ``0x30``        [3:0] IIR_SHIFT, [5:4] RATIO (K >= 1)
+``0x400-0x7FF``     TABLE                   RW      unknown         entry i at ``0x400 + i``
+``0x800 + 0x200K``  COEFFICIENT of stage K  RW      unknown         256 words, tap j at offset j
+``0x900 + 0x200K``  HISTORY of stage K      RO      zero            256 words, word j at offset j
+==================  ======================  ======  ==============  =======================================
 
 Bits that no field names read as 0 and ignore writes. STAGE_0 has no RATIO field (bits 5:4 read 0, reset value ``0x00``). Writes to STAGE_K are ignored while ``CONTROL.NOISE_ENABLE`` is set, so a ratio or corner changes only while the noise path is stopped and cleared.
 
 STATUS
 ~~~~~~
 
-=======  ===================  ======  ===============================================================
-bits     field                access  meaning
-=======  ===================  ======  ===============================================================
-0        STROBE_REFUSED       RW1C    a strobe came while the link was not ARMED or a buffer was empty
-7:4      LOST                 RW1C    lane N lost alignment while the link was running (RESTART or lane reset)
-11:8     OVERFLOW             RW1C    lane N's buffer overflowed
-15:12    UNDERFLOW            RW1C    lane N's buffer was empty at a read
-19:16    ALIGNED              RO      lane N is aligned now
-21:20    LINK_STATE           RO      0 STOP, 1 ARM, 2 ARMED, 3 RUNNING
-=======  ===================  ======  ===============================================================
+=====  ==============  ======  ========================================================================
+bits   field           access  meaning
+=====  ==============  ======  ========================================================================
+0      STROBE_REFUSED  RW1C    a strobe came while the link was not ARMED or a buffer was empty
+7:4    LOST            RW1C    lane N lost alignment while the link was running (RESTART or lane reset)
+11:8   OVERFLOW        RW1C    lane N's buffer overflowed
+15:12  UNDERFLOW       RW1C    lane N's buffer was empty at a read
+19:16  ALIGNED         RO      lane N is aligned now
+21:20  LINK_STATE      RO      0 STOP, 1 ARM, 2 ARMED, 3 RUNNING
+=====  ==============  ======  ========================================================================
 
 Writing 1 to a RW1C bit clears it. A bit that is set by an event in the same core cycle as the clearing write stays set. When the link leaves RUNNING, one cause is recorded for the whole link: LOST for every lane that lost alignment or was reset, otherwise OVERFLOW for the lanes that overflowed, otherwise UNDERFLOW for the lanes found empty.
 
@@ -233,34 +233,31 @@ TABLE and COEFFICIENT words must be written through the register port after ever
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-==========================================================  ===========================================================
-case                                                        outcome
-==========================================================  ===========================================================
-TABLE or COEFFICIENT write while the noise path runs        Each read by the noise path returns either the old or the new word (the order is free). The noise run is then not repeatable. Load before enabling.
-noise-path read and register write of the same word in      The noise path reads the new word.
-one core cycle
-HISTORY read and the stage's own history write in one       The history write goes first, and the read returns the new word.
-core cycle
-HISTORY read during a clearing pass                         Waits for the end of the pass, then returns 0.
-writes to MATRIX_I, MATRIX_Q, OFFSET, FREQUENCY,             Each takes effect whole from one pair on, in the order written. Which pair is first is free.
-NOISE_SHIFT while samples flow
-write to STAGE_K while NOISE_ENABLE is set                  Ignored.
-clearing NOISE_ENABLE while noise runs                      Noise stops at once, every stage state is cleared, n0 = n1 = 0 from then on.
-STATUS clear and a new event in one core cycle              The bit stays set.
-==========================================================  ===========================================================
+===============================================================================  ===================================================================================================================================================
+case                                                                             outcome
+===============================================================================  ===================================================================================================================================================
+TABLE or COEFFICIENT write while the noise path runs                             Each read by the noise path returns either the old or the new word (the order is free). The noise run is then not repeatable. Load before enabling.
+noise-path read and register write of the same word in one core cycle            The noise path reads the new word.
+HISTORY read and the stage's own history write in one core cycle                 The history write goes first, and the read returns the new word.
+HISTORY read during a clearing pass                                              Waits for the end of the pass, then returns 0.
+writes to MATRIX_I, MATRIX_Q, OFFSET, FREQUENCY, NOISE_SHIFT while samples flow  Each takes effect whole from one pair on, in the order written. Which pair is first is free.
+write to STAGE_K while NOISE_ENABLE is set                                       Ignored.
+clearing NOISE_ENABLE while noise runs                                           Noise stops at once, every stage state is cleared, n0 = n1 = 0 from then on.
+STATUS clear and a new event in one core cycle                                   The bit stays set.
+===============================================================================  ===================================================================================================================================================
 
 Resets
 ------
 
 Each reset is asserted asynchronously and released through a reset synchronizer in its own domain, which adds two cycles of that domain's clock.
 
-==================  ================  ======================================================================================
-reset               minimum length    effect of this reset alone
-==================  ================  ======================================================================================
-``core_rst_n``      16 core cycles    Every core register to its reset value, status cleared, link to STOP, noise disabled. ``sample_valid`` and ``sample_data`` are 0. TABLE and COEFFICIENT contents are undefined and must be reloaded. The history is cleared in the 256 cycles after the reset ends. A register transfer in flight waits and is carried out once after the reset (acknowledged once). The lanes stop and the link must be started again. The capture bus is not affected.
-``lane_rst_nN``     8 lane cycles     Lane N stops writing, loses alignment and clears its pointers. If the link was running, ``STATUS.LOST[N]`` is set and the link re-arms. The other lanes stop with it. The link must be started again.
-``reg_rst_n``       8 reg cycles      ``reg_ack`` and ``reg_rdata`` are 0. A transfer in flight is abandoned: a write is carried out completely with the address and data requested, or not at all. No core register changes otherwise. Sample output and link are not affected.
-==================  ================  ======================================================================================
+===============  ==============  ========================================================================================================================================================================================================================================================================================================================================================================================================================================================
+reset            minimum length  effect of this reset alone
+===============  ==============  ========================================================================================================================================================================================================================================================================================================================================================================================================================================================
+``core_rst_n``   16 core cycles  Every core register to its reset value, status cleared, link to STOP, noise disabled. ``sample_valid`` and ``sample_data`` are 0. TABLE and COEFFICIENT contents are undefined and must be reloaded. The history is cleared in the 256 cycles after the reset ends. A register transfer in flight waits and is carried out once after the reset (acknowledged once). The lanes stop and the link must be started again. The capture bus is not affected.
+``lane_rst_nN``  8 lane cycles   Lane N stops writing, loses alignment and clears its pointers. If the link was running, ``STATUS.LOST[N]`` is set and the link re-arms. The other lanes stop with it. The link must be started again.
+``reg_rst_n``    8 reg cycles    ``reg_ack`` and ``reg_rdata`` are 0. A transfer in flight is abandoned: a write is carried out completely with the address and data requested, or not at all. No core register changes otherwise. Sample output and link are not affected.
+===============  ==============  ========================================================================================================================================================================================================================================================================================================================================================================================================================================================
 
 The minimum lengths cover the reset synchronizer and the synchronizer that tells the other side of each handshake about the reset. Resets may overlap in any order.
 

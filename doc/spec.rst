@@ -8,37 +8,37 @@ The behaviour at the ports and registers is defined in the Carvel-IQI interface 
 Units
 -----
 
-=============================  =========================  ===========================  =========================================================================
-instance                       module                     clock                        contents
-=============================  =========================  ===========================  =========================================================================
-``u_lane0`` .. ``u_lane3``     ``lane_receiver``          lane_clkN, core_clk          input register, marker search, 16 x 16-bit buffer in flip-flops, 5-bit Gray write and read pointers, synchronizers
-``u_deskew``                   ``deskew``                 core_clk                     link state machine, release, read enable, pointer clearing, lane-to-sample mapping
-``u_matrix``                   ``iq_matrix``              core_clk                     2x2 matrix and DC offset for two samples, 8 multipliers, saturation
-``u_rotator``                  ``rotator``                core_clk                     complex multiply of two samples by cosine and sine, 8 multipliers, rounding, output register
-``u_cordic0``, ``u_cordic1``   ``cordic``                 core_clk                     pipelined CORDIC, one per sample, off the sample path
-``u_phase``                    ``phase_accumulator``      core_clk                     increments, pair sum, wrapped 32-bit accumulator
-``u_noise_source``             ``noise_source``           core_clk                     frame timing, uniform generator, inverse-CDF table in two 512x32 SRAMs, interpolation
-``g_stage[K].u_stage``         ``noise_stage``            core_clk, gated              serial 256-tap FIR, IIR corner, CIC interpolator, two 256x32 SRAMs
-``u_registers``                ``register_block``         reg_clk, core_clk            register port handshake, control and status registers, SRAM access bus
-``u_capture_south``, ``_north`` ``capture_stage``         core_clk                     one 144-bit register each, no reset
-=============================  =========================  ===========================  =========================================================================
+===============================  =====================  ===================  ==================================================================================================================
+instance                         module                 clock                contents
+===============================  =====================  ===================  ==================================================================================================================
+``u_lane0`` .. ``u_lane3``       ``lane_receiver``      lane_clkN, core_clk  input register, marker search, 16 x 16-bit buffer in flip-flops, 5-bit Gray write and read pointers, synchronizers
+``u_deskew``                     ``deskew``             core_clk             link state machine, release, read enable, pointer clearing, lane-to-sample mapping
+``u_matrix``                     ``iq_matrix``          core_clk             2x2 matrix and DC offset for two samples, 8 multipliers, saturation
+``u_rotator``                    ``rotator``            core_clk             complex multiply of two samples by cosine and sine, 8 multipliers, rounding, output register
+``u_cordic0``, ``u_cordic1``     ``cordic``             core_clk             pipelined CORDIC, one per sample, off the sample path
+``u_phase``                      ``phase_accumulator``  core_clk             increments, pair sum, wrapped 32-bit accumulator
+``u_noise_source``               ``noise_source``       core_clk             frame timing, uniform generator, inverse-CDF table in two 512x32 SRAMs, interpolation
+``g_stage[K].u_stage``           ``noise_stage``        core_clk, gated      serial 256-tap FIR, IIR corner, CIC interpolator, two 256x32 SRAMs
+``u_registers``                  ``register_block``     reg_clk, core_clk    register port handshake, control and status registers, SRAM access bus
+``u_capture_south``, ``_north``  ``capture_stage``      core_clk             one 144-bit register each, no reset
+===============================  =====================  ===================  ==================================================================================================================
 
 The noise stages are written ``u_stageK`` in this document. Their count is the parameter ``NOISE_STAGES`` (2 to 4). Kit cells named in the RTL stand only inside the wrappers ``sram_512x32``, ``sram_256x32``, ``clock_gate``, ``clock_mux``, while ``synchronizer`` and ``reset_synchronizer`` hold the two-flop chains that the crossing checks look for.
 
 Sample path
 -----------
 
-=======  ===========================================================  ===========
-cycle    stage                                                        unit
-=======  ===========================================================  ===========
-1        elastic-buffer read into the deskew register                 deskew
-2        lane-to-sample mapping, offset-binary conversion             deskew
-3 to 4   matrix products (two-stage multipliers)                      iq_matrix
-5        sums, rounding, DC offset, saturation                        iq_matrix
-6 to 7   rotation products (two-stage multipliers)                    rotator
-8        sums, rounding, saturation                                   rotator
-9        output register driving ``sample_data`` and ``sample_valid``  rotator
-=======  ===========================================================  ===========
+======  ============================================================  =========
+cycle   stage                                                         unit
+======  ============================================================  =========
+1       elastic-buffer read into the deskew register                  deskew
+2       lane-to-sample mapping, offset-binary conversion              deskew
+3 to 4  matrix products (two-stage multipliers)                       iq_matrix
+5       sums, rounding, DC offset, saturation                         iq_matrix
+6 to 7  rotation products (two-stage multipliers)                     rotator
+8       sums, rounding, saturation                                    rotator
+9       output register driving ``sample_data`` and ``sample_valid``  rotator
+======  ============================================================  =========
 
 The read at core edge S + 1 loads cycle 1, so the first pair leaves after edge S + 9. The elastic-buffer read to output latency is 9 core cycles, against the limit of 12. A later pipeline change must keep it at or below 12 and change this document, the interface document and the DAC-side figure together.
 
@@ -58,34 +58,34 @@ Phase accumulator
 
 The pair sum P = inc0 + inc1 and the delayed D = inc0 are registered outside the loop. The loop is one registered 32-bit add, A <= A + P. In the same edge the phase register takes phi0 = A + D. phi1 = A + P is the accumulator's next value, so the accumulator itself serves as the phase register of sample 1, and both samples use increments of the same pair. The CORDIC units take bits 31:16 of phi0 and phi1. P, D, A and phi0 have no reset: they are cleared while ``link_running`` is low, which the deskew unit holds low during a core reset, and A is also cleared at the release.
 
-The CORDIC keeps 18-bit x and y and a z that narrows with each iteration. The outputs never exceed 32767 in magnitude for any phase (the largest |x| or |y| is 131,067), so the final saturation of the interface document never acts and is not built.
+The CORDIC keeps 18-bit x and y and a z that narrows with each iteration. The outputs never exceed 32767 in magnitude for any phase (the largest magnitude of x or y is 131,067), so the final saturation of the interface document never acts and is not built.
 
 Lane receivers and link control
 -------------------------------
 
 Each lane receiver registers ``lane_dataN`` and ``lane_ctrlN`` at its lane clock. Marker search compares the registered word. Once the MARKER is seen, the next word is written into entry 0 and the write pointer advances by one Gray step per word. Every word after the MARKER is stored, control words and RESTART included, so writes stay continuous. One flip-flop drives ``run`` to all four lanes.
 
-=============  =================================================================================================
-lane state     behaviour
-=============  =================================================================================================
-STOPPED        Entered at lane reset and whenever the synchronized ``run`` is low. Writes nothing. Steps the write pointer forward one Gray code per lane cycle until it is 0, then raises ``ack``.
-SEARCH         ``run`` high: ``ack`` low, compares each word with MARKER.
-ALIGNED        Writes every word. ``aligned`` high. On RESTART goes to LOST. When the buffer is full, raises ``overflow`` and stops writing.
-LOST           ``aligned`` low. Keeps writing while the buffer is not full, without reporting overflow, so that the core sees the loss before the buffer runs dry.
-=============  =================================================================================================
+==========  ====================================================================================================================================================================================
+lane state  behaviour
+==========  ====================================================================================================================================================================================
+STOPPED     Entered at lane reset and whenever the synchronized ``run`` is low. Writes nothing. Steps the write pointer forward one Gray code per lane cycle until it is 0, then raises ``ack``.
+SEARCH      ``run`` high: ``ack`` low, compares each word with MARKER.
+ALIGNED     Writes every word. ``aligned`` high. On RESTART goes to LOST. When the buffer is full, raises ``overflow`` and stops writing.
+LOST        ``aligned`` low. Keeps writing while the buffer is not full, without reporting overflow, so that the core sees the loss before the buffer runs dry.
+==========  ====================================================================================================================================================================================
 
 The core side holds the read pointer, the read multiplexer and the synchronizers of the write pointer and of ``ack``, ``aligned`` and ``overflow``.
 
 Link state machine (``u_deskew``):
 
-=========  ==================================================================================================
-state      behaviour
-=========  ==================================================================================================
-STOP       ``run`` low to every lane. For each lane, once its synchronized ``ack`` is high, steps its read pointer forward one Gray code per cycle until it is 0. When every lane has acknowledged and every read pointer is 0, waits 8 core cycles, so that the cleared pointers have passed the lanes' synchronizers, then goes to ARM.
-ARM        ``run`` high. Waits until every ``ack`` is low, then goes to ARMED when every lane is aligned.
-ARMED      Waits for the strobe. Accepts it when every buffer is not empty, else refuses it.
-RUNNING    Reads one entry of every buffer per cycle.
-=========  ==================================================================================================
+=======  ==============================================================================================================================================================================================================================================================================================================================
+state    behaviour
+=======  ==============================================================================================================================================================================================================================================================================================================================
+STOP     ``run`` low to every lane. For each lane, once its synchronized ``ack`` is high, steps its read pointer forward one Gray code per cycle until it is 0. When every lane has acknowledged and every read pointer is 0, waits 8 core cycles, so that the cleared pointers have passed the lanes' synchronizers, then goes to ARM.
+ARM      ``run`` high. Waits until every ``ack`` is low, then goes to ARMED when every lane is aligned.
+ARMED    Waits for the strobe. Accepts it when every buffer is not empty, else refuses it.
+RUNNING  Reads one entry of every buffer per cycle.
+=======  ==============================================================================================================================================================================================================================================================================================================================
 
 From ARM, ARMED or RUNNING the machine returns to STOP when a lane's ``ack`` rises again (lane reset), when a lane is not aligned (RESTART or lane reset), when a lane reports overflow, or, in RUNNING, when a buffer is empty at a read. Only the cycle that leaves RUNNING sets the status bits, for the whole link at once: LOST for every lane that is not aligned or whose ``ack`` is high, otherwise OVERFLOW for the lanes that overflowed, otherwise UNDERFLOW for the empty lanes. A core reset enters STOP. In ARM a lane that is not yet aligned is normal. ARM stops on an ``ack`` that rises again after all were seen low, on an overflow, and on a buffer that fills while its lane is not aligned (a lane that aligned and then received RESTART before the others aligned). The read is suppressed in the cycle in which a fault is seen, so the last pair read is the last good one. The settle wait is 8 consecutive cycles with every ``ack`` high and every read pointer at 0. A lane raises ``ack`` one lane cycle after its write pointer reaches 0, and leaves STOPPED only when ``run`` is high.
 
@@ -142,43 +142,42 @@ A stage's port-1 side and FIR registers run on a clock gated by ``clock_gate``, 
 Memories
 --------
 
-===================================================  ======================================  ==========================================================  ==============
-instance                                             macro                                   port 0 (read and write)                                     port 1 (read)
-===================================================  ======================================  ==========================================================  ==============
-``u_noise_source/u_table_low``, ``u_table_high``     ``sky130_sram_2kbyte_1rw1r_32x512_8``   register load and readback                                  source lookup
-``u_stageK/u_history``                               ``sky130_sram_1kbyte_1rw1r_32x256_8``   clearing pass, history write (priority), register readback  FIR read
-``u_stageK/u_coefficients``                          ``sky130_sram_1kbyte_1rw1r_32x256_8``   register load and readback                                  FIR read
-===================================================  ======================================  ==========================================================  ==============
+================================================  =====================================  ==========================================================  =============
+instance                                          macro                                  port 0 (read and write)                                     port 1 (read)
+================================================  =====================================  ==========================================================  =============
+``u_noise_source/u_table_low``, ``u_table_high``  ``sky130_sram_2kbyte_1rw1r_32x512_8``  register load and readback                                  source lookup
+``u_stageK/u_history``                            ``sky130_sram_1kbyte_1rw1r_32x256_8``  clearing pass, history write (priority), register readback  FIR read
+``u_stageK/u_coefficients``                       ``sky130_sram_1kbyte_1rw1r_32x256_8``  register load and readback                                  FIR read
+================================================  =====================================  ==========================================================  =============
 
 The macros give read data after the falling edge and have a typical-corner Liberty view only, so every SRAM output is registered next to the macro, and every figure that depends on SRAM timing is an estimate. A port-1 read and a port-0 write of the same word in one cycle return the written word through a bypass in the wrapper. Chip selects are held inactive while ``scan_en`` is high. The macros' 0.04 ns slew limit on address and mask pins is met by no kit cell. It is listed in the sign-off configuration as a macro-pin case, and the SDC's own limit applies there.
 
 Clocks, resets and modes
 ------------------------
 
-=================================  ============  ========  =========================================================================
-clock                              source port   period    domain
-=================================  ============  ========  =========================================================================
-``core_clk``                       ``core_clk``  13.02 ns  deskew, datapath, noise path, capture stages, register core side
-``lane_clk0`` .. ``lane_clk3``     own port      13.02 ns  lane receiver write side, timed as asynchronous to every other clock
-``reg_clk``                        ``reg_clk``   20 ns     register port side, asynchronous
-=================================  ============  ========  =========================================================================
+==============================  ============  ========  ====================================================================
+clock                           source port   period    domain
+==============================  ============  ========  ====================================================================
+``core_clk``                    ``core_clk``  13.02 ns  deskew, datapath, noise path, capture stages, register core side
+``lane_clk0`` .. ``lane_clk3``  own port      13.02 ns  lane receiver write side, timed as asynchronous to every other clock
+``reg_clk``                     ``reg_clk``   20 ns     register port side, asynchronous
+==============================  ============  ========  ====================================================================
 
 Setup uncertainty is 0.4 ns and hold uncertainty 0.05 ns in both modes. Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0. Mode ``shift`` holds ``test_mode`` at 1 and runs one test clock, entered at ``core_clk`` with a 50 ns period. The clock multiplexers ``u_lane_clock_muxN`` and ``u_reg_clock_mux`` then put the test clock onto the lane and register domains, and the former crossings become single-clock paths that must meet hold. ``scan_en`` is a timed input in ``shift``.
 
 Crossings
 ---------
 
-==========================================================  ====================================  ===========================
-crossing                                                    scheme                                bound
-==========================================================  ====================================  ===========================
-Gray write pointer, lane to core, 5 bits per lane           two-flop synchronizer                 6.5 ns, bit skew 1.0 ns
-Gray read pointer, core to lane, 5 bits per lane            two-flop synchronizer                 6.5 ns, bit skew 1.0 ns
-buffer word, lane flip-flops to the deskew register         qualified by the synchronized pointer 6.5 ns
-``run``, core to lane, and ``ack``, ``aligned``,            two-flop synchronizer                 6.5 ns
-``overflow``, lane to core
-register request, acknowledge, busy and ready levels        four-phase handshake, held data       6.5 ns
-resets                                                      reset synchronizer                    6.5 ns
-==========================================================  ====================================  ===========================
+===========================================================================  =====================================  =======================
+crossing                                                                     scheme                                 bound
+===========================================================================  =====================================  =======================
+Gray write pointer, lane to core, 5 bits per lane                            two-flop synchronizer                  6.5 ns, bit skew 1.0 ns
+Gray read pointer, core to lane, 5 bits per lane                             two-flop synchronizer                  6.5 ns, bit skew 1.0 ns
+buffer word, lane flip-flops to the deskew register                          qualified by the synchronized pointer  6.5 ns
+``run``, core to lane, and ``ack``, ``aligned``, ``overflow``, lane to core  two-flop synchronizer                  6.5 ns
+register request, acknowledge, busy and ready levels                         four-phase handshake, held data        6.5 ns
+resets                                                                       reset synchronizer                     6.5 ns
+===========================================================================  =====================================  =======================
 
 Each bound is a ``set_max_delay`` with ``set_false_path -hold`` on the crossing alone. The eight Gray buses are reported by the project's own script at every corner of ``func``: the largest delay of each bit to its first synchronizer flop and the skew between the bits.
 
@@ -189,24 +188,24 @@ Utilization is the area of standard cells, taps and macros over the core area, a
 
 The core is arranged in three bands.
 
-==========  ===========  ======================================================================================================
-band        height       contents
-==========  ===========  ======================================================================================================
-south       about 719 um lane tiles at the west edge (lane 0 south), release logic east of them, the datapath, the accumulator, the CORDIC units and stage 0's full-rate CIC; the port-0 side of the lower macro row along its top
-SRAM field  955 um       columns from west to east: the two inverse-CDF tables, the capture channel, stage 2, stage 1, stage 0; each column's two macros face a logic channel that holds the column's logic
-north       about 271 um register port beside the capture channel, the port-0 side of the upper macro row, ``u_capture_north`` at the channel's top
-==========  ===========  ======================================================================================================
+==========  ============  =========================================================================================================================================================================================================
+band        height        contents
+==========  ============  =========================================================================================================================================================================================================
+south       about 719 um  lane tiles at the west edge (lane 0 south), release logic east of them, the datapath, the accumulator, the CORDIC units and stage 0's full-rate CIC; the port-0 side of the lower macro row along its top
+SRAM field  955 um        columns from west to east: the two inverse-CDF tables, the capture channel, stage 2, stage 1, stage 0; each column's two macros face a logic channel that holds the column's logic
+north       about 271 um  register port beside the capture channel, the port-0 side of the upper macro row, ``u_capture_north`` at the channel's top
+==========  ============  =========================================================================================================================================================================================================
 
 The SRAM field row is 683 + 3 x 480 = 2,123 um of macros, a capture channel of 150 um and two gaps between stage columns. The gaps take what is left of the core width after edge margins of about 20 um, 59 um at the present cell area, and the floorplan stops if they would fall below 40 um. Each SRAM's top edge lies 0.8 um above a multiple of 6.9 um, which lines the macro pins up with the routing grid. The macros are placed flush with the field's edges so that no row shorter than the tap distance is left beside them, and rows under 30 um at the macro edges are removed.
 
 The macro pins fix the orientations. Port 1 has its read data and clock on the macro's north face in R0, port 0 its data, mask and clock on the south face.
 
-==================================  ===========  =========================  ==============================
-row                                 orientation  faces the logic channel    faces outward
-==================================  ===========  =========================  ==============================
-upper (table high, history)         MX           port 1 read data           port 0, reached from the north band
-lower (table low, coefficients)     R0           port 1 read data           port 0, reached from the south band
-==================================  ===========  =========================  ==============================
+===============================  ===========  =======================  ===================================
+row                              orientation  faces the logic channel  faces outward
+===============================  ===========  =======================  ===================================
+upper (table high, history)      MX           port 1 read data         port 0, reached from the north band
+lower (table low, coefficients)  R0           port 1 read data         port 0, reached from the south band
+===============================  ===========  =======================  ===================================
 
 The capture channel runs north-south between the tables and stage 2, at the seam between the lane tiles and the rest of the datapath. It carries the 144 capture bits and the SRAM access bus vertically, and a partial placement blockage keeps its area for the capture stages and their repeaters. The gaps between stage columns carry soft blockages, so that global placement does not fill their mouths. The lane receivers are held in four fences at the west edge of the south band, the register port's reg_clk half in a fence in the north band beside the channel, and each capture stage in a fence within 90 um of its edge.
 
