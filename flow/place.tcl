@@ -33,6 +33,37 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 check_placement -verbose
 
+# repair's new cells join the supplies, then every supply pin must be on a supply net
+# and every macro inside the core and apart from the others
+global_connect
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {($kind eq "POWER" || $kind eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+    }
+  }
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro [$macro getName] lies outside the core"
+  }
+  foreach other $macros {
+    if {$other eq $macro} continue
+    set second [$other getBBox]
+    if {[$box xMin] < [$second xMax] && [$second xMin] < [$box xMax] && [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
+      error "macros [$macro getName] and [$other getName] overlap"
+    }
+  }
+}
+
 file mkdir $place_dir
 estimate_parasitics -placement
 report_design_area
