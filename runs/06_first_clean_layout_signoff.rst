@@ -5,7 +5,7 @@ Run 10 is ``make signoff`` from a clean build at commit 9e7e1ac: synthesis to GD
 
 Verdict: SIGNOFF FAIL, 28 checks passed, ``rtl`` and ``record`` failed, and ``frozen``, ``rebuilt``, ``levels`` and ``faults`` had nothing to judge. DRC found no marker and LVS passed with the GDS stream fixed (record 5). ``rtl`` stopped with an error because the rotator's sum register was listed as moved, while the check's random runs never move the sample output (record 5); the entry was taken out again and the item listed in signoff/pending. ``record`` needs runs/signoff.csv, which a run with ``--record`` wrote afterwards.
 
-Main figures, from the sign-off report and the project's checks (excerpts in ``runs/excerpts/run10_*.txt``):
+Main figures, from the sign-off report and the project's checks (excerpts in ``runs/excerpts/run10_*.txt, since replaced by the identical run12_*.txt``):
 
 ==================================  ==================================
 figure                              run 10

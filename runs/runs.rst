@@ -1,7 +1,7 @@
 Layout runs
 ===========
 
-One row per run that decided something. WNS and TNS are setup figures at ss_100C_1v60 and hold the smallest hold slack, over func and shift, from the flow's own timing unless marked (s) for the sign-off command's. Overflow is global-route overflow, DRC the router's violations and, where named, the sign-off DRC deck. Area is the count of placed cells without taps and fill, with the utilization as the plan defines it. Runs 3 to 8 were made in a separate build folder from the scripts as they then were; runs 9 and 10 are the project's own build. Each record named in the last column is a file of this folder.
+One row per run that decided something. WNS and TNS are setup figures at ss_100C_1v60 and hold the smallest hold slack, over func and shift, from the flow's own timing unless marked (s) for the sign-off command's. Overflow is global-route overflow, DRC the router's violations and, where named, the sign-off DRC deck. Area is the count of placed cells without taps and fill, with the utilization as the plan defines it. Runs 3 to 8 were made in a separate build folder from the scripts as they then were; runs 9, 10 and 12 are the project's own build. A whole run on run 10's layout with the figures recorded (run 11) was stopped during DRC to make run 12 on the final scripts, and decided nothing. Each record named in the last column is a file of this folder.
 
 ===  =====================================  ======================  =========  ========  ==========  ============  ===============  ===================  ======
 run  what changed                           stage reached           WNS (ns)   TNS (ns)  hold (ns)   overflow      DRC              area                 record
@@ -16,6 +16,7 @@ run  what changed                           stage reached           WNS (ns)   T
 8    clock repeaters, slew margin, ECO      GDS                     +2.04 (s)  0         +0.088 (s)  0             0, deck 0 (s)    45,569 cells, 47.2%  4
 9    main build, first whole sign-off run   GDS                     +2.01 (s)  0         +0.10 (s)   0             0, deck stopped  45,558 cells, 47.6%  5
 10   GDS stream with full LEF paths         GDS                     +2.01 (s)  0         +0.10 (s)   0             0, deck 0 (s)    45,558 cells, 47.6%  6
+12   placement supply and macro checks      GDS                     +2.01 (s)  0         +0.10 (s)   0             0, deck 0 (s)    45,558 cells, 47.6%  8
 ===  =====================================  ======================  =========  ========  ==========  ============  ===============  ===================  ======
 
-``runs/signoff.csv`` is generated: the sign-off command writes it with ``--record``. It holds the main figures of run 10's layout, recorded by a run of the timing, layout, power and bench checks on that layout after the whole run, and the sign-off check ``record`` holds later runs to it within 2%.
+``runs/signoff.csv`` is generated: the sign-off command writes it with ``--record``. It holds the main figures of run 10's layout, which run 12 reproduced, recorded by a run of the timing, layout, power and bench checks on that layout after the whole run, and the sign-off check ``record`` holds later runs to it within 2%.

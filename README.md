@@ -4,11 +4,11 @@ Carvel-IQI is the IQ impairment and phase-noise injector of a vector signal gene
 
 ![Routed layout](doc/layout.png)
 
-Routed layout of run 10 in runs/runs.rst (commit `9e7e1ac`): the SRAM columns (tables, capture channel, stages 2, 1, 0), the lane tiles at the west edge and the datapath in the south band. The picture is made by `make layout-picture` from the routed design.
+Routed layout of run 12 in runs/runs.rst (commit `e5697a8`): the SRAM columns (tables, capture channel, stages 2, 1, 0), the lane tiles at the west edge and the datapath in the south band. The picture is made by `make layout-picture` from the routed design.
 
 ## Targets and results
 
-Figures from the sign-off run and the project's own checks on the layout of run 10 in runs/runs.rst (commit `9e7e1ac`), unless the row says otherwise. Timing figures that pass through an SRAM rest on the macros' typical-only Liberty view and are estimates.
+Figures from the sign-off run and the project's own checks on the layout of run 12 in runs/runs.rst (commit `e5697a8`), unless the row says otherwise. Timing figures that pass through an SRAM rest on the macros' typical-only Liberty view and are estimates.
 
 | figure | target | measured | from |
 |---|---|---|---|
@@ -34,14 +34,13 @@ Figures from the sign-off run and the project's own checks on the layout of run 
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run (run 10 in runs/runs.rst, commit `9e7e1ac`) passed 28 checks and gave SIGNOFF FAIL on two:
+The design is **not signed off**. The last whole sign-off run (run 12 in runs/runs.rst, commit `e5697a8`, `make signoff` from a clean build) gave SIGNOFF OPEN: 29 checks passed, including DRC, LVS, timing in both modes at three corners and the record check, and one check is open:
 
-- `rtl`: 32 bits of the rotator's sum register differ from the RTL only for product values that no input produces, because synthesis narrowed the sums to the reachable range. The project's equivalence run proves the placed netlist equal to the RTL at every output, and the testbench passes on the synthesized and routed netlists. The item stands in [signoff/pending](signoff/pending).
-- `record`: the run had no recorded figures yet. They were recorded after it on the same layout (`runs/signoff.csv`), and no whole run has been made with them since.
+- `rtl`: 32 bits of the rotator's sum register differ from the RTL only for product values that no input produces, because synthesis narrowed the sums to the reachable range. Listing them as moved registers does not help, since the check's random runs never start the link. The project's equivalence run proves the placed netlist equal to the RTL at every output, and the testbench passes on the synthesized and routed netlists. The item stands in [signoff/pending](signoff/pending).
 
 Every project check passed on the same layout: floorplan, Gray buses, clock trees, scan shift and four-state reset. The locked limits set the planned size to 72,000 cells, twice the specification's 36,000 for one copy; this is listed in signoff/pending as well.
 
-The RTL is frozen at commit `9e7e1ac` (its last change was `3a7c340`). From here on an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit `9e7e1ac` (its last change was `3a7c340`); runs 10 and 12 are built from it. From here on an RTL change needs a reason from a report, a review or a failing test.
 
 Known weaknesses, none of them seen failing: a lane reset while RUNNING could report UNDERFLOW instead of LOST if metastability lets the empty buffer through one cycle before the lost alignment; the testbench never runs the block in test mode, which only the scan-shift and equivalence checks cover; the SRAM timing and power figures rest on the macros' typical-only views; the hand-off LEF and Liberty views have not been tried at a chip level.
 
