@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source scripts/layout.tcl
 
 set design_file [expr {[info exists env(CHECK_DEF)] ? $env(CHECK_DEF) : "$place_dir/$design.def"}]
 set sdc_file constraints/iqi_func.sdc
@@ -40,16 +41,7 @@ foreach path $inputs {
 }
 
 # design
-if {[file extension $design_file] eq ".odb"} {
-  read_db $design_file
-} else {
-  read_lef $tech_lef
-  read_lef $cell_lef
-  foreach lef $sram_lefs {
-    read_lef $lef
-  }
-  read_def $design_file
-}
+read_layout $design_file
 
 # The SRAMs have a typical view only, which serves every corner.
 define_corners {*}$corners

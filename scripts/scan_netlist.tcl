@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source scripts/layout.tcl
 source scripts/scan_trace.tcl
 
 set design_file [expr {[info exists env(CHECK_DB)] ? $env(CHECK_DB) : "$place_dir/$design.odb"}]
@@ -10,16 +11,7 @@ if {![file readable $design_file]} {
   error "scan netlist: cannot read $design_file"
 }
 
-if {[file extension $design_file] eq ".odb"} {
-  read_db $design_file
-} else {
-  read_lef $tech_lef
-  read_lef $cell_lef
-  foreach lef $sram_lefs {
-    read_lef $lef
-  }
-  read_def $design_file
-}
+read_layout $design_file
 read_liberty $slow_lib
 set block [ord::get_db_block]
 
