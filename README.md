@@ -8,29 +8,29 @@ Routed layout of run 12 in runs/runs.rst (commit `e5697a8`): the SRAM columns (t
 
 ## Targets and results
 
-Figures from the sign-off run and the project's own checks on the layout of run 12 in runs/runs.rst (commit `e5697a8`), unless the row says otherwise. Timing figures that pass through an SRAM rest on the macros' typical-only Liberty view and are estimates.
+Every figure comes from run 12 in runs/runs.rst (commit `e5697a8`, `make signoff` from a clean build): the sign-off run and the project's own checks on its layout. Timing figures that pass through an SRAM rest on the macros' typical-only Liberty view and are estimates.
 
-| figure | target | measured | from |
-|---|---|---|---|
-| setup slack, func and shift, ss, tt and ff, 5% OCV | at least 0 | +2.01 ns (func, ss_100C_1v60) | sign-off |
-| hold slack, func and shift, every corner | at least 0 | +0.102 ns (ff_n40C_1v95) | sign-off |
-| core_clk insertion delay and skew at ss | 3.5 ns, 0.6 ns | 3.19 ns, 0.33 ns | `check-clock-tree` |
-| lane clock insertion delay and skew at ss | 3.0 ns, 0.5 ns | 1.40 to 1.81 ns, at most 0.12 ns | `check-clock-tree` |
-| Gray buses: bit delay to the first synchronizer flop, bit skew | 6.5 ns, 1.0 ns | 2.20 ns, 0.84 ns (read pointers, ss) | `check-gray` |
-| samples per cycle, sustained | at least 2.0 | 2.0 | testbench `workload` |
-| elastic-buffer read to output | at most 12 (specified 9) | 9 in every run | testbench |
-| restart latency spread over link restarts | 0 over at least 20 | 0 over 27 | testbench `restart` |
-| static IR drop per rail, 5 mW per SRAM | at most 3% | 0.045% (0.82 mV), fed over the met5 pins | sign-off |
-| power, sustained workload at 13.02 ns | none | 127.6 mW, of which 60.1 mW in the SRAMs (estimate) | sign-off |
-| utilization at sizing (cells, taps, macros over the core) | 45% | 45.0% (47.6% routed) | `check-floorplan` |
-| outline east-west to north-south | 1.25 | 1.2500 (2,431 x 1,945 um core) | `check-floorplan` |
-| cells | about 36,000 | 36,748 synthesized, 40,322 placed and repaired, 45,558 routed | sign-off, run records |
-| DRC, LVS, antennas, router violations | none | none | sign-off |
-| lines, branches covered | 90% | 99.4%, 97.2% | sign-off |
-| mutants caught | 85% of 30, 70% of 20 | 90%, 85% | sign-off |
-| scan shift through eight chains | every bit | 8 chains of 886 to 887 flops, no mismatch | `check-scan` |
-| control outputs known after reset (four-state) | no X | none, RTL and routed netlist | `check-reset-x` |
-| RTL comparison of the final netlist | pass | 32 registers open, see Status | sign-off |
+| figure | target | measured | status | run (commit) and check |
+|---|---|---|---|---|
+| setup slack, func and shift, ss, tt and ff, 5% OCV | at least 0 | +2.01 ns (func, ss_100C_1v60) | met | run 12 (`e5697a8`), sign-off |
+| hold slack, func and shift, every corner | at least 0 | +0.102 ns (ff_n40C_1v95) | met | run 12 (`e5697a8`), sign-off |
+| core_clk insertion delay and skew at ss | 3.5 ns, 0.6 ns | 3.19 ns, 0.33 ns | met | run 12 (`e5697a8`), `check-clock-tree` |
+| lane clock insertion delay and skew at ss | 3.0 ns, 0.5 ns | 1.40 to 1.81 ns, at most 0.12 ns | met | run 12 (`e5697a8`), `check-clock-tree` |
+| Gray buses: bit delay to the first synchronizer flop, bit skew | 6.5 ns, 1.0 ns | 2.20 ns, 0.84 ns (read pointers, ss) | met | run 12 (`e5697a8`), `check-gray` |
+| samples per cycle, sustained | at least 2.0 | 2.0 | met | run 12 (`e5697a8`), sign-off bench check, testbench `workload` |
+| elastic-buffer read to output | at most 12 (specified 9) | 9 in every run | met | run 12 (`e5697a8`), sign-off bench check, testbench |
+| restart latency spread over link restarts | 0 over at least 20 | 0 over 27 | met | run 12 (`e5697a8`), sign-off bench check, testbench `restart` |
+| static IR drop per rail, 5 mW per SRAM | at most 3% | 0.045% (0.82 mV), fed over the met5 pins | met | run 12 (`e5697a8`), sign-off |
+| power, sustained workload at 13.02 ns | none | 127.6 mW, of which 60.1 mW in the SRAMs (estimate) | recorded | run 12 (`e5697a8`), sign-off |
+| utilization at sizing (cells, taps, macros over the core) | 45% | 45.0% (47.6% routed) | met | run 12 (`e5697a8`), `check-floorplan` |
+| outline east-west to north-south | 1.25 | 1.2500 (2,431 x 1,945 um core) | met | run 12 (`e5697a8`), `check-floorplan` |
+| cells | about 36,000 | 36,748 synthesized, 40,439 placed and repaired, 45,558 routed | 12% over at placement | run 12 (`e5697a8`), sign-off, cell count of the placed and routed databases |
+| DRC, LVS, antennas, router violations | none | none | met | run 12 (`e5697a8`), sign-off |
+| lines, branches covered | 90% | 99.4%, 97.2% | met | run 12 (`e5697a8`), sign-off |
+| mutants caught | 85% of 30, 70% of 20 | 90%, 85% | met | run 12 (`e5697a8`), sign-off |
+| scan shift through eight chains | every bit | 8 chains of 886 to 887 flops, no mismatch | met | run 12 (`e5697a8`), `check-scan` |
+| control outputs known after reset (four-state) | no X | none, RTL and routed netlist | met | run 12 (`e5697a8`), `check-reset-x` |
+| RTL comparison of the final netlist | pass | 32 registers open, see Status | open | run 12 (`e5697a8`), sign-off |
 
 ## Status
 
@@ -38,7 +38,7 @@ The design is **not signed off**. The last whole sign-off run (run 12 in runs/ru
 
 - `rtl`: 32 bits of the rotator's sum register differ from the RTL only for product values that no input produces, because synthesis narrowed the sums to the reachable range. Listing them as moved registers does not help, since the check's random runs never start the link. The project's equivalence run proves the placed netlist equal to the RTL at every output, and the testbench passes on the synthesized and routed netlists. The item stands in [signoff/pending](signoff/pending).
 
-Every project check passed on the same layout: floorplan, Gray buses, clock trees, scan shift and four-state reset. The locked limits set the planned size to 72,000 cells, twice the specification's 36,000 for one copy; this is listed in signoff/pending as well.
+The placed and repaired design has 40,439 cells, 12% above the planned 36,000; the plan's rule still picks three noise stages, since two or four stages miss the eight SRAMs by 25% (runs/01), and the design is neither padded nor cut to a count. Every project check passed on the same layout: floorplan, Gray buses, clock trees, scan shift and four-state reset. The locked limits set the planned size to 72,000 cells, twice the specification's 36,000 for one copy; this is listed in signoff/pending as well.
 
 The RTL is frozen at commit `9e7e1ac` (its last change was `3a7c340`); runs 10 and 12 are built from it. From here on an RTL change needs a reason from a report, a review or a failing test.
 
