@@ -142,3 +142,8 @@ max = 0
 [[goal]]
 figure = "bench_link_restarts"
 min = 20
+
+[[goal]]
+figure = "die_area_um2"
+min = 4740000
+max = 4930000
