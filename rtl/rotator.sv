@@ -38,38 +38,33 @@ module rotator (
     end
   end
 
-  // operands, products in the order I * c, Q * s, I * s, Q * c
-  logic signed [15:0] factor [2][4];
-  logic        [15:0] component [2][4];
-
-  always_comb begin
-    for (int sample = 0; sample < 2; sample++) begin
-      for (int k = 0; k < 4; k++) begin
-        component[sample][k] = pair_in[32 * sample + 16 * (k % 2) +: 16];
-      end
-    end
-    factor[0][0] = cosine0;
-    factor[0][1] = sine0;
-    factor[0][2] = sine0;
-    factor[0][3] = cosine0;
-    factor[1][0] = cosine1;
-    factor[1][1] = sine1;
-    factor[1][2] = sine1;
-    factor[1][3] = cosine1;
-  end
-
-  // two-stage multipliers, sample split into bytes
-  logic signed [23:0] partial_high [2][4];
-  logic signed [23:0] partial_low [2][4];
+  // products in the order I * c, Q * s, I * s, Q * c, one scope each, so that every
+  // register has a plain name
   logic signed [31:0] product [2][4];
 
-  always_ff @(posedge clock) begin
-    for (int sample = 0; sample < 2; sample++) begin
-      for (int k = 0; k < 4; k++) begin
-        partial_high[sample][k] <= factor[sample][k] * signed'(component[sample][k][15:8]);
-        partial_low[sample][k] <= factor[sample][k] * signed'({1'b0, component[sample][k][7:0]});
-        product[sample][k] <= (32'(partial_high[sample][k]) <<< 8) + 32'(partial_low[sample][k]);
+  for (genvar sample = 0; sample < 2; sample++) begin : g_sample
+    for (genvar k = 0; k < 4; k++) begin : g_product
+      logic signed [15:0] factor;
+      logic        [15:0] component;
+      logic signed [23:0] partial_high;
+      logic signed [23:0] partial_low;
+      logic signed [31:0] product_value;
+
+      if (sample == 0) begin : g_factor0
+        assign factor = (k == 0 || k == 3) ? cosine0 : sine0;
+      end else begin : g_factor1
+        assign factor = (k == 0 || k == 3) ? cosine1 : sine1;
       end
+      assign component = pair_in[32 * sample + 16 * (k % 2) +: 16];
+
+      // two-stage multiplier, component split into bytes
+      always_ff @(posedge clock) begin
+        partial_high <= factor * signed'(component[15:8]);
+        partial_low <= factor * signed'({1'b0, component[7:0]});
+        product_value <= (32'(partial_high) <<< 8) + 32'(partial_low);
+      end
+
+      assign product[sample][k] = product_value;
     end
   end
 
