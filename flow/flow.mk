@@ -91,7 +91,7 @@ $(FLOORPLAN)/$(FLOW_DESIGN).odb $(FLOORPLAN)/$(FLOW_DESIGN).def &: $(FLOORPLAN)/
 	$(call flow_run,floorplan,$(FLOORPLAN)/floorplan.log,$(layout_environment) $(call layout_recipe,flow/floorplan.tcl))
 
 # global placement, scan chains, repair and legal placement
-PLACE_SCRIPTS = flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS = flow/settings.tcl flow/place.tcl flow/gray_pointers.tcl flow/scan_stitch.tcl
 
 $(PLACE)/inputs.sha256: $(FLOORPLAN)/$(FLOW_DESIGN).odb flow-inputs
 	$(call flow_inputs,$(FLOORPLAN)/$(FLOW_DESIGN).odb $(FLOW_SDC) $(KIT_FILES) $(PLACE_SCRIPTS),$(call layout_recipe,flow/place.tcl),$(layout_version))

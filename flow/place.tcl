@@ -12,6 +12,7 @@ source $platform_dir/setRC.tcl
 global_placement -density $place_density
 
 source flow/scan_stitch.tcl
+source flow/gray_pointers.tcl
 
 estimate_parasitics -placement
 repair_design
