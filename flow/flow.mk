@@ -189,7 +189,8 @@ $(HANDOFF)/$(FLOW_DESIGN).%: $(FINAL)/$(FLOW_DESIGN).%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# clock tree check: insertion delay and skew at the slow corner on the final layout, with the
+# clock tree check: insertion delay and skew with the constraints' derates, judged at the slow
+# corner and reported at the others, on the final layout, with the
 # parasitics that CHECK_SPEF names (CORNER in place of the corner), else the newest at hand
 check-clock-tree: $(FINAL)/$(FLOW_DESIGN).def
 	@mkdir -p $(FLOW_BUILD)/checks
