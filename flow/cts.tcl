@@ -32,14 +32,19 @@ foreach pin [get_pins *clock_mux*/X] {
 # core tree
 # The builder picks its own cells: with clkbuf cells alone the core tree was 0.3 to 0.7 ns later.
 # This first call balances the clock gates' branches against the rest of core_clk.
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_leaf_size
+# Every level but the leaves takes a non-default rule, not only the upper half. The long
+# mid-level nets were up to 0.06 ns slower once routed beside data wires than the builder
+# had estimated, which set the core tree's skew.
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_leaf_size \
+  -apply_ndr full
 
 # lane and register trees, behind the muxes
 set mux_nets {}
 foreach pin [get_pins *clock_mux*/X] {
   lappend mux_nets [get_name [get_nets -of_objects $pin]]
 }
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_leaf_size -clk_nets $mux_nets
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_leaf_size \
+  -apply_ndr full -clk_nets $mux_nets
 
 # mux taps
 # Each test input joins the core tree where core_clk arrives before the mean of the core flops

@@ -108,8 +108,10 @@ set corner_rules [dict create $slow_corner max $typical_corner nom $fast_corner 
 set clock_max_skew 0.3
 set clock_leaf_size 16
 # Clock pins are held to 150 ps at the typical corner. The builder's own aim of 163 ps at the
-# slow corner left lane flops at 154 ps there.
-set clock_max_slew 0.13
+# slow corner left lane flops at 154 ps there. An aim of 0.13 ns gave the core tree 801 leaves
+# of about seven flops; at 0.16 ns it has 488, and with sign-off's parasitics at the slow corner
+# its insertion delay with OCV fell from 3.41 to 3.24 ns and its skew from 0.71 to 0.59 ns.
+set clock_max_slew 0.16
 set clock_tap_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_tap_step 500.0
 
