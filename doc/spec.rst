@@ -179,7 +179,12 @@ register request, acknowledge, busy and ready levels                         fou
 resets                                                                       reset synchronizer                     6.5 ns
 ===========================================================================  =====================================  =======================
 
-Each bound is a ``set_max_delay`` with ``set_false_path -hold`` on the crossing alone. The eight Gray buses are reported by the project's own script at every corner of ``func``: the largest delay of each bit to its first synchronizer flop and the skew between the bits.
+Each bound is a ``set_max_delay`` with ``set_false_path -hold`` on the crossing alone. The eight Gray buses are reported by the project's own script at every corner of ``func``, with the constraints' derates, and judged at ss_100C_1v60. The delay of a bit runs from its launching clock pin to its first synchronizer flop at the late derate. The skew of a bus is the latest late arrival at its five first synchronizer flops less the earliest early arrival, both counted from the launching clock edge, less the common clock path of the two launch flops. The clock trees are judged the same way: insertion delay is the latest late clock arrival at a flip-flop, and skew the latest late arrival less the earliest early one, less the common path of the pair.
+
+Size
+----
+
+The plan puts the block at about 36,000 cells with three noise stages. At three stages the synthesized netlist has 36,748 cells and the placed and repaired design about 40,400, which is the corrected planned size. Two or four stages would miss the eight SRAMs of the plan, so the stage count stays at three. The cell limit of the sign-off configuration, 72,000, is a ceiling at twice the planned size, because synthesis settings alone can move a cell count by half.
 
 Floorplan
 ---------
@@ -207,7 +212,7 @@ upper (table high, history)      MX           port 1 read data         port 0, r
 lower (table low, coefficients)  R0           port 1 read data         port 0, reached from the south band
 ===============================  ===========  =======================  ===================================
 
-The capture channel runs north-south between the tables and stage 2, at the seam between the lane tiles and the rest of the datapath. It carries the 144 capture bits and the SRAM access bus vertically, and a partial placement blockage keeps its area for the capture stages and their repeaters. The gaps between stage columns carry soft blockages, so that global placement does not fill their mouths. The lane receivers are held in four fences at the west edge of the south band, the register port's reg_clk half in a fence in the north band beside the channel, and each capture stage in a fence within 90 um of its edge.
+The capture channel runs north-south between the tables and stage 2, at the seam between the lane tiles and the rest of the datapath. It carries the 144 capture bits and the SRAM access bus vertically, and a partial placement blockage keeps its area for the capture stages and their repeaters. The gaps between stage columns carry soft blockages, so that global placement does not fill their mouths. The lane receivers are held in four fences at the west edge of the south band, the register port's reg_clk half in a fence in the north band beside the channel, and each capture stage in a fence within 90 um of its edge. Each read-pointer flop stands beside its lane's first synchronizer flop, with its other loads behind a buffer and the same delay cell ahead of the synchronizer in every bit. The delay cell keeps hold in test capture at the fast corner, where the lane flops are clocked after the core flops of their tile.
 
 The core clock enters at the south edge under the gap between stages 2 and 1, near mid-width. The farthest sinks lie in the north corners, about 3,200 um of wire away, so the insertion delay at the slow corner is budgeted as 1.5 ns of trunk, 1.5 ns of distribution and 0.4 ns of clock gating against 3.5 ns. Each lane clock enters beside its tile and stays inside it, against 3.0 ns and 0.5 ns of skew.
 
