@@ -35,7 +35,7 @@ foreach pin [get_pins *clock_mux*/X] {
 # Every level but the leaves takes a non-default rule, not only the upper half. The long
 # mid-level nets were up to 0.06 ns slower once routed beside data wires than the builder
 # had estimated, which set the core tree's skew.
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_leaf_size \
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_core_max_slew -sink_clustering_size $clock_leaf_size \
   -apply_ndr full
 
 # lane and register trees, behind the muxes

@@ -108,10 +108,12 @@ set corner_rules [dict create $slow_corner max $typical_corner nom $fast_corner 
 set clock_max_skew 0.3
 set clock_leaf_size 16
 # Clock pins are held to 150 ps at the typical corner. The builder's own aim of 163 ps at the
-# slow corner left lane flops at 154 ps there. An aim of 0.13 ns gave the core tree 801 leaves
-# of about seven flops; at 0.16 ns it has 488, and with sign-off's parasitics at the slow corner
-# its insertion delay with OCV fell from 3.41 to 3.24 ns and its skew from 0.71 to 0.59 ns.
+# slow corner left lane flops at 154 ps there, so the lane and register trees aim at 0.16 ns.
+# The core tree aims at 0.18 ns. At 0.13 ns it had 801 leaves of about seven flops in eleven
+# levels, and with sign-off's parasitics at the slow corner 3.41 ns of insertion delay and
+# 0.71 ns of skew with OCV; at 0.18 ns it has 487 leaves in ten levels, 2.84 ns and 0.42 ns.
 set clock_max_slew 0.16
+set clock_core_max_slew 0.18
 set clock_tap_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_tap_step 500.0
 
