@@ -81,7 +81,7 @@ Plan review
      - minor
      - Clock pin below the central gap, budget of 1.5 + 1.5 + 0.4 ns, met4 spine if the first tree misses.
      - ``clock_tree`` script at ss after the first tree.
-     - passes: 3.19 ns at ss on the routed design
+     - passes: 2.84 ns of insertion and 0.418 ns of skew with OCV at ss on the routed design (run 17)
    * - DR12
      - A Gray pointer reset is a multi-bit step seen by the far synchronizer.
      - minor

@@ -17,6 +17,11 @@ run  what changed                           stage reached           WNS (ns)   T
 9    main build, first whole sign-off run   GDS                     +2.01 (s)  0         +0.10 (s)   0             0, deck stopped  45,558 cells, 47.6%  5
 10   GDS stream with full LEF paths         GDS                     +2.01 (s)  0         +0.10 (s)   0             0, deck 0 (s)    45,558 cells, 47.6%  6
 12   placement supply and macro checks      GDS                     +2.01 (s)  0         +0.10 (s)   0             0, deck 0 (s)    45,558 cells, 47.6%  8
+13   rotator scopes, read-pointer layout    GDS                     +0.46 (s)  0         +0.094 (s)  not recorded  not recorded     not measured         10
+14   clock rules on every level, slew 0.16  GDS                     +2.15 (s)  0         +0.075 (s)  not recorded  not recorded     45,514 cells, 47.6%  10
+15   closing run at 93cb782, clean clone    sign-off                +2.15 (s)  0         +0.075 (s)  as run 14     deck 0 (s)       45,514 cells, 47.6%  10
+16   core tree slew aim 0.18 ns             GDS                     +0.33 (s)  0         +0.085 (s)  1 soft edge   0                44,520 cells, 47.2%  10
+17   closing run at 7ca1443, clean clone    sign-off                +0.33 (s)  0         +0.085 (s)  as run 16     0, deck 0 (s)    44,520 cells, 47.2%  10
 ===  =====================================  ======================  =========  ========  ==========  ============  ===============  ===================  ======
 
-``runs/signoff.csv`` is generated: the sign-off command writes it with ``--record``. It holds the main figures of run 10's layout, which run 12 reproduced, recorded by a run of the timing, layout, power and bench checks on that layout after the whole run, and the sign-off check ``record`` holds later runs to it within 2%.
+``runs/signoff.csv`` is generated: the sign-off command writes it with ``--record``. It holds the main figures of run 16's layout, recorded by a run of the design, bench, size, layout, timing, power and constraint checks on that layout, and the sign-off check ``record`` holds later runs to it within 2%. Run 17 rebuilt the same layout in a clean clone.
