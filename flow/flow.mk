@@ -175,11 +175,22 @@ HANDOFF_VIEWS = $(HANDOFF_TIMING) $(foreach file,$(HANDOFF_MODES),$(HANDOFF)/$(n
 $(HANDOFF)/inputs.sha256: $(FINAL)/$(FLOW_DESIGN).odb flow-inputs
 	$(call flow_inputs,$(FINAL)/$(FLOW_DESIGN).odb $(FLOW_SDC) $(KIT_FILES) flow/settings.tcl flow/handoff.tcl flow/parasitics.tcl,$(call layout_recipe,flow/handoff.tcl),$(layout_version))
 
-handoff: $(HANDOFF_VIEWS)
+# slow-corner clock reports of each mode, from the timer on the final layout and its parasitics
+SLOW_CORNER = $(firstword $(HANDOFF_CORNERS))
+HANDOFF_REPORTS = $(foreach mode,func shift,$(HANDOFF)/clocks_$(mode)_$(SLOW_CORNER).rpt)
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 
 $(HANDOFF)/$(FLOW_DESIGN)_%.lib $(HANDOFF)/$(FLOW_DESIGN)_%.spef &: $(HANDOFF)/inputs.sha256
 	$(call flow_run,handoff $*,$(HANDOFF)/$*.log,BUILD_DIR=$(FLOW_BUILD) THREADS=$(THREADS) SDC_FILE=$(FLOW_SDC) \
 	  HANDOFF_CORNER=$* $(call layout_recipe,flow/handoff.tcl))
+
+$(HANDOFF)/clocks.sha256: $(HANDOFF)/$(FLOW_DESIGN)_$(SLOW_CORNER).spef flow-inputs
+	$(call flow_inputs,$(FINAL)/$(FLOW_DESIGN).odb $(HANDOFF)/$(FLOW_DESIGN)_$(SLOW_CORNER).spef $(HANDOFF_MODES) $(KIT_FILES) flow/settings.tcl flow/clock_report.tcl,$(call layout_recipe,flow/clock_report.tcl),$(layout_version))
+
+$(HANDOFF)/clocks_%_$(SLOW_CORNER).rpt: $(HANDOFF)/clocks.sha256
+	$(call flow_run,clock report $*,$(HANDOFF)/clocks_$*.log,BUILD_DIR=$(FLOW_BUILD) THREADS=$(THREADS) REPORT_MODE=$* \
+	  $(call layout_recipe,flow/clock_report.tcl))
 
 $(HANDOFF)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
