@@ -1,52 +1,119 @@
 Integration notes
 =================
 
-Carvel-IQI is delivered as the hardened block ``iqi``. The ASIC places two copies, one per RF output. Each copy is the same GDS, abstract and timing views. This document lists what chip integration needs beyond the interface document.
+Carvel-IQI is delivered as the hardened block ``iqi``. The ASIC places two copies, one per RF output. Each copy is the same GDS, abstract and timing views. This document lists what chip integration needs beyond the interface document. Figures come from the closing sign-off run of release 1.0 (doc/release.rst).
 
 Hand-off views
 --------------
 
 ``make handoff`` rebuilds every view from the checkout into ``build/iqi/handoff``.
 
-============  ===================================  =======================================================================
-view          file                                 notes
-============  ===================================  =======================================================================
-layout        ``iqi.gds``                          SRAM layouts merged, pin shapes on datatypes 16 and 20
-abstract      ``iqi.lef``                          pins on met2 and met3, obstruction on met1 to met4, supply pins on met5
-netlist       ``iqi.v``                            routed netlist with scan, without fill and taps
-timing views  ``iqi_CORNER.lib``                   one per corner, each written in a session with that corner alone
-parasitics    ``iqi_CORNER.spef``                  one per corner
-constraints   ``iqi_func.sdc``, ``iqi_shift.sdc``  the block's own constraints by mode
-============  ===================================  =======================================================================
+============  ======================================  ===========================================================================================
+view          file                                    contents
+============  ======================================  ===========================================================================================
+layout        ``iqi.gds``                             SRAM layouts merged, pin shapes on datatypes 16 and 20
+abstract      ``iqi.lef``                             outline 2,458.24 by 1,966.56 um, 535 signal pins on met2 and met3 on their edges, supply pins on met5, obstruction on met1 to met4
+netlist       ``iqi.v``                               routed netlist with scan, without fill and taps
+timing views  ``iqi_CORNER.lib``                      func at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each written in a session with that corner alone
+parasitics    ``iqi_CORNER.spef``                     the flow's extraction of the final layout, one per corner
+constraints   ``iqi_func.sdc``, ``iqi_shift.sdc``     the block's own constraints by mode, as used at sign-off
+clocks        ``clocks_MODE_ss_100C_1v60.rpt``        slow-corner clock reports of func and shift, described below
+============  ======================================  ===========================================================================================
 
-The SRAM macros have a typical-corner Liberty view only. Every figure of the timing views that passes through an SRAM is an estimate, and the constraints derate those macros by 10% instead of 5%.
+The timing views model the block in mode ``func``, with ``test_mode`` and ``scan_en`` at 0 and the constraints' 5% derates. Each holds setup and hold arcs from every synchronous input to its clock, clock-to-output arcs for every output, the clock tree's latency as minimum and maximum clock tree paths on the six clock pins, and minimum pulse width and period on the clocks. The reset inputs have no arcs: they are asynchronous and bounded inside the block by 6.5 ns. ``scan_out`` has no arcs in these views, because it is 0 while ``test_mode`` is 0. Shift is timed only in the block's own sign-off with ``iqi_shift.sdc``. The SRAM macros have a typical-corner Liberty view only, so every figure that passes through an SRAM is an estimate, and the constraints derate those macros by 10% instead of 5%.
+
+The timing views must be used with propagated clocks at the top, or their clock tree paths are not counted and every arc at the ports is off by the block's insertion delay (2.6 to 2.9 ns for ``core_clk`` at ss). Read in an empty top with propagated clocks, the slow-corner view gave setup and hold slacks at eleven ports within 0.05 ns of flat timing with the sign-off parasitics on the lane and register ports. On the core-clock ports it was optimistic by up to 0.28 ns in setup on outputs and 0.15 ns in hold on inputs, because the views were timed with the flow's own extraction, which is lighter than the sign-off extraction (runs/11). Until views from the sign-off extraction are delivered, chip timing should keep that much margin at the core-clock ports, or time the block flat with ``iqi.v`` and the sign-off parasitics.
 
 Pins and floorplan
 ------------------
 
-Pins stand on the edges given in the interface document: lanes and the release strobe on the west edge (lane 0 to the south), samples on the east edge, the register port and ``capture_out`` on the north edge, ``capture_in``, the core clock and reset and the test ports on the south edge. ``core_clk`` enters below the gap between the columns of stages 2 and 1, near mid-width. ``capture_in`` and ``capture_out`` sit at the two ends of the capture channel, so the capture bus crosses the block at right angles to the sample flow, as the loopback receiver to the south and the capture memory to the north expect.
+Pins stand on the edges given in the interface document: lanes and the release strobe on the west edge (lane 0 to the south), samples on the east edge, the register port and ``capture_out`` on the north edge, ``capture_in``, the core clock and reset and the test ports on the south edge. ``core_clk`` enters below the gap between the columns of stages 2 and 1, near mid-width.
 
 The block uses met1 to met4 for signals. The chip's routing may cross it on met5 only, between the block's met5 straps.
 
 Clocks
 ------
 
-=============  ========  ====================================================================
-clock          period    notes
-=============  ========  ====================================================================
-``core_clk``   13.02 ns  from the sample-clock tree; insertion delay budget 3.5 ns at ss
-``lane_clkN``  13.02 ns  recovered clock of lane N, same frequency as ``core_clk``, any phase
-``reg_clk``    20 ns     asynchronous
-=============  ========  ====================================================================
+=============  ========  ==================================================================================================
+clock          period    source and relation
+=============  ========  ==================================================================================================
+``core_clk``   13.02 ns  from the sample-clock tree
+``lane_clkN``  13.02 ns  recovered clock of lane N, the same frequency as ``core_clk`` at any phase, asynchronous to ``core_clk`` and to each other
+``reg_clk``    20 ns     asynchronous to every other clock
+=============  ========  ==================================================================================================
 
-In test mode (``test_mode`` = 1) every domain runs on ``core_clk``, which then carries the 50 ns test clock.
+The slow-corner clock reports give, for each clock of each mode (``core_clk``, ``lane_clk0`` to ``lane_clk3`` and ``reg_clk`` in func, ``test_clk`` in shift), the sinks, the depth and cells of the tree, the earliest and latest latency and the skew from the timer's latency report, the worst slew at any clock pin, the clock gates and muxes that pass the clock, and the timer's own report. They are timed at ss_100C_1v60 with the derates of the mode's constraints and the hand-off parasitics. From the release's layout:
+
+=============  =====  =====  =====  ============  =============  =========  ================
+clock          sinks  depth  cells  latest (ns)   earliest (ns)  skew (ns)  worst slew (ns)
+=============  =====  =====  =====  ============  =============  =========  ================
+``core_clk``   5829   10     584    2.712         2.183          0.529      0.246
+``lane_clk0``  300    6      32     1.714         1.417          0.296      0.171
+``lane_clk1``  301    6      33     1.477         1.217          0.260      0.207
+``lane_clk2``  301    5      29     1.475         1.248          0.227      0.174
+``lane_clk3``  301    6      33     1.758         1.436          0.322      0.191
+``reg_clk``    98     5      15     1.289         1.111          0.178      0.126
+``test_clk``   7129   12     726    3.530         2.183          1.346      0.246
+=============  =====  =====  =====  ============  =============  =========  ================
+
+The timer's skew here is the latest late latency less the earliest early one over every sink of the clock, latches and SRAM clock pins included, without credit for the common path. The specification's targets are judged by the project's clock-tree check on the sign-off parasitics: ``core_clk`` 2.84 ns of insertion and 0.418 ns of skew, the lane clocks at most 1.77 ns and 0.168 ns, against 3.5 and 0.6 ns and 3.0 and 0.5 ns. The worst clock-pin slew in these reports is at an SRAM clock pin. At the typical corner, where its limit of 150 ps stands, the worst clock pin reads 117 ps.
+
+Resets
+------
+
+===============  ===============  ==============================================
+reset            minimum length   domain
+===============  ===============  ==============================================
+``core_rst_n``   16 core cycles   core
+``lane_rst_nN``  8 lane cycles    lane N
+``reg_rst_n``    8 reg cycles     register port
+===============  ===============  ==============================================
+
+Each reset is asserted asynchronously and released through a two-flop reset synchronizer in its own domain. The resets may overlap in any order. Their effects are given in the interface document.
+
+Link start and latency
+----------------------
+
+The release strobe is sampled at core edges. With lane skews of 0 to 4 words it must be sampled high at core edge S between T0 + 9 and T0 + 14, where T0 is the core edge of the engine's marker launch. The nominal strobe S = T0 + 11 gives a latency of 20 core cycles from the marker launch to the first valid sample. The derivation is in the Carvel-IQI specification, section Release window.
+
+From the elastic-buffer read to the sample output the latency is 9 core cycles, specified and measured in every testbench run of the release, and the DAC interface's marker delay must be matched to it. Over 27 link restarts by RESTART words and resets, with lane phases and up to four words of lane-to-lane skew varied, the latency from the marker to the output did not change (spread 0, testbench ``restart``). The engine must leave 128 lane words from the first RESTART word or the end of any reset to the next MARKER.
+
+Capture bus
+-----------
+
+``capture_out`` equals ``capture_in`` two core cycles earlier. The bus passes through exactly two ``core_clk`` registers, ``u_capture_south`` within about 100 um of the south edge and ``u_capture_north`` within about 100 um of the north edge, and crosses the block from south to north at right angles to the sample flow. Its budget is 6.5 ns in and 6.5 ns out. The capture registers have no reset.
+
+Test
+----
+
+``test_mode`` at 1 bypasses the reset synchronizers and puts the lane and register domains on ``core_clk``, which then carries the test clock at 20 MHz (50 ns). ``scan_en`` at 1 shifts the eight scan chains, of 886 or 887 flip-flops each, from ``scan_in[7:0]`` to ``scan_out[7:0]`` and holds every SRAM chip select inactive. ``scan_out`` is 0 while ``test_mode`` is 0. In operation both are 0.
 
 Power
 -----
 
-The supply nets are ``VPWR`` and ``VGND`` on met5 straps. The block's own static IR drop limit is 3% per rail with 5 mW per SRAM. Since the drops of block and chip add, the chip's grid must keep its own share within what is left of the chip-level budget.
+The supply nets are ``VPWR`` and ``VGND`` on met5 straps. The block's static IR drop was computed with ideal sources at its met5 pins: 0.045% (0.82 mV) per rail at the sustained workload, with 5 mW per SRAM. The chip's own drop to those pins adds to it, so the chip's grid must keep that drop within 3% less the block's 0.045%, that is 2.95% per rail. The power of the sustained workload at 13.02 ns is 122.7 mW at tt_025C_1v80. It is an estimate, since the SRAMs are counted by their typical-only views.
 
 Timing budgets at the ports
 ---------------------------
 
-The port budgets of the constraints are the chip's: lane inputs 5.2 ns, sample outputs 5.9 ns, register port 10 ns each way, capture bus 6.5 ns each way, the release strobe and the test ports half (func) or 40% (shift) of their clock. They count from the mean clock arrival at the block's registers. The capture bus passes through exactly two core-clock registers, ``u_capture_south`` within about 100 um of the south edge and ``u_capture_north`` within about 100 um of the north edge.
+The port budgets of the constraints are the chip's: lane inputs 5.2 ns, sample outputs 5.9 ns, register port 10 ns each way, capture bus 6.5 ns each way, the release strobe and the test ports half (func) or 40% (shift) of their clock. They count from the mean clock arrival at the block's registers.
+
+Gray-bus report
+---------------
+
+Each lane passes its Gray write pointer to ``core_clk`` and takes its Gray read pointer back, five bits each way into two-flop synchronizers. The project's Gray-bus check reports every bus at every corner with the constraints' derates: the late delay of each bit from its launching clock pin to its first synchronizer flop, against 6.5 ns, and the skew between the bits, the latest late arrival less the earliest early arrival less the common path of the launch clocks, against 1.0 ns. The limits are judged at ss_100C_1v60. From run 18, the release's sign-off run (worst bit delay and skew in ns):
+
+======================  ================  ================  ================  ======
+bus                     ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95      result
+======================  ================  ================  ================  ======
+lane 0 write pointer    0.998, 0.205      0.523, 0.121      0.341, 0.084      pass
+lane 0 read pointer     1.993, 0.385      0.966, 0.156      0.623, 0.083      pass
+lane 1 write pointer    1.336, 0.557      0.697, 0.297      0.446, 0.193      pass
+lane 1 read pointer     2.014, 0.367      0.977, 0.146      0.629, 0.075      pass
+lane 2 write pointer    0.979, 0.160      0.517, 0.106      0.340, 0.078      pass
+lane 2 read pointer     2.009, 0.390      0.974, 0.155      0.626, 0.083      pass
+lane 3 write pointer    0.975, 0.231      0.516, 0.137      0.340, 0.099      pass
+lane 3 read pointer     1.984, 0.365      0.961, 0.148      0.620, 0.079      pass
+======================  ================  ================  ================  ======
+
+The read-pointer bits include a delay cell of one size in every bit, which keeps hold in test capture, so their delay is about 2.0 ns at ss.

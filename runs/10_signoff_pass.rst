@@ -27,7 +27,7 @@ Clock trees
 
 With the derates kept, the core tree of run 13 failed at ss: 3.43 ns of insertion and 0.719 ns of skew after the common-path credit, against 3.5 and 0.6 ns. The tree builder had balanced it to 0.12 ns on its own estimate. Routed, the late branch's long mid-level nets (700 to 780 um, slews of 0.25 to 0.29 ns) had 25 to 30% more capacitance than that estimate. The worst pairs part two levels below the root, so almost the whole insertion delay counts towards the derate.
 
-Each variant below was built from the same placement and judged by ``check-clock-tree`` with the sign-off command's parasitics unless noted.
+Each variant below was built from the same placement and judged by ``check-clock-tree`` with the sign-off command's parasitics unless noted. The flow's own parasitics read the core tree lighter: for rules on every level they gave 0.584 ns of skew where the sign-off parasitics gave 0.707 ns, so a variant is passed only on the latter.
 
 .. list-table::
    :header-rows: 1
