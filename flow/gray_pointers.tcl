@@ -9,31 +9,7 @@
 set gray_fanout_buffer sky130_fd_sc_hd__buf_4
 set gray_sync_buffer sky130_fd_sc_hd__dlygate4sd3_1
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-proc gray_cell {master name x y} {
-  foreach existing [list [$::block findInst $name] [$::block findNet $name]] {
-    if {$existing ne "NULL"} {
-      error "gray pointers: $name is taken"
-    }
-  }
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-  if {$inst eq "NULL"} {
-    error "gray pointers: could not make $name"
-  }
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-proc gray_net {name} {
-  if {[$::block findInst $name] ne "NULL" || [$::block findNet $name] ne "NULL"} {
-    error "gray pointers: $name is taken"
-  }
-  return [odb::dbNet_create $::block $name]
-}
-
+# make_cell, make_net and driver_of come from flow/scan_stitch.tcl, which runs first
 set first_stages [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^u_lane(\d)\.u_read_pointer_sync\.sync_stage1\\?\[(\d)\\?\]} [$inst getName] -> lane bit]} {
@@ -49,12 +25,7 @@ foreach lane {0 1 2 3} {
   dict for {bit sync} [dict get $first_stages $lane] {
     set data [$sync findITerm D]
     set net [$data getNet]
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
+    set driver [driver_of $net]
     if {$driver eq "NULL" || ![regexp "^u_lane$lane\\.u_buffer\\.read_pointer\\\\?\\\[$bit\\\\?\\\]" [[$driver getInst] getName]]} {
       error "gray pointers: [$sync getName] is not driven by lane $lane read pointer bit $bit"
     }
@@ -64,11 +35,11 @@ foreach lane {0 1 2 3} {
     set box [$sync getBBox]
     set x [$box xMax]
     set y [$box yMin]
-    set sync_buffer [gray_cell $gray_sync_buffer u_lane${lane}_read_pointer_sync_buffer_$bit $x $y]
+    set sync_buffer [make_cell $gray_sync_buffer u_lane${lane}_read_pointer_sync_buffer_$bit [list $x $y]]
     set x [[$sync_buffer getBBox] xMax]
     $pointer setLocation $x $y
     set x [expr {$x + [[$pointer getMaster] getWidth]}]
-    set fanout_buffer [gray_cell $gray_fanout_buffer u_lane${lane}_read_pointer_fanout_buffer_$bit $x $y]
+    set fanout_buffer [make_cell $gray_fanout_buffer u_lane${lane}_read_pointer_fanout_buffer_$bit [list $x $y]]
 
     # the buffers join the lane tile, or legalization puts them outside it
     set group [$pointer getGroup]
@@ -78,8 +49,8 @@ foreach lane {0 1 2 3} {
     $group addInst $sync_buffer
     $group addInst $fanout_buffer
 
-    set fanout_net [gray_net u_lane${lane}_read_pointer_fanout_$bit]
-    set sync_net [gray_net u_lane${lane}_read_pointer_sync_$bit]
+    set fanout_net [make_net u_lane${lane}_read_pointer_fanout_$bit]
+    set sync_net [make_net u_lane${lane}_read_pointer_sync_$bit]
     foreach iterm [$net getITerms] {
       if {$iterm eq $driver} continue
       if {$iterm eq $data} {

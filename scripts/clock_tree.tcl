@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source scripts/layout.tcl
 
 # insertion delay and skew limits in ns, judged at the slow corner; reg_clk is reported for information
 set limits {core_clk {3.5 0.6} lane_clk* {3.0 0.5}}
@@ -34,11 +35,7 @@ foreach path $inputs {
 }
 
 # design, one timing corner each
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-  read_lef $lef
-}
+read_layout $def_file
 define_corners {*}$corners
 foreach corner $corners {
   read_liberty -corner $corner [dict get $corner_libs $corner]
@@ -46,16 +43,8 @@ foreach corner $corners {
     read_liberty -corner $corner $lib
   }
 }
-read_def $def_file
-
-# The reader only warns where a SPEF names pins that the design lacks, as one of another layout does.
 foreach corner $corners {
-  with_output_to_variable spef_log [list read_spef -corner $corner $spef_file($corner)]
-  set mismatches [lsearch -all -inline -glob [split $spef_log \n] "\\\[WARNING*$spef_file($corner)*"]
-  if {[llength $mismatches] > 0} {
-    puts [join [lrange $mismatches 0 4] \n]
-    error "clock tree: $spef_file($corner) does not match $def_file, [llength $mismatches] warnings from the SPEF reader"
-  }
+  read_corner_spef $corner $spef_file($corner) $def_file "clock tree"
 }
 set ::clock_tree_built 1
 read_sdc $sdc_file

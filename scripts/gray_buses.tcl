@@ -61,15 +61,9 @@ foreach corner $corners {
 set clock_tree_built [expr {$spef_pattern ne ""}]
 read_sdc $sdc_file
 
-# The reader only warns where a SPEF names pins that the design lacks, as one of another layout does.
 if {$clock_tree_built} {
   foreach corner $corners {
-    with_output_to_variable spef_log [list read_spef -corner $corner $spef($corner)]
-    set mismatches [lsearch -all -inline -glob [split $spef_log \n] "\\\[WARNING*$spef($corner)*"]
-    if {[llength $mismatches] > 0} {
-      puts [join [lrange $mismatches 0 4] \n]
-      error "gray buses: $spef($corner) does not match $design_file, [llength $mismatches] warnings from the SPEF reader"
-    }
+    read_corner_spef $corner $spef($corner) $design_file "gray buses"
   }
 }
 

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source scripts/layout.tcl
 
 # The hand-off abstract and slow-corner Liberty read as a chip would read them (READ_AS=top),
 # or the final layout timed flat with the sign-off parasitics (READ_AS=flat), under the same
@@ -60,9 +61,11 @@ if {$read_as eq "top"} {
     error "handoff read: $handoff_dir/$design.lef holds no $design"
   }
   set buses [dict create]
+  set pin_count 0
   foreach mterm [$master getMTerms] {
     set kind [$mterm getSigType]
     if {$kind eq "POWER" || $kind eq "GROUND"} continue
+    incr pin_count
     set name [$mterm getName]
     set direction [string tolower [$mterm getIoType]]
     if {[regexp {^(\w+)\[(\d+)\]$} $name -> base bit]} {
@@ -100,25 +103,14 @@ if {$read_as eq "top"} {
   set inst_box [$inst getBBox]
   puts [format "handoff read: %s placed at (%.2f, %.2f), %.2f x %.2f um, %d ports" $design \
     [expr {[$inst_box xMin] / 1000.0}] [expr {[$inst_box yMin] / 1000.0}] $width $height [dict size $buses]]
-  set pin_count 0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} {
-      incr pin_count
-    }
-  }
   puts "handoff read: $pin_count signal pin bits in the abstract"
   port_constraints 0
 } elseif {$read_as eq "flat"} {
-  read_lef $tech_lef
-  read_lef $cell_lef
-  foreach lef $sram_lefs {
-    read_lef $lef
-  }
+  read_layout $final_dir/$design.def
   read_liberty $slow_lib
   foreach lib $sram_libs {
     read_liberty $lib
   }
-  read_def $final_dir/$design.def
   read_spef $env(READ_SPEF)
   port_constraints 1
 } else {
