@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of Carvel-IQI is the block ``iqi`` built from commit 40e9d28. Later commits change documents only, and no file that the build reads.
+Release 1.0 of Carvel-IQI is the block ``iqi`` built from commit 82021ef. Later commits change documents only, and no file that the build or the checks read.
 
 Sign-off
 --------
@@ -12,16 +12,18 @@ Sign-off
 
    * - run
      - verdict line
-   * - run 18: ``make signoff`` in a clean clone at 40e9d28, with an empty build folder
-     - ``SIGNOFF PASS iqi: 30 passed; not applicable: frozen, rebuilt, levels, faults`` (runs/excerpts/run18_signoff.txt), in 29 minutes, with every own check passing
-   * - run 17: the same at 7ca1443, which built the same layout
-     - ``SIGNOFF PASS iqi: 30 passed; not applicable: frozen, rebuilt, levels, faults``
-   * - ``signoff run signoff/iqi.toml --release`` on the build of run 17
-     - ``SIGNOFF PASS iqi: 30 passed; not applicable: frozen, rebuilt, levels, faults``, the report marked as a release (runs/excerpts/run17_release.txt)
+   * - run 19: ``make signoff`` in a clean clone at 82021ef, with an empty build folder
+     - ``SIGNOFF PASS iqi: 30 passed; not applicable: frozen, rebuilt, levels, faults`` (runs/excerpts/run19_signoff.txt), in 26 minutes, with every own check passing
+   * - ``signoff run signoff/iqi.toml --release`` on the build of run 19
+     - ``SIGNOFF PASS iqi: 30 passed; not applicable: frozen, rebuilt, levels, faults``, the report marked as a release (runs/excerpts/run19_release.txt)
+   * - run 18: ``make signoff`` in a clean clone at 40e9d28
+     - ``SIGNOFF PASS iqi: 30 passed; not applicable: frozen, rebuilt, levels, faults`` (runs/excerpts/run18_signoff.txt)
+   * - run 17: the same at 7ca1443, then ``signoff run --release`` on its build
+     - ``SIGNOFF PASS iqi: 30 passed; not applicable: frozen, rebuilt, levels, faults`` both times (runs/excerpts/run17_release.txt)
 
-Commit 40e9d28 adds to 7ca1443 the slow-corner clock reports of the hand-off and the script of the hand-off reading (runs/11). The layout is the same file, byte for byte. ``frozen``, ``rebuilt``, ``levels`` and ``faults`` have nothing to judge in this block: nothing is frozen, no view is rebuilt, no macro is a hardened block of the project's, and no fault is listed.
+Commit 40e9d28 adds to 7ca1443 the slow-corner clock reports of the hand-off and the script of the hand-off reading (runs/11). Commit 82021ef replaces code of the clock-tree and Gray-bus checks, of the hand-off reading and of the read-pointer step that repeated existing procedures by calls to them. The layout of all three is the same file, byte for byte, and the own checks' tables are the same. ``frozen``, ``rebuilt``, ``levels`` and ``faults`` have nothing to judge in this block: nothing is frozen, no view is rebuilt, no macro is a hardened block of the project's, and no fault is listed.
 
-The project's own checks on the layout of run 18:
+The project's own checks on the layout of run 19:
 
 ====================  ======  =====================================================================================
 check                 result  figures

@@ -34,6 +34,8 @@ Release run
 
 Run 18 is ``make signoff`` in a clean clone at commit 40e9d28, release 1.0, with an empty build folder: SIGNOFF PASS, 30 checks passing and four with nothing to judge, the record check within 2% on 22 figures, and every own check passing, in 29 minutes. Its final DEF is the same file as run 17's, and its slow-corner clock reports are the same files as those made on the layout read above (excerpt in ``runs/excerpts/run18_clocks.txt``). The release bars had been applied to run 17's build: ``signoff run signoff/iqi.toml --release`` passed, 30 checks, in 24 minutes (``runs/excerpts/run17_release.txt``).
 
+A review of the change then found code that it had written a second time: the block that reads a corner's SPEF and stops on the reader's mismatch warnings stood in both the clock-tree and the Gray-bus checks, the flat reading above and the clock-tree check read the LEFs and the DEF by hand beside the existing ``read_layout``, and the read-pointer step carried its own copies of ``make_cell``, ``make_net`` and ``driver_of`` from the scan stitching. Commit 82021ef calls the shared procedures instead. On the release layout the final DEF stayed the same file, the clock-tree, Gray-bus and hand-off reading tables were the same, and both checks still stopped on run 12's parasitics (3132 and 3001 reader warnings). Run 19 is ``make signoff`` in a clean clone at 82021ef: SIGNOFF PASS, 30 checks, every own check passing, in 26 minutes, the same final DEF again, and ``signoff run --release`` on its build: SIGNOFF PASS, 30 checks, the report marked as a release. Release 1.0 is this commit.
+
 Not done
 --------
 

@@ -4,38 +4,38 @@ Carvel-IQI is the IQ impairment and phase-noise injector of a vector signal gene
 
 ![Routed layout](doc/layout.png)
 
-Routed layout of run 18 in runs/runs.rst (commit `40e9d28`, the same layout as run 17's): the SRAM columns (tables, capture channel, stages 2, 1, 0), the lane tiles at the west edge and the datapath in the south band. The picture is made by `make layout-picture` from the routed design.
+Routed layout of run 19 in runs/runs.rst (commit `82021ef`, the same layout as runs 17 and 18): the SRAM columns (tables, capture channel, stages 2, 1, 0), the lane tiles at the west edge and the datapath in the south band. The picture is made by `make layout-picture` from the routed design.
 
 ## Targets and results
 
-Every figure comes from run 18 in runs/runs.rst (commit `40e9d28`, release 1.0, `make signoff` in a clean clone with an empty build folder): the sign-off run and the project's own checks on its layout. Timing figures that pass through an SRAM rest on the macros' typical-only Liberty view and are estimates. Clock-tree and Gray-bus figures are taken with the constraints' 5% derates at ss_100C_1v60, skew as the latest late arrival less the earliest early one, less the common clock path of the pair.
+Every figure comes from run 19 in runs/runs.rst (commit `82021ef`, release 1.0, `make signoff` in a clean clone with an empty build folder): the sign-off run and the project's own checks on its layout. Timing figures that pass through an SRAM rest on the macros' typical-only Liberty view and are estimates. Clock-tree and Gray-bus figures are taken with the constraints' 5% derates at ss_100C_1v60, skew as the latest late arrival less the earliest early one, less the common clock path of the pair.
 
 | figure | target | measured | status | run (commit) and check |
 |---|---|---|---|---|
-| setup slack, func and shift, ss, tt and ff, 5% OCV | at least 0 | +0.33 ns (shift, reset bound core_rst_n to the register port); func +1.64 ns | met | run 18 (`40e9d28`), sign-off |
-| hold slack, func and shift, every corner | at least 0 | +0.085 ns (ff_n40C_1v95) | met | run 18 (`40e9d28`), sign-off |
-| core_clk insertion delay and skew at ss with OCV | 3.5 ns, 0.6 ns | 2.84 ns, 0.418 ns (0.502 ns before the common-path credit) | met | run 18 (`40e9d28`), `check-clock-tree` |
-| lane clock insertion delay and skew at ss with OCV | 3.0 ns, 0.5 ns | 1.49 to 1.77 ns, at most 0.168 ns | met | run 18 (`40e9d28`), `check-clock-tree` |
-| Gray buses: bit delay to the first synchronizer flop, bit skew with OCV | 6.5 ns, 1.0 ns | 2.01 ns (read pointers), skew at most 0.56 ns (lane 1 write pointer); read pointers 0.37 to 0.39 ns | met | run 18 (`40e9d28`), `check-gray` |
-| samples per cycle, sustained | at least 2.0 | 2.0 | met | run 18 (`40e9d28`), sign-off bench check, testbench `workload` |
-| elastic-buffer read to output | at most 12 (specified 9) | 9 in every run | met | run 18 (`40e9d28`), sign-off bench check, testbench |
-| restart latency spread over link restarts | 0 over at least 20 | 0 over 27 | met | run 18 (`40e9d28`), sign-off bench check, testbench `restart` |
-| static IR drop per rail, 5 mW per SRAM | at most 3% | 0.045% (0.82 mV), fed over the met5 pins | met | run 18 (`40e9d28`), sign-off |
-| power, sustained workload at 13.02 ns | none | 122.7 mW (estimate, SRAMs by their views) | recorded | run 18 (`40e9d28`), sign-off |
-| utilization at sizing (cells, taps, macros over the core) | 45% | 45.0% (47.2% routed) | met | run 18 (`40e9d28`), `check-floorplan` |
-| outline east-west to north-south | 1.25 | 1.2500 (2,431 x 1,945 um core) | met | run 18 (`40e9d28`), `check-floorplan` |
-| die area | 4.74 to 4.93 mm2 | 4.834 mm2 | met | run 18 (`40e9d28`), sign-off goals |
-| cells | about 36,000; 40,400 placed at three stages, corrected | 36,748 synthesized, 40,594 placed and repaired, 44,520 routed | met | run 18 (`40e9d28`), sign-off, cell count of the placed and routed databases |
-| DRC, LVS, antennas, router violations | none | none | met | run 18 (`40e9d28`), sign-off |
-| RTL comparison of the final netlist | pass | pass, 7 of 7 items | met | run 18 (`40e9d28`), sign-off |
-| lines, branches covered | 90% | 99.4%, 97.2% | met | run 18 (`40e9d28`), sign-off |
-| mutants caught | 85% of 30, 70% of 20 | 90%, 85% | met | run 18 (`40e9d28`), sign-off |
-| scan shift through eight chains | every bit | 8 chains of 886 to 887 flops, no mismatch | met | run 18 (`40e9d28`), `check-scan` |
-| control outputs known after reset (four-state) | no X | none, RTL and routed netlist | met | run 18 (`40e9d28`), `check-reset-x` |
+| setup slack, func and shift, ss, tt and ff, 5% OCV | at least 0 | +0.33 ns (shift, reset bound core_rst_n to the register port); func +1.64 ns | met | run 19 (`82021ef`), sign-off |
+| hold slack, func and shift, every corner | at least 0 | +0.085 ns (ff_n40C_1v95) | met | run 19 (`82021ef`), sign-off |
+| core_clk insertion delay and skew at ss with OCV | 3.5 ns, 0.6 ns | 2.84 ns, 0.418 ns (0.502 ns before the common-path credit) | met | run 19 (`82021ef`), `check-clock-tree` |
+| lane clock insertion delay and skew at ss with OCV | 3.0 ns, 0.5 ns | 1.49 to 1.77 ns, at most 0.168 ns | met | run 19 (`82021ef`), `check-clock-tree` |
+| Gray buses: bit delay to the first synchronizer flop, bit skew with OCV | 6.5 ns, 1.0 ns | 2.01 ns (read pointers), skew at most 0.56 ns (lane 1 write pointer); read pointers 0.37 to 0.39 ns | met | run 19 (`82021ef`), `check-gray` |
+| samples per cycle, sustained | at least 2.0 | 2.0 | met | run 19 (`82021ef`), sign-off bench check, testbench `workload` |
+| elastic-buffer read to output | at most 12 (specified 9) | 9 in every run | met | run 19 (`82021ef`), sign-off bench check, testbench |
+| restart latency spread over link restarts | 0 over at least 20 | 0 over 27 | met | run 19 (`82021ef`), sign-off bench check, testbench `restart` |
+| static IR drop per rail, 5 mW per SRAM | at most 3% | 0.045% (0.82 mV), fed over the met5 pins | met | run 19 (`82021ef`), sign-off |
+| power, sustained workload at 13.02 ns | none | 122.7 mW (estimate, SRAMs by their views) | recorded | run 19 (`82021ef`), sign-off |
+| utilization at sizing (cells, taps, macros over the core) | 45% | 45.0% (47.2% routed) | met | run 19 (`82021ef`), `check-floorplan` |
+| outline east-west to north-south | 1.25 | 1.2500 (2,431 x 1,945 um core) | met | run 19 (`82021ef`), `check-floorplan` |
+| die area | 4.74 to 4.93 mm2 | 4.834 mm2 | met | run 19 (`82021ef`), sign-off goals |
+| cells | about 36,000; 40,400 placed at three stages, corrected | 36,748 synthesized, 40,594 placed and repaired, 44,520 routed | met | run 19 (`82021ef`), sign-off, cell count of the placed and routed databases |
+| DRC, LVS, antennas, router violations | none | none | met | run 19 (`82021ef`), sign-off |
+| RTL comparison of the final netlist | pass | pass, 7 of 7 items | met | run 19 (`82021ef`), sign-off |
+| lines, branches covered | 90% | 99.4%, 97.2% | met | run 19 (`82021ef`), sign-off |
+| mutants caught | 85% of 30, 70% of 20 | 90%, 85% | met | run 19 (`82021ef`), sign-off |
+| scan shift through eight chains | every bit | 8 chains of 886 to 887 flops, no mismatch | met | run 19 (`82021ef`), `check-scan` |
+| control outputs known after reset (four-state) | no X | none, RTL and routed netlist | met | run 19 (`82021ef`), `check-reset-x` |
 
 ## Status
 
-This is **release 1.0**, commit `40e9d28`, and it is **signed off**. The whole sign-off run of run 18 in runs/runs.rst (`make signoff` in a clean clone at `40e9d28` with an empty build folder, 29 minutes) gave SIGNOFF PASS, with 30 checks passing, among them `rtl`, DRC, LVS, timing in func and shift at three corners and the record check, and `frozen`, `rebuilt`, `levels` and `faults` with nothing to judge. Every project check passed on the same layout: floorplan, Gray buses, clock trees, scan shift and four-state reset. The release bars (`signoff run --release`, nothing open) were applied to the build of run 17, which has the same layout: SIGNOFF PASS with 30 checks passing, in 24 minutes, its report marked as a release. Nothing is open: signoff/pending is empty. doc/release.rst gives the verdict lines and the hand-off package.
+This is **release 1.0**, commit `82021ef`, and it is **signed off**. The whole sign-off run of run 19 in runs/runs.rst (`make signoff` in a clean clone at `82021ef` with an empty build folder, 26 minutes) gave SIGNOFF PASS, with 30 checks passing, among them `rtl`, DRC, LVS, timing in func and shift at three corners and the record check, and `frozen`, `rebuilt`, `levels` and `faults` with nothing to judge. Every project check passed on the same layout: floorplan, Gray buses, clock trees, scan shift and four-state reset. The release bars (`signoff run --release`, nothing open) were then applied to the same build: SIGNOFF PASS with 30 checks passing, in 23 minutes, its report marked as a release. Nothing is open: signoff/pending is empty. Runs 17 and 18 (commits `7ca1443` and `40e9d28`) had passed the same way on the same layout; `82021ef` only replaced code of the checks and of the read-pointer step that repeated existing procedures, and the final DEF stayed the same file. doc/release.rst gives the verdict lines and the hand-off package.
 
 The RTL was frozen at commit `9e7e1ac`. It has changed once since, at commit `7a72bbb`, for a reason from the sign-off `rtl` report of run 12: the rotator's product registers moved from unpacked arrays into one generate scope per product, so that every register has the same plain name in the RTL and the netlist. The arithmetic is unchanged, and the testbench, coverage, mutants and the equivalence proof gave the same results (runs/10_signoff_pass.rst).
 
