@@ -4,6 +4,7 @@ LAYOUT_TOOL ?= laypnr
 PICTURE_TOOL ?= openroad
 GDS_TOOL ?= klayout
 CHECK_TOOL ?= openroad
+EXTRACT_TOOL ?= openroad
 
 # $(call synth_recipe,SOURCES); top, netlist and constraints come from the environment
 synth_recipe = $(SYNTH_TOOL) tools/synth.tcl $(1)
@@ -12,6 +13,11 @@ synth_version = $(SYNTH_TOOL) --version
 # $(call layout_recipe,SCRIPT)
 layout_recipe = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(1)
 layout_version = $(LAYOUT_TOOL) --version
+
+# Parasitics come from OpenROAD's extractor, one corner a session, as sign-off extracts them:
+# the layout tool's own extractor read the same layout's clock nets 14% lighter or heavier.
+extract_command = $(EXTRACT_TOOL) -threads 1 -no_splash -exit
+layout_extract_version = { $(LAYOUT_TOOL) --version; $(EXTRACT_TOOL) -version; }
 
 # $(call picture_recipe,SCRIPT); the layout tool draws no pictures, so OpenROAD renders offscreen
 picture_recipe = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -gui -no_splash -exit $(1)
