@@ -29,7 +29,8 @@ SRAM_VIEWS = $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky1
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_*_32x*_TT_*.lib)
 
 # the layout stages leave test_mode and scan_en free in the constraints, so shift paths are timed too
-layout_environment = BUILD_DIR=$(FLOW_BUILD) THREADS=$(THREADS) SDC_FILE=$(FLOW_SDC) TEST_INPUTS_FREE=1
+layout_environment = BUILD_DIR=$(FLOW_BUILD) THREADS=$(THREADS) SDC_FILE=$(FLOW_SDC) TEST_INPUTS_FREE=1 \
+  EXTRACT_COMMAND='$(extract_command)'
 
 .PHONY: synth floorplan place cts route eco final handoff check-clock-tree flow-clean flow-inputs
 
@@ -118,10 +119,10 @@ $(CTS)/$(FLOW_DESIGN).odb $(CTS)/$(FLOW_DESIGN).def &: $(CTS)/inputs.sha256
 	$(call flow_run,cts,$(CTS)/cts.log,$(layout_environment) $(call layout_recipe,flow/cts.tcl))
 
 # global route, antenna repair, detailed route
-ROUTE_SCRIPTS = flow/settings.tcl flow/route.tcl flow/timing.tcl flow/parasitics.tcl $(SHIFT_SDC)
+ROUTE_SCRIPTS = flow/settings.tcl flow/route.tcl flow/timing.tcl flow/parasitics.tcl flow/extract.tcl $(SHIFT_SDC)
 
 $(ROUTE)/inputs.sha256: $(CTS)/$(FLOW_DESIGN).odb flow-inputs
-	$(call flow_inputs,$(CTS)/$(FLOW_DESIGN).odb $(FLOW_SDC) $(KIT_FILES) $(ROUTE_SCRIPTS),$(call layout_recipe,flow/route.tcl),$(layout_version))
+	$(call flow_inputs,$(CTS)/$(FLOW_DESIGN).odb $(FLOW_SDC) $(KIT_FILES) $(ROUTE_SCRIPTS),$(call layout_recipe,flow/route.tcl),$(layout_extract_version))
 
 $(ROUTE)/$(FLOW_DESIGN).odb $(ROUTE)/$(FLOW_DESIGN).def &: $(ROUTE)/inputs.sha256
 	$(call flow_run,route,$(ROUTE)/route.log,$(layout_environment) $(call layout_recipe,flow/route.tcl))
@@ -130,11 +131,11 @@ $(ROUTE)/$(FLOW_DESIGN).odb $(ROUTE)/$(FLOW_DESIGN).def &: $(ROUTE)/inputs.sha25
 # (such as the sign-off run's), else the stage extracts its own
 ECO_PARASITICS ?=
 ECO_SPEF = $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef))
-ECO_SCRIPTS = flow/settings.tcl flow/eco.tcl flow/timing.tcl flow/parasitics.tcl $(SHIFT_SDC)
+ECO_SCRIPTS = flow/settings.tcl flow/eco.tcl flow/timing.tcl flow/parasitics.tcl flow/extract.tcl $(SHIFT_SDC)
 
 $(ECO)/inputs.sha256: $(ROUTE)/$(FLOW_DESIGN).odb flow-inputs
 	$(if $(ECO_PARASITICS),$(if $(ECO_SPEF),,$(error $(ECO_PARASITICS) holds no SPEF files)))
-	$(call flow_inputs,$(ROUTE)/$(FLOW_DESIGN).odb $(FLOW_SDC) $(KIT_FILES) $(ECO_SCRIPTS) $(ECO_SPEF),$(call layout_recipe,flow/eco.tcl),$(layout_version))
+	$(call flow_inputs,$(ROUTE)/$(FLOW_DESIGN).odb $(FLOW_SDC) $(KIT_FILES) $(ECO_SCRIPTS) $(ECO_SPEF),$(call layout_recipe,flow/eco.tcl),$(layout_extract_version))
 
 $(ECO)/$(FLOW_DESIGN).odb $(ECO)/$(FLOW_DESIGN).def &: $(ECO)/inputs.sha256
 	$(call flow_run,eco,$(ECO)/eco.log,$(layout_environment) ECO_PARASITICS=$(ECO_PARASITICS) $(call layout_recipe,flow/eco.tcl))
@@ -163,17 +164,26 @@ $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/routed.sha256
 	$(call flow_run,picture,$(FINAL)/picture.log,BUILD_DIR=$(FLOW_BUILD) PICTURE_DEF=$(FINAL)/$(FLOW_DESIGN).def \
 	  PICTURE_PNG=$@ $(call picture_recipe,flow/picture.tcl))
 
-# hand-off views: Liberty and SPEF from a session of their own for each corner, the abstract,
-# netlist and GDS of the final stage, and the constraints of every mode; the views are timed
-# in the functional mode, with test_mode and scan_en held
+# hand-off views: parasitics of each corner extracted as sign-off extracts them, late and early
+# Liberty views of each mode and corner from a session of their own, the abstract, netlist and
+# GDS of the final stage, and the constraints of every mode
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_SETS = func_ss_100C_1v60 func_tt_025C_1v80 func_ff_n40C_1v95 shift_ss_100C_1v60 shift_ff_n40C_1v95
 HANDOFF_MODES = $(wildcard constraints/$(FLOW_DESIGN)_*.sdc)
-HANDOFF_TIMING = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(FLOW_DESIGN)_$(corner).lib $(HANDOFF)/$(FLOW_DESIGN)_$(corner).spef)
-HANDOFF_VIEWS = $(HANDOFF_TIMING) $(foreach file,$(HANDOFF_MODES),$(HANDOFF)/$(notdir $(file))) \
+HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(FLOW_DESIGN)_$(corner).spef)
+HANDOFF_LIBS = $(foreach set,$(HANDOFF_SETS),$(HANDOFF)/$(FLOW_DESIGN)_$(set)_late.lib $(HANDOFF)/$(FLOW_DESIGN)_$(set)_early.lib)
+HANDOFF_VIEWS = $(HANDOFF_SPEF) $(HANDOFF_LIBS) $(foreach file,$(HANDOFF_MODES),$(HANDOFF)/$(notdir $(file))) \
   $(foreach type,lef v gds,$(HANDOFF)/$(FLOW_DESIGN).$(type))
 
-$(HANDOFF)/inputs.sha256: $(FINAL)/$(FLOW_DESIGN).odb flow-inputs
-	$(call flow_inputs,$(FINAL)/$(FLOW_DESIGN).odb $(FLOW_SDC) $(KIT_FILES) flow/settings.tcl flow/handoff.tcl flow/parasitics.tcl,$(call layout_recipe,flow/handoff.tcl),$(layout_version))
+$(HANDOFF)/extract.sha256: $(FINAL)/$(FLOW_DESIGN).def flow-inputs
+	$(call flow_inputs,$(FINAL)/$(FLOW_DESIGN).def $(KIT_FILES) flow/settings.tcl flow/extract.tcl,$(extract_command) flow/extract.tcl,$(EXTRACT_TOOL) -version)
+
+$(HANDOFF_SPEF): $(HANDOFF)/$(FLOW_DESIGN)_%.spef: $(HANDOFF)/extract.sha256
+	$(call flow_run,extract $*,$(HANDOFF)/extract_$*.log,EXTRACT_CORNER=$* EXTRACT_DEF=$(FINAL)/$(FLOW_DESIGN).def \
+	  EXTRACT_SPEF=$@ $(extract_command) flow/extract.tcl)
+
+$(HANDOFF)/inputs.sha256: $(FINAL)/$(FLOW_DESIGN).odb $(HANDOFF_SPEF) flow-inputs
+	$(call flow_inputs,$(FINAL)/$(FLOW_DESIGN).odb $(HANDOFF_SPEF) $(HANDOFF_MODES) $(KIT_FILES) flow/settings.tcl flow/handoff.tcl flow/view_split.py,$(call layout_recipe,flow/handoff.tcl),$(layout_version))
 
 # slow-corner clock reports of each mode, from the timer on the final layout and its parasitics
 SLOW_CORNER = $(firstword $(HANDOFF_CORNERS))
@@ -181,9 +191,15 @@ HANDOFF_REPORTS = $(foreach mode,func shift,$(HANDOFF)/clocks_$(mode)_$(SLOW_COR
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 
-$(HANDOFF)/$(FLOW_DESIGN)_%.lib $(HANDOFF)/$(FLOW_DESIGN)_%.spef &: $(HANDOFF)/inputs.sha256
-	$(call flow_run,handoff $*,$(HANDOFF)/$*.log,BUILD_DIR=$(FLOW_BUILD) THREADS=$(THREADS) SDC_FILE=$(FLOW_SDC) \
-	  HANDOFF_CORNER=$* $(call layout_recipe,flow/handoff.tcl))
+# the set's name is MODE_CORNER
+$(HANDOFF)/$(FLOW_DESIGN)_%_late.lib $(HANDOFF)/$(FLOW_DESIGN)_%_early.lib &: $(HANDOFF)/inputs.sha256
+	$(call flow_run,handoff $*,$(HANDOFF)/$*.log,BUILD_DIR=$(FLOW_BUILD) THREADS=$(THREADS) \
+	  SDC_FILE=constraints/$(FLOW_DESIGN)_$(firstword $(subst _, ,$*)).sdc HANDOFF_MODE=$(firstword $(subst _, ,$*)) \
+	  HANDOFF_CORNER=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*) $(call layout_recipe,flow/handoff.tcl))
+	$(call flow_run,views $*,$(HANDOFF)/$*_split.log,python3 flow/view_split.py --mode $(firstword $(subst _, ,$*)) \
+	  --corner $(patsubst $(firstword $(subst _, ,$*))_%,%,$*) \
+	  --parasitics $(FLOW_DESIGN)_$(patsubst $(firstword $(subst _, ,$*))_%,%,$*).spef \
+	  $(HANDOFF)/model/$*.lib $(HANDOFF)/model/$*.sdc $(HANDOFF)/$(FLOW_DESIGN)_$*_late.lib $(HANDOFF)/$(FLOW_DESIGN)_$*_early.lib)
 
 $(HANDOFF)/clocks.sha256: $(HANDOFF)/$(FLOW_DESIGN)_$(SLOW_CORNER).spef flow-inputs
 	$(call flow_inputs,$(FINAL)/$(FLOW_DESIGN).odb $(HANDOFF)/$(FLOW_DESIGN)_$(SLOW_CORNER).spef $(HANDOFF_MODES) $(KIT_FILES) flow/settings.tcl flow/clock_report.tcl,$(call layout_recipe,flow/clock_report.tcl),$(layout_version))
@@ -191,6 +207,35 @@ $(HANDOFF)/clocks.sha256: $(HANDOFF)/$(FLOW_DESIGN)_$(SLOW_CORNER).spef flow-inp
 $(HANDOFF)/clocks_%_$(SLOW_CORNER).rpt: $(HANDOFF)/clocks.sha256
 	$(call flow_run,clock report $*,$(HANDOFF)/clocks_$*.log,BUILD_DIR=$(FLOW_BUILD) THREADS=$(THREADS) REPORT_MODE=$* \
 	  $(call layout_recipe,flow/clock_report.tcl))
+
+# The views read in an empty top beside flat timing of the final layout with the sign-off
+# parasitics (READ_PARASITICS, one CORNER.spef each), group by group of ports. A record of what
+# was read, redone on every call.
+READ_PARASITICS ?= build/signoff/$(FLOW_DESIGN)/parasitics
+HANDOFF_READ = $(HANDOFF)/reading
+HANDOFF_READINGS = $(foreach set,$(HANDOFF_SETS),$(HANDOFF_READ)/$(set)_top.txt $(HANDOFF_READ)/$(set)_flat.txt)
+read_mode = $(firstword $(subst _, ,$(1)))
+read_corner = $(patsubst $(call read_mode,$(1))_%,%,$(1))
+
+.PHONY: handoff-read
+handoff-read: handoff
+	@for corner in $(HANDOFF_CORNERS); do \
+	  test -f $(READ_PARASITICS)/$$corner.spef || { echo "handoff read: no $(READ_PARASITICS)/$$corner.spef"; exit 1; }; \
+	done
+	@rm -f $(HANDOFF_READINGS)
+	@mkdir -p $(HANDOFF_READ)
+	$(MAKE) -j 5 $(HANDOFF_READINGS)
+	python3 scripts/handoff_table.py $(HANDOFF_READ) $(HANDOFF_READ)/table.txt $(HANDOFF_SETS)
+
+$(HANDOFF_READ)/%_top.txt:
+	$(call flow_run,handoff read top $*,$(HANDOFF_READ)/$*_top.log,BUILD_DIR=$(FLOW_BUILD) READ_AS=top \
+	  READ_MODE=$(call read_mode,$*) READ_CORNER=$(call read_corner,$*) READ_DIR=$(HANDOFF_READ)/$*_top \
+	  READ_OUT=$@ $(call layout_recipe,scripts/handoff_read.tcl))
+
+$(HANDOFF_READ)/%_flat.txt:
+	$(call flow_run,handoff read flat $*,$(HANDOFF_READ)/$*_flat.log,BUILD_DIR=$(FLOW_BUILD) READ_AS=flat \
+	  READ_MODE=$(call read_mode,$*) READ_CORNER=$(call read_corner,$*) READ_DIR=$(HANDOFF_READ)/$*_flat \
+	  READ_SPEF=$(READ_PARASITICS)/$(call read_corner,$*).spef READ_OUT=$@ $(call check_recipe,scripts/handoff_read.tcl))
 
 $(HANDOFF)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)

@@ -1,7 +1,7 @@
 source flow/settings.tcl
-source flow/parasitics.tcl
 
-# one corner in each session, or the views of the fast corner take the slow clock-to-output times
+# one mode and corner in each session, or the views of the fast corner take the slow clock-to-output times
+set mode $env(HANDOFF_MODE)
 set corner $env(HANDOFF_CORNER)
 define_corners $corner
 read_liberty -corner $corner [dict get $corner_libs $corner]
@@ -9,7 +9,8 @@ foreach lib $sram_libs {
   read_liberty -corner $corner $lib
 }
 read_db $final_dir/$design.odb
-file mkdir $handoff_dir
+set model_dir $handoff_dir/model
+file mkdir $model_dir
 
 # The model is timed without the driving cells of the constraints, which would count the
 # port driver into every arc of the view.
@@ -17,15 +18,15 @@ set channel [open $env(SDC_FILE) r]
 set constraints [read $channel]
 close $channel
 regsub -all -line {^\s*set_driving_cell\s.*$} $constraints "" constraints
-set model_sdc $handoff_dir/model_$corner.sdc
+set model_sdc $model_dir/${mode}_$corner.sdc
 set channel [open $model_sdc w]
 puts -nonewline $channel $constraints
 close $channel
 set ::clock_tree_built 1
 read_sdc $model_sdc
 
-extract_corners [list $corner] $handoff_dir
+read_spef -corner $corner $handoff_dir/${design}_$corner.spef
 report_worst_slack -max
 report_worst_slack -min
 
-write_timing_model -library_name ${design}_$corner $handoff_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_${mode}_$corner $model_dir/${mode}_$corner.lib
