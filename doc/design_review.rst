@@ -150,3 +150,43 @@ Second review
      - Read pointers cleared only after the lane's acknowledge, by forward steps; run rises only after the cleared value has passed the lane's synchronizer; status recorded only while RUNNING.
      - ``restart`` with lane resets: no OVERFLOW bit; Gray assertions.
      - passes
+
+Closure findings
+----------------
+
+Faults found while closing the layout and the hand-off, after the plan was fixed. Each is shown by a failing check or reading, named in the last columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - CR1
+     - The sign-off ``rtl`` check found 62 rotator registers without a partner in the netlist (``partial_low`` bits 8 to 14 and product bits 8 to 31 of I times c, both samples), and 32 bits of ``rotated`` followed from them. The products were registers in unpacked arrays. Their cones, simulated against the RTL's arithmetic, showed no difference.
+     - minor
+     - Each product has its own generate scope (commit 7a72bbb), after which the check pairs every register. The change came after the freeze and leaves the function as it was.
+     - Sign-off ``rtl`` check, failing on run 12, passing from run 13 on; bench, coverage, mutants and the equivalence proof unchanged.
+     - passes: 7 of 7 items
+   * - CR2
+     - The project's clock-tree and Gray-bus checks measured without the constraints' 5% derates. With them, the read-pointer Gray buses had 0.73 to 1.02 ns of skew on run 12, against 1.0 ns, from uneven hold padding on heavily loaded pointer nets.
+     - serious
+     - Both checks keep the derates, with a common-path credit per pair of bits (commit a861030). Each read-pointer flop stands beside its synchronizer, other loads behind a buffer, and one equal delay cell on every bit (commit 842413f).
+     - ``check-gray`` and ``check-clock-tree`` at ss with the derates, seen to fail on bad inputs (runs/09); runs 13 to 21.
+     - passes: read-pointer skew 0.37 to 0.39 ns
+   * - CR3
+     - With the derates, the core tree's skew was 0.719 ns on run 13, against 0.6 ns. The tree builder's estimate was 25 to 30% light on long mid-level nets.
+     - serious
+     - Non-default rules on every level of every tree, slew aim 0.18 ns for the core tree and 0.16 ns for the lane and register trees (commits 521de3a and 6b541d5).
+     - ``check-clock-tree`` on the sign-off parasitics (runs/10), runs 16 to 21.
+     - passes: 0.418 ns on run 16
+   * - CR4
+     - Release 1.0's timing views were kinder than flat timing with the sign-off parasitics: by up to 0.28 ns in setup at the core-clock outputs and 0.15 ns in hold at ``release_strobe`` and ``capture_in``. The flow's extractor read the clock trees 12 to 17% off the sign-off extraction, with the platform's estimate via resistances, and the model writer leaves the derates out of clock-to-output arcs.
+     - serious
+     - Parasitics extracted as sign-off extracts them, in OpenROAD with the kit's via resistances, for the flow, the ECO stage, the clock reports and the views; a late and an early view for each mode and corner, clock-to-output arcs times the constraints' derates (commit 3cc771f).
+     - ``make handoff-read``: every port group in an empty top beside flat timing with the sign-off parasitics, func at three corners and shift at two (runs/12).
+     - passes for every data port group: within 0.004 ns; the resets' 6.5 ns bound can't be held by a view and is given in the integration notes
