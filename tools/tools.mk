@@ -15,7 +15,7 @@ layout_recipe = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(1)
 layout_version = $(LAYOUT_TOOL) --version
 
 # Parasitics come from OpenROAD's extractor, one corner a session, as sign-off extracts them:
-# the layout tool's own extractor read the same layout's clock nets 14% lighter or heavier.
+# the layout tool's own extractor read the same layout's clock nets 12 to 17% lighter or heavier.
 extract_command = $(EXTRACT_TOOL) -threads 1 -no_splash -exit
 layout_extract_version = { $(LAYOUT_TOOL) --version; $(EXTRACT_TOOL) -version; }
 
