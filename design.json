@@ -107,7 +107,8 @@
       "+test=noise",
       "+test=ratio",
       "+test=underflow",
-      "+test=matrix"
+      "+test=matrix",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

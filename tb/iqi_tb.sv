@@ -10,6 +10,7 @@ module iqi_tb;
   localparam longint NEVER   = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // fixed latencies
+  localparam int FIRST_ACCEPT   = 17;
   localparam int EB_TO_OUTPUT   = 9;
   localparam int STROBE_NOMINAL = 11;
   localparam int MARKER_TO_OUTPUT = 20;
@@ -55,10 +56,22 @@ module iqi_tb;
   logic [7:0]       scan_in    = 8'h00;
   logic [7:0]       scan_out;
 
+  // clock ports, all taken from core_clk in the test mode run
+  bit         single_clock = 0;
+  bit         core_clock_held = 0;
+  logic [3:0] lane_clk_port;
+  logic       reg_clk_port;
+  logic       host_clk;
+
+  assign lane_clk_port = !single_clock ? lane_clk : test_mode ? 4'b0000 : {4{core_clk}};
+  assign reg_clk_port  = !single_clock ? reg_clk : test_mode ? 1'b0 : core_clk;
+  assign host_clk      = single_clock ? core_clk : reg_clk;
+
   initial begin
     wait (clocks_on);
     forever begin
       #(period - period / 2);
+      wait (!core_clock_held);
       core_clk = 1'b1;
       #(period / 2);
       core_clk = 1'b0;
@@ -83,10 +96,10 @@ module iqi_tb;
   iqi dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
-    .lane_clk0      (lane_clk[0]),
-    .lane_clk1      (lane_clk[1]),
-    .lane_clk2      (lane_clk[2]),
-    .lane_clk3      (lane_clk[3]),
+    .lane_clk0      (lane_clk_port[0]),
+    .lane_clk1      (lane_clk_port[1]),
+    .lane_clk2      (lane_clk_port[2]),
+    .lane_clk3      (lane_clk_port[3]),
     .lane_rst_n0    (lane_rst_n[0]),
     .lane_rst_n1    (lane_rst_n[1]),
     .lane_rst_n2    (lane_rst_n[2]),
@@ -102,7 +115,7 @@ module iqi_tb;
     .release_strobe (release_strobe),
     .sample_data    (sample_data),
     .sample_valid   (sample_valid),
-    .reg_clk        (reg_clk),
+    .reg_clk        (reg_clk_port),
     .reg_rst_n      (reg_rst_n),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
@@ -127,7 +140,7 @@ module iqi_tb;
   );
 
   iqi_tb_host u_host (
-    .reg_clk    (reg_clk),
+    .reg_clk    (host_clk),
     .reg_rst_n  (reg_rst_n),
     .core_rst_n (core_rst_n),
     .reg_req    (reg_req),
@@ -921,6 +934,32 @@ module iqi_tb;
     wait_reg_cycles(40);
   endtask
 
+  // The port accepts nothing before the 17th register edge after a reset. The request then
+  // needs two core edges to cross and the offset stage is four edges ahead of the output, so
+  // pairs that leave before the 7th core edge after that keep the old offset.
+  task automatic write_through_reg_reset();
+    transfer   item;
+    bit [31:0] data;
+    int        token;
+    while (board.pending)
+      @(posedge core_clk);
+    data = ~board.expected_read(ADDRESS_OFFSET);
+    item = new(1, ADDRESS_OFFSET, data);
+    fork
+      reg_reset_pulse(8);
+      begin
+        @(negedge reg_rst_n);
+        u_host.start(item);
+        @(posedge reg_rst_n);
+        repeat (FIRST_ACCEPT) @(posedge host_clk);
+        repeat (7) @(posedge core_clk);
+        token = board.open_write(ADDRESS_OFFSET, data, reads_now() - 8);
+      end
+    join
+    wait_done(item);
+    board.close_write(token, reads_now() + 8);
+  endtask
+
   // reset during a transfer, offset in cycles of the reset's own clock
   task automatic reset_in_transfer(bit core_side, int offset, bit odd);
     transfer   item;
@@ -1047,6 +1086,10 @@ module iqi_tb;
     if (!burst_active || bursts != count)
       fail("a register reset disturbed the sample stream");
     check_status_events("after a register reset", 0);
+
+    // write held through a register reset
+    write_through_reg_reset();
+    check_reg(ADDRESS_OFFSET, "write held through a register reset");
 
     // core reset alone
     random_activity(8);
@@ -1605,6 +1648,133 @@ module iqi_tb;
     write_reg(ADDRESS_CONTROL, 32'h0);
   endtask
 
+  // test mode
+
+  // Core reset, then a history read presented at the first edge after it. The read waits for
+  // the clearing pass, so its wait tells when the reset ended.
+  task automatic reset_and_history_read(output longint wait_edges);
+    transfer   item;
+    bit [11:0] address;
+    address = history_address(STAGES - 1, 9);
+    item    = new(0, address, 0, 300);
+    fork
+      core_reset_pulse(16);
+      u_engine.end_data(0);
+    join
+    u_host.start(item);
+    wait_done(item);
+    if (item.rdata != 0)
+      fail($sformatf("history reads 0x%08h after a core reset", item.rdata));
+    wait_edges = item.ack_edge - item.present_edge;
+  endtask
+
+  task automatic window_edge(input int skew [4], input int offset, input strobe_expect_e expect_strobe,
+                             input bit [31:0] events);
+    longint    t0;
+    int        low;
+    bit [31:0] status;
+    low = 4;
+    foreach (skew[k])
+      if (skew[k] < low)
+        low = skew[k];
+    compare_pairs = offset <= low + 14;
+    link_start(skew, 60, 4, 0, offset, expect_strobe, t0);
+    while (now_edge() <= t0 + offset + EB_TO_OUTPUT + 2)
+      @(posedge core_clk);
+    wait_burst_end(120);
+    wait_cycles(20);
+    // the RESTART that ends each start sets LOST, which is not compared
+    read_status(status);
+    if ((status & 32'h0000_FF01) != events)
+      fail($sformatf("test mode, strobe at T0 + %0d with skews %p: STATUS 0x%08h, expected events 0x%08h", offset,
+                     skew, status, events));
+    clear_status();
+    compare_pairs = 1;
+  endtask
+
+  // A tester changes the resets only while the test clock is stopped. The stop lasts whole periods,
+  // so that the engine's lane clocks keep their phase to the core clock.
+  task automatic reset_with_clock_stopped();
+    longint low;
+    @(negedge core_clk);
+    u_engine.end_data(0);
+    low             = period - period / 2;
+    core_clock_held = 1'b1;
+    #(low + period);
+    core_rst_n      = 1'b0;
+    lane_rst_n      = 4'b0000;
+    reg_rst_n       = 1'b0;
+    core_reset_time = $time;
+    reg_reset_time  = $time;
+    board.reset();
+    #(4 * period);
+    core_rst_n = 1'b1;
+    lane_rst_n = 4'b1111;
+    reg_rst_n  = 1'b1;
+    #(2 * period);
+    core_clock_held = 1'b0;
+    u_engine.hold_marker();
+  endtask
+
+  task automatic run_test_mode();
+    int     skew [4];
+    longint t0;
+    longint wait_operation;
+    longint wait_test;
+
+    single_clock = 1;
+    power_up();
+    set_phases(100, 100, 100, 100);
+    configure_datapath();
+
+    // in operation, every clock port on core_clk
+    random_skews(1, skew);
+    nominal_start(skew, ENDLESS, 0, 1, t0);
+    wait_cycles(40);
+    reset_and_history_read(wait_operation);
+    check_registers("after a core reset in operation");
+
+    // test mode, lane and register clock ports stopped
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    configure_datapath();
+    nominal_start(skew, ENDLESS, 0, 1, t0);
+    wait_cycles(40);
+    reset_and_history_read(wait_test);
+    check_registers("after a core reset in test mode");
+    $display("[%0t] history read after a core reset: %0d cycles in operation, %0d in test mode", $time,
+             wait_operation, wait_test);
+    if (wait_operation - wait_test != 2)
+      fail($sformatf("a core reset ends %0d cycles earlier in test mode than in operation, expected 2",
+                     wait_operation - wait_test));
+    configure_datapath();
+
+    // lane edges coincide with the core's, so a simulation accepts T0 + max + 4 to T0 + min + 14
+    for (int lane = 0; lane < 4; lane++) begin
+      skew       = '{2, 2, 2, 2};
+      skew[lane] = 0;
+      window_edge(skew, 14, STROBE_ACCEPT, 0);
+      window_edge(skew, 15, STROBE_EITHER, 32'h100 << lane);
+      skew       = '{0, 0, 0, 0};
+      skew[lane] = 2;
+      window_edge(skew, 5, STROBE_REFUSE, 32'h1);
+      window_edge(skew, 6, STROBE_ACCEPT, 0);
+    end
+
+    // every reset with the clock stopped while pairs flow, then a new start
+    random_skews(1, skew);
+    nominal_start(skew, ENDLESS, 0, 1, t0);
+    wait_cycles(40);
+    reset_with_clock_stopped();
+    wait_cycles(40);
+    if (burst_active || sample_valid)
+      fail("pairs flow after the resets with the clock stopped");
+    check_registers("after the resets with the clock stopped in test mode");
+    configure_datapath();
+    nominal_start(skew, ENDLESS, 0, 1, t0);
+    wait_cycles(40);
+  endtask
+
   // run time limits in microseconds
   function automatic longint time_limit(string name);
     case (name)
@@ -1617,6 +1787,7 @@ module iqi_tb;
       "ratio":     return 2600;
       "underflow": return 300;
       "matrix":    return 100;
+      "test_mode": return 200;
       default:     return 10;
     endcase
   endfunction
@@ -1652,6 +1823,7 @@ module iqi_tb;
       "ratio":     run_ratio();
       "underflow": run_underflow();
       "matrix":    run_matrix();
+      "test_mode": run_test_mode();
       default:     fail($sformatf("unknown run %s", test_name));
     endcase
 
