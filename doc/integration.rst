@@ -1,28 +1,45 @@
 Integration notes
 =================
 
-Carvel-IQI is delivered as the hardened block ``iqi``. The ASIC places two copies, one per RF output. Each copy is the same GDS, abstract and timing views. This document lists what chip integration needs beyond the interface document. Figures come from the closing sign-off run of release 1.0 (doc/release.rst).
+Carvel-IQI is delivered as the hardened block ``iqi``. The ASIC places two copies, one per RF output. Each copy is the same GDS, abstract and timing views. This document lists what chip integration needs beyond the interface document. Figures come from the layout of release 1.1 (doc/release.rst).
 
 Hand-off views
 --------------
 
 ``make handoff`` rebuilds every view from the checkout into ``build/iqi/handoff``.
 
-============  ======================================  ===========================================================================================
-view          file                                    contents
-============  ======================================  ===========================================================================================
-layout        ``iqi.gds``                             SRAM layouts merged, pin shapes on datatypes 16 and 20
-abstract      ``iqi.lef``                             outline 2,458.24 by 1,966.56 um, 535 signal pins on met2 and met3 on their edges, supply pins on met5, obstruction on met1 to met4
-netlist       ``iqi.v``                               routed netlist with scan, without fill and taps
-timing views  ``iqi_CORNER.lib``                      func at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each written in a session with that corner alone
-parasitics    ``iqi_CORNER.spef``                     the flow's extraction of the final layout, one per corner
-constraints   ``iqi_func.sdc``, ``iqi_shift.sdc``     the block's own constraints by mode, as used at sign-off
-clocks        ``clocks_MODE_ss_100C_1v60.rpt``        slow-corner clock reports of func and shift, described below
-============  ======================================  ===========================================================================================
+============  ============================================  ===========================================================================================
+view          file                                          contents
+============  ============================================  ===========================================================================================
+layout        ``iqi.gds``                                   SRAM layouts merged, pin shapes on datatypes 16 and 20
+abstract      ``iqi.lef``                                   outline 2,458.24 by 1,966.56 um, 535 signal pins on met2 and met3 on their edges, supply pins on met5, obstruction on met1 to met4
+netlist       ``iqi.v``                                     routed netlist with scan, without fill and taps
+timing views  ``iqi_MODE_CORNER_late.lib``, ``_early.lib``  func at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, shift at ss_100C_1v60 and ff_n40C_1v95, each written in a session with that mode and corner alone
+parasitics    ``iqi_CORNER.spef``                           extraction of the final layout with the kit's rules and via resistances, the same as the sign-off extraction
+constraints   ``iqi_func.sdc``, ``iqi_shift.sdc``           the block's own constraints by mode, as used at sign-off
+clocks        ``clocks_MODE_ss_100C_1v60.rpt``              slow-corner clock reports of func and shift, described below
+============  ============================================  ===========================================================================================
 
-The timing views model the block in mode ``func``, with ``test_mode`` and ``scan_en`` at 0 and the constraints' 5% derates. Each holds setup and hold arcs from every synchronous input to its clock, clock-to-output arcs for every output, the clock tree's latency as minimum and maximum clock tree paths on the six clock pins, and minimum pulse width and period on the clocks. The reset inputs have no arcs: they are asynchronous and bounded inside the block by 6.5 ns. ``scan_out`` has no arcs in these views, because it is 0 while ``test_mode`` is 0. Shift is timed only in the block's own sign-off with ``iqi_shift.sdc``. The SRAM macros have a typical-corner Liberty view only, so every figure that passes through an SRAM is an estimate, and the constraints derate those macros by 10% instead of 5%.
+The func views model the block with ``test_mode`` and ``scan_en`` at 0, and the shift views with ``test_mode`` at 1, ``scan_en`` timed and the test clock entering at ``core_clk`` with a 50 ns period. Each holds setup and hold arcs from every synchronous input to its clock, clock-to-output arcs for every output, the clock tree's latency as minimum and maximum clock tree paths on the clock pins, and minimum pulse width and period on the clocks. ``scan_out`` has no arcs in func, because it is 0 while ``test_mode`` is 0, and ``test_mode`` has no arcs in either mode. The SRAM macros have a typical-corner Liberty view only, so every figure that passes through an SRAM is an estimate, and the constraints derate those macros by 10% instead of 5%.
 
-The timing views must be used with propagated clocks at the top, or their clock tree paths are not counted and every arc at the ports is off by the block's insertion delay (2.6 to 2.9 ns for ``core_clk`` at ss). Read in an empty top with propagated clocks, the slow-corner view gave setup and hold slacks at eleven ports within 0.05 ns of flat timing with the sign-off parasitics on the lane and register ports. On the core-clock ports it was optimistic by up to 0.28 ns in setup on outputs and 0.15 ns in hold on inputs, because the views were timed with the flow's own extraction, which is lighter than the sign-off extraction (runs/11). Until views from the sign-off extraction are delivered, chip timing should keep that much margin at the core-clock ports, or time the block flat with ``iqi.v`` and the sign-off parasitics.
+The views of a mode and corner are read as a pair, the late view with ``read_liberty -max`` and the early view with ``read_liberty -min``. A Liberty arc has one delay, so the clock-to-output arcs of the late view carry the constraints' late derate (1.05) and those of the early view the early derate (0.95). The setup, hold and clock-tree arcs are the same in both and already carry the derates, so the chip's own derates must not be applied to the block's instance again. The views must be used with propagated clocks at the top, or their clock tree paths are not counted and every arc at the ports is off by the block's insertion delay (2.3 to 2.8 ns for ``core_clk`` at ss).
+
+Read this way in an empty top, every data port group was within 0.004 ns of flat timing of the block with the sign-off parasitics, in setup and in hold, in func at all three corners and in shift at both: each lane's data and control, the register port in and out, ``release_strobe``, ``capture_in``, ``capture_out``, ``sample_data``, ``sample_valid``, and in shift the scan ports (runs/12). ``make handoff-read`` repeats that reading on a build with the sign-off command's parasitics.
+
+The resets are the exception. The constraints bound each reset from its pin to the reset synchronizers (in shift, to every flop) by 6.5 ns, with clock latency ignored and no removal check, and a Liberty view can't hold such a bound. The views carry a setup arc against the reset's clock edge instead, which is not the block's requirement and should be left out of chip timing. The chip must bound the path from its reset source to each reset pin itself, by 6.5 ns less the block's own delay:
+
+===============  ===================  ===================  ===================  ====================  ====================
+reset            func, ss_100C_1v60   func, tt_025C_1v80   func, ff_n40C_1v95   shift, ss_100C_1v60   shift, ff_n40C_1v95
+===============  ===================  ===================  ===================  ====================  ====================
+``core_rst_n``   3.56 ns              1.99 ns              1.33 ns              6.06 ns               2.19 ns
+``lane_rst_n0``  2.23 ns              1.24 ns              0.82 ns              2.65 ns               0.99 ns
+``lane_rst_n1``  1.71 ns              0.94 ns              0.63 ns              1.79 ns               0.69 ns
+``lane_rst_n2``  2.23 ns              1.23 ns              0.82 ns              2.26 ns               0.86 ns
+``lane_rst_n3``  3.72 ns              2.05 ns              1.34 ns              4.11 ns               1.52 ns
+``reg_rst_n``    0.55 ns              0.31 ns              0.21 ns              1.06 ns               0.44 ns
+===============  ===================  ===================  ===================  ====================  ====================
+
+These are the late delays from each pin with the constraints' derates and the sign-off parasitics. In shift ``core_rst_n`` leaves only 0.44 ns at ss, so the tester must change the resets only while the test clock is stopped, as the shift constraints assume.
 
 Pins and floorplan
 ------------------
@@ -42,21 +59,21 @@ clock          period    source and relation
 ``reg_clk``    20 ns     asynchronous to every other clock
 =============  ========  ==================================================================================================
 
-The slow-corner clock reports give, for each clock of each mode (``core_clk``, ``lane_clk0`` to ``lane_clk3`` and ``reg_clk`` in func, ``test_clk`` in shift), the sinks, the depth and cells of the tree, the earliest and latest latency and the skew from the timer's latency report, the worst slew at any clock pin, the clock gates and muxes that pass the clock, and the timer's own report. They are timed at ss_100C_1v60 with the derates of the mode's constraints and the hand-off parasitics. From the release's layout:
+The slow-corner clock reports give, for each clock of each mode (``core_clk``, ``lane_clk0`` to ``lane_clk3`` and ``reg_clk`` in func, ``test_clk`` in shift), the sinks, the depth and cells of the tree, the earliest and latest latency and the skew from the timer's latency report, the worst slew at any clock pin, the clock gates and muxes that pass the clock, and the timer's own report. They are timed at ss_100C_1v60 with the derates of the mode's constraints and the hand-off parasitics, which are the sign-off extraction. From the release's layout:
 
 =============  =====  =====  =====  ============  =============  =========  ================
 clock          sinks  depth  cells  latest (ns)   earliest (ns)  skew (ns)  worst slew (ns)
 =============  =====  =====  =====  ============  =============  =========  ================
-``core_clk``   5829   10     584    2.712         2.183          0.529      0.246
-``lane_clk0``  300    6      32     1.714         1.417          0.296      0.171
-``lane_clk1``  301    6      33     1.477         1.217          0.260      0.207
-``lane_clk2``  301    5      29     1.475         1.248          0.227      0.174
-``lane_clk3``  301    6      33     1.758         1.436          0.322      0.191
-``reg_clk``    98     5      15     1.289         1.111          0.178      0.126
-``test_clk``   7129   12     726    3.530         2.183          1.346      0.246
+``core_clk``   5829   10     584    2.840         2.296          0.544      0.243
+``lane_clk0``  300    6      32     1.751         1.447          0.305      0.174
+``lane_clk1``  301    6      33     1.485         1.230          0.255      0.188
+``lane_clk2``  301    5      29     1.499         1.267          0.231      0.160
+``lane_clk3``  301    6      33     1.773         1.488          0.285      0.176
+``reg_clk``    98     5      15     1.281         1.096          0.185      0.120
+``test_clk``   7129   12     726    3.607         2.296          1.311      0.243
 =============  =====  =====  =====  ============  =============  =========  ================
 
-The timer's skew here is the latest late latency less the earliest early one over every sink of the clock, latches and SRAM clock pins included, without credit for the common path. The specification's targets are judged by the project's clock-tree check on the sign-off parasitics: ``core_clk`` 2.84 ns of insertion and 0.418 ns of skew, the lane clocks at most 1.77 ns and 0.168 ns, against 3.5 and 0.6 ns and 3.0 and 0.5 ns. The worst clock-pin slew in these reports is at an SRAM clock pin. At the typical corner, where its limit of 150 ps stands, the worst clock pin reads 117 ps.
+The timer's skew here is the latest late latency less the earliest early one over every sink of the clock, latches and SRAM clock pins included, without credit for the common path. The specification's targets are judged by the project's clock-tree check on the sign-off parasitics: ``core_clk`` 2.84 ns of insertion and 0.419 ns of skew, the lane clocks at most 1.77 ns and 0.168 ns, against 3.5 and 0.6 ns and 3.0 and 0.5 ns. The worst clock-pin slew in these reports is at an SRAM clock pin. At the typical corner, where its limit of 150 ps stands, the worst clock pin reads 117 ps.
 
 Resets
 ------
@@ -76,7 +93,7 @@ Link start and latency
 
 The release strobe is sampled at core edges. With lane skews of 0 to 4 words it must be sampled high at core edge S between T0 + 9 and T0 + 14, where T0 is the core edge of the engine's marker launch. The nominal strobe S = T0 + 11 gives a latency of 20 core cycles from the marker launch to the first valid sample. The derivation is in the Carvel-IQI specification, section Release window.
 
-From the elastic-buffer read to the sample output the latency is 9 core cycles, specified and measured in every testbench run of run 19, and the DAC interface's marker delay must be matched to it. Over 27 link restarts by RESTART words and resets, with lane phases and up to four words of lane-to-lane skew varied, the latency from the marker to the output did not change (spread 0, testbench ``restart``, in the sign-off bench check of run 19). The engine must leave 128 lane words from the first RESTART word or the end of any reset to the next MARKER.
+From the elastic-buffer read to the sample output the latency is 9 core cycles, specified and measured in every testbench run of run 21, and the DAC interface's marker delay must be matched to it. Over 27 link restarts by RESTART words and resets, with lane phases and up to four words of lane-to-lane skew varied, the latency from the marker to the output did not change (spread 0, testbench ``restart``, in the sign-off bench check of run 21). The engine must leave 128 lane words from the first RESTART word or the end of any reset to the next MARKER.
 
 Capture bus
 -----------
@@ -101,7 +118,7 @@ The port budgets of the constraints are the chip's: lane inputs 5.2 ns, sample o
 Gray-bus report
 ---------------
 
-Each lane passes its Gray write pointer to ``core_clk`` and takes its Gray read pointer back, five bits each way into two-flop synchronizers. The project's Gray-bus check reports every bus at every corner with the constraints' derates: the late delay of each bit from its launching clock pin to its first synchronizer flop, against 6.5 ns, and the skew between the bits, the latest late arrival less the earliest early arrival less the common path of the launch clocks, against 1.0 ns. The limits are judged at ss_100C_1v60. From run 19, the release's sign-off run (worst bit delay and skew in ns):
+Each lane passes its Gray write pointer to ``core_clk`` and takes its Gray read pointer back, five bits each way into two-flop synchronizers. The project's Gray-bus check reports every bus at every corner with the constraints' derates: the late delay of each bit from its launching clock pin to its first synchronizer flop, against 6.5 ns, and the skew between the bits, the latest late arrival less the earliest early arrival less the common path of the launch clocks, against 1.0 ns. The limits are judged at ss_100C_1v60. From run 21, the release's sign-off run (worst bit delay and skew in ns):
 
 ======================  ================  ================  ================  ======
 bus                     ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95      result
