@@ -90,7 +90,7 @@ The slow-corner clock reports of the hand-off moved with the new parasitics (``r
 Failures seen
 -------------
 
-Each of the new scripts was run once on a bad input and failed: ``view_split.py`` on constraints without derates and on a view cut short (unbalanced braces), ``handoff_table.py`` on a reading with a short line and on two readings that hold different groups, and ``spef_compare.py`` on a pattern that matches no net.
+Each of the new scripts was run once on a bad input and failed: ``view_split.py`` on constraints without derates and on a view cut short (unbalanced braces), ``handoff_table.py`` on a reading with a short line and on two readings that hold different groups, ``spef_compare.py`` on a pattern that matches no net, and ``make handoff-read`` on a parasitics folder that does not exist.
 
 Not done
 --------
