@@ -169,6 +169,8 @@ $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/routed.sha256
 # GDS of the final stage, and the constraints of every mode
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_SETS = func_ss_100C_1v60 func_tt_025C_1v80 func_ff_n40C_1v95 shift_ss_100C_1v60 shift_ff_n40C_1v95
+set_mode = $(firstword $(subst _, ,$(1)))
+set_corner = $(patsubst $(call set_mode,$(1))_%,%,$(1))
 HANDOFF_MODES = $(wildcard constraints/$(FLOW_DESIGN)_*.sdc)
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(FLOW_DESIGN)_$(corner).spef)
 HANDOFF_LIBS = $(foreach set,$(HANDOFF_SETS),$(HANDOFF)/$(FLOW_DESIGN)_$(set)_late.lib $(HANDOFF)/$(FLOW_DESIGN)_$(set)_early.lib)
@@ -194,11 +196,10 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 # the set's name is MODE_CORNER
 $(HANDOFF)/$(FLOW_DESIGN)_%_late.lib $(HANDOFF)/$(FLOW_DESIGN)_%_early.lib &: $(HANDOFF)/inputs.sha256
 	$(call flow_run,handoff $*,$(HANDOFF)/$*.log,BUILD_DIR=$(FLOW_BUILD) THREADS=$(THREADS) \
-	  SDC_FILE=constraints/$(FLOW_DESIGN)_$(firstword $(subst _, ,$*)).sdc HANDOFF_MODE=$(firstword $(subst _, ,$*)) \
-	  HANDOFF_CORNER=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*) $(call layout_recipe,flow/handoff.tcl))
-	$(call flow_run,views $*,$(HANDOFF)/$*_split.log,python3 flow/view_split.py --mode $(firstword $(subst _, ,$*)) \
-	  --corner $(patsubst $(firstword $(subst _, ,$*))_%,%,$*) \
-	  --parasitics $(FLOW_DESIGN)_$(patsubst $(firstword $(subst _, ,$*))_%,%,$*).spef \
+	  SDC_FILE=constraints/$(FLOW_DESIGN)_$(call set_mode,$*).sdc HANDOFF_MODE=$(call set_mode,$*) \
+	  HANDOFF_CORNER=$(call set_corner,$*) $(call layout_recipe,flow/handoff.tcl))
+	$(call flow_run,views $*,$(HANDOFF)/$*_split.log,python3 flow/view_split.py --mode $(call set_mode,$*) \
+	  --corner $(call set_corner,$*) --parasitics $(FLOW_DESIGN)_$(call set_corner,$*).spef \
 	  $(HANDOFF)/model/$*.lib $(HANDOFF)/model/$*.sdc $(HANDOFF)/$(FLOW_DESIGN)_$*_late.lib $(HANDOFF)/$(FLOW_DESIGN)_$*_early.lib)
 
 $(HANDOFF)/clocks.sha256: $(HANDOFF)/$(FLOW_DESIGN)_$(SLOW_CORNER).spef flow-inputs
@@ -214,8 +215,6 @@ $(HANDOFF)/clocks_%_$(SLOW_CORNER).rpt: $(HANDOFF)/clocks.sha256
 READ_PARASITICS ?= build/signoff/$(FLOW_DESIGN)/parasitics
 HANDOFF_READ = $(HANDOFF)/reading
 HANDOFF_READINGS = $(foreach set,$(HANDOFF_SETS),$(HANDOFF_READ)/$(set)_top.txt $(HANDOFF_READ)/$(set)_flat.txt)
-read_mode = $(firstword $(subst _, ,$(1)))
-read_corner = $(patsubst $(call read_mode,$(1))_%,%,$(1))
 
 .PHONY: handoff-read
 handoff-read: handoff
@@ -229,13 +228,13 @@ handoff-read: handoff
 
 $(HANDOFF_READ)/%_top.txt:
 	$(call flow_run,handoff read top $*,$(HANDOFF_READ)/$*_top.log,BUILD_DIR=$(FLOW_BUILD) READ_AS=top \
-	  READ_MODE=$(call read_mode,$*) READ_CORNER=$(call read_corner,$*) READ_DIR=$(HANDOFF_READ)/$*_top \
+	  READ_MODE=$(call set_mode,$*) READ_CORNER=$(call set_corner,$*) READ_DIR=$(HANDOFF_READ)/$*_top \
 	  READ_OUT=$@ $(call layout_recipe,scripts/handoff_read.tcl))
 
 $(HANDOFF_READ)/%_flat.txt:
 	$(call flow_run,handoff read flat $*,$(HANDOFF_READ)/$*_flat.log,BUILD_DIR=$(FLOW_BUILD) READ_AS=flat \
-	  READ_MODE=$(call read_mode,$*) READ_CORNER=$(call read_corner,$*) READ_DIR=$(HANDOFF_READ)/$*_flat \
-	  READ_SPEF=$(READ_PARASITICS)/$(call read_corner,$*).spef READ_OUT=$@ $(call check_recipe,scripts/handoff_read.tcl))
+	  READ_MODE=$(call set_mode,$*) READ_CORNER=$(call set_corner,$*) READ_DIR=$(HANDOFF_READ)/$*_flat \
+	  READ_SPEF=$(READ_PARASITICS)/$(call set_corner,$*).spef READ_OUT=$@ $(call check_recipe,scripts/handoff_read.tcl))
 
 $(HANDOFF)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)

@@ -1,15 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the late and early timing views of one corner from the view that the model writer made.
-
-usage: view_split.py --mode MODE --corner CORNER --parasitics NAME VIEW.lib MODEL.sdc LATE.lib EARLY.lib
-
-The writer carries the constraints' derates into the setup, hold and clock tree arcs, but writes
-each clock-to-output arc with its nominal delays, which a top then reads for setup and hold alike.
-The late view takes every delay of those arcs times the late derate and the early view times the
-early one, as flat timing derates every cell and net of such a path.  The writer's own notes at
-library level are dropped and a header takes their place; everything else is copied unchanged.
-"""
-
 import argparse
 import os
 import re
@@ -18,6 +7,11 @@ import sys
 DERATE = re.compile(r"^\s*set_timing_derate\s+-(early|late)\s+-(cell_delay|net_delay)\s+([0-9.]+)\s*$")
 SCALED_ARCS = ("rising_edge", "falling_edge", "combinational", "combinational_rise", "combinational_fall")
 NUMBER = re.compile(r"-?\d+(\.\d+)?([eE][-+]?\d+)?")
+QUOTED = re.compile(r'"([^"]*)"')
+LIBRARY = re.compile(r'^(\s*library\s*\(\s*"?)([^")]+)("?\s*\)\s*\{.*)$')
+TIMING = re.compile(r"^\s*timing\s*\(\s*\)\s*\{")
+TIMING_TYPE = re.compile(r"^\s*timing_type\s*:\s*(\w+)\s*;")
+DELAY_TABLE = re.compile(r"^\s*(cell_rise|cell_fall)\s*\(")
 
 
 def block_derates(sdc_path):
@@ -43,12 +37,8 @@ def block_derates(sdc_path):
 
 
 def scale_values(line, factor):
-    head, quote, rest = line.partition('"')
-    if not quote:
-        raise SystemExit(f"view split: unparsed values line: {line.strip()}")
-    body, quote, tail = rest.partition('"')
-    scaled = NUMBER.sub(lambda number: f"{float(number.group(0)) * factor:.5f}", body)
-    return head + '"' + scaled + '"' + tail
+    return QUOTED.sub(lambda text: '"' + NUMBER.sub(lambda number: f"{float(number.group(0)) * factor:.5f}",
+                                                    text.group(1)) + '"', line)
 
 
 def header(args, side, factor):
@@ -64,65 +54,63 @@ def header(args, side, factor):
     ]
 
 
+def scale_delays(group, factor):
+    scaled = []
+    table_depth = 0
+    in_table = False
+    in_values = False
+    for line in group:
+        if not in_table and DELAY_TABLE.match(line):
+            in_table = True
+        if in_table:
+            if "values" in line:
+                in_values = True
+            if in_values:
+                line = scale_values(line, factor)
+                in_values = ");" not in line
+            table_depth += line.count("{") - line.count("}")
+            in_table = table_depth > 0
+        scaled.append(line)
+    return scaled
+
+
+# The model writer carries the constraints' derates into the setup, hold and clock tree arcs, but
+# writes each clock-to-output arc with nominal delays, which a top reads for setup and hold alike.
+# Each view takes those delays times one side's derate, as flat timing derates every cell and net
+# of such a path. The writer's notes at library level no longer hold and give way to a header.
 def split(view_path, factor, name_suffix, comment):
-    out = []
-    depth = 0
-    timing_depth = None
-    timing_lines = []
-    scaled_arcs = 0
-    library_named = False
     with open(view_path) as view:
         lines = view.readlines()
-    index = 0
-    while index < len(lines):
-        line = lines[index]
-        if not library_named:
-            match = re.match(r'^(\s*library\s*\(\s*"?)([^")]+)("?\s*\)\s*\{.*)$', line)
-            if match:
-                line = f"{match.group(1)}{match.group(2)}_{name_suffix}{match.group(3)}\n"
-                library_named = True
-                out.append(line)
-                out.extend(comment)
-                depth += line.count("{") - line.count("}")
-                index += 1
-                continue
+    out = []
+    depth = 0
+    group = None
+    group_depth = 0
+    scaled_arcs = 0
+    named = False
+    for line in lines:
         stripped = line.strip()
-        if depth == 1 and timing_depth is None and stripped.startswith("/*") and stripped.endswith("*/"):
-            # the writer's own notes on its groups, which the scaling makes untrue
-            index += 1
+        if depth == 1 and group is None and stripped.startswith("/*") and stripped.endswith("*/"):
             continue
-        if timing_depth is None and re.match(r"^timing\s*\(\s*\)\s*\{", stripped):
-            timing_depth = depth
-            timing_lines = []
-        if timing_depth is not None:
-            timing_lines.append(line)
-        else:
-            out.append(line)
+        if group is None and TIMING.match(line):
+            group = []
+            group_depth = depth
+        (out if group is None else group).append(line)
         depth += line.count("{") - line.count("}")
-        if timing_depth is not None and depth == timing_depth:
-            kind = None
-            for timing_line in timing_lines:
-                match = re.match(r"^\s*timing_type\s*:\s*(\w+)\s*;", timing_line)
-                if match:
-                    kind = match.group(1)
-            if kind is None or kind in SCALED_ARCS:
+        match = None if named else LIBRARY.match(line)
+        if match:
+            out[-1] = f"{match.group(1)}{match.group(2)}_{name_suffix}{match.group(3)}\n"
+            out.extend(comment)
+            named = True
+        if group is not None and depth == group_depth:
+            kinds = [found.group(1) for found in map(TIMING_TYPE.match, group) if found]
+            if (kinds or ["combinational"])[0] in SCALED_ARCS:
+                group = scale_delays(group, factor)
                 scaled_arcs += 1
-                in_delay = False
-                for timing_line in timing_lines:
-                    if re.match(r"^\s*(cell_rise|cell_fall)\s*\(", timing_line):
-                        in_delay = True
-                    elif in_delay and timing_line.strip() == "}":
-                        in_delay = False
-                    elif in_delay and '"' in timing_line:
-                        timing_line = scale_values(timing_line, factor)
-                    out.append(timing_line)
-            else:
-                out.extend(timing_lines)
-            timing_depth = None
-        index += 1
+            out.extend(group)
+            group = None
     if depth != 0:
         raise SystemExit(f"view split: {view_path} has unbalanced braces")
-    if not library_named:
+    if not named:
         raise SystemExit(f"view split: {view_path} has no library group")
     if scaled_arcs == 0:
         raise SystemExit(f"view split: {view_path} has no clock-to-output or through arcs")

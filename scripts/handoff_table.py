@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Joins the top and flat readings of the hand-off views into one table.
-
-usage: handoff_table.py READ_DIR TABLE SET ...
-
-Each SET (MODE_CORNER) has READ_DIR/SET_top.txt and READ_DIR/SET_flat.txt, one line per port
-group: group, direction, worst setup slack, worst hold slack and the ports of both.  The table
-gives both readings and the view's optimism (top less flat; over 0 the view is kinder than flat
-timing).  Exits 1 when a reading is missing, a line can't be read, or a group is timed in one
-reading only.
-"""
+"""usage: handoff_table.py READ_DIR TABLE MODE_CORNER ..."""
 
 import sys
 
@@ -30,6 +21,8 @@ def read(path):
     return rows
 
 
+# Optimism is the top's slack less the flat one: over 0 the view is kinder than flat timing. A group
+# timed in one reading only, or a line that can't be read, fails the table.
 def main():
     if len(sys.argv) < 4:
         print(__doc__.strip(), file=sys.stderr)

@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Compares two SPEF files of one layout net by net.
-
-usage: spef_compare.py FIRST.spef SECOND.spef [NET_PATTERN ...]
-
-For every net that matches a pattern (fnmatch, default all), prints the total
-capacitance, its grounded and coupling parts, the resistance summed over all
-segments and the segment count in each file.  The last lines give the sums
-over the matched nets.  Exits 1 when a pattern matches no net or a file holds
-no net.
-"""
+"""usage: spef_compare.py FIRST.spef SECOND.spef [NET_PATTERN ...]"""
 
 import fnmatch
 import sys
@@ -62,6 +53,7 @@ def read_spef(path):
     return nets
 
 
+# per net: total, grounded and coupling capacitance, summed resistance and segments, then sums
 def main():
     if len(sys.argv) < 3:
         print(__doc__.strip(), file=sys.stderr)

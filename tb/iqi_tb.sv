@@ -767,10 +767,22 @@ module iqi_tb;
   endtask
 
   // release window sweep
+  // one link start with the strobe at T0 + offset, and the status once its pairs have ended
+  task automatic strobe_attempt(input int skew [4], input int offset, input strobe_expect_e expect_strobe,
+                                output bit accepted, output bit [31:0] status);
+    longint t0;
+    link_start(skew, 60, 4, 0, offset, expect_strobe, t0);
+    while (now_edge() <= t0 + offset + EB_TO_OUTPUT + 2)
+      @(posedge core_clk);
+    accepted = burst_active;
+    wait_burst_end(120);
+    wait_cycles(20);
+    read_status(status);
+  endtask
+
   task automatic run_window();
     int             skew [4];
     int             high, low;
-    longint         t0;
     longint         phase [4];
     bit [31:0]      status;
     strobe_expect_e expect_strobe;
@@ -814,13 +826,7 @@ module iqi_tb;
           expect_strobe = STROBE_ACCEPT;
         compare_pairs = offset <= low + 14;
 
-        link_start(skew, 60, 4, 0, offset, expect_strobe, t0);
-        while (now_edge() <= t0 + offset + EB_TO_OUTPUT + 2)
-          @(posedge core_clk);
-        accepted = burst_active;
-        wait_burst_end(120);
-        wait_cycles(20);
-        read_status(status);
+        strobe_attempt(skew, offset, expect_strobe, accepted, status);
         $display("[%0t] strobe at T0 + %0d, skews %p, lane phases %p ps: %s, STATUS 0x%08h", $time, offset, skew, phase,
                  accepted ? "accepted" : "refused", status);
 
@@ -1670,21 +1676,16 @@ module iqi_tb;
 
   task automatic window_edge(input int skew [4], input int offset, input strobe_expect_e expect_strobe,
                              input bit [31:0] events);
-    longint    t0;
     int        low;
+    bit        accepted;
     bit [31:0] status;
     low = 4;
     foreach (skew[k])
       if (skew[k] < low)
         low = skew[k];
     compare_pairs = offset <= low + 14;
-    link_start(skew, 60, 4, 0, offset, expect_strobe, t0);
-    while (now_edge() <= t0 + offset + EB_TO_OUTPUT + 2)
-      @(posedge core_clk);
-    wait_burst_end(120);
-    wait_cycles(20);
+    strobe_attempt(skew, offset, expect_strobe, accepted, status);
     // the RESTART that ends each start sets LOST, which is not compared
-    read_status(status);
     if ((status & 32'h0000_FF01) != events)
       fail($sformatf("test mode, strobe at T0 + %0d with skews %p: STATUS 0x%08h, expected events 0x%08h", offset,
                      skew, status, events));
