@@ -93,7 +93,7 @@ Link start and latency
 
 The release strobe is sampled at core edges. With lane skews of 0 to 4 words it must be sampled high at core edge S between T0 + 9 and T0 + 14, where T0 is the core edge of the engine's marker launch. The nominal strobe S = T0 + 11 gives a latency of 20 core cycles from the marker launch to the first valid sample. The derivation is in the Carvel-IQI specification, section Release window.
 
-From the elastic-buffer read to the sample output the latency is 9 core cycles, specified and measured in every testbench run of run 21, and the DAC interface's marker delay must be matched to it. Over 27 link restarts by RESTART words and resets, with lane phases and up to four words of lane-to-lane skew varied, the latency from the marker to the output did not change (spread 0, testbench ``restart``, in the sign-off bench check of run 21). The engine must leave 128 lane words from the first RESTART word or the end of any reset to the next MARKER.
+From the elastic-buffer read to the sample output the latency is 9 core cycles, specified and measured in every testbench run of run 22, and the DAC interface's marker delay must be matched to it. Over 27 link restarts by RESTART words and resets, with lane phases and up to four words of lane-to-lane skew varied, the latency from the marker to the output did not change (spread 0, testbench ``restart``, in the sign-off bench check of run 22). The engine must leave 128 lane words from the first RESTART word or the end of any reset to the next MARKER.
 
 Capture bus
 -----------
@@ -118,7 +118,7 @@ The port budgets of the constraints are the chip's: lane inputs 5.2 ns, sample o
 Gray-bus report
 ---------------
 
-Each lane passes its Gray write pointer to ``core_clk`` and takes its Gray read pointer back, five bits each way into two-flop synchronizers. The project's Gray-bus check reports every bus at every corner with the constraints' derates: the late delay of each bit from its launching clock pin to its first synchronizer flop, against 6.5 ns, and the skew between the bits, the latest late arrival less the earliest early arrival less the common path of the launch clocks, against 1.0 ns. The limits are judged at ss_100C_1v60. From run 21, the release's sign-off run (worst bit delay and skew in ns):
+Each lane passes its Gray write pointer to ``core_clk`` and takes its Gray read pointer back, five bits each way into two-flop synchronizers. The project's Gray-bus check reports every bus at every corner with the constraints' derates: the late delay of each bit from its launching clock pin to its first synchronizer flop, against 6.5 ns, and the skew between the bits, the latest late arrival less the earliest early arrival less the common path of the launch clocks, against 1.0 ns. The limits are judged at ss_100C_1v60. From run 22, the release's sign-off run (worst bit delay and skew in ns):
 
 ======================  ================  ================  ================  ======
 bus                     ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95      result

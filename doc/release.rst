@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 of Carvel-IQI is the block ``iqi`` built from commit 53ad891. Later commits change documents only, and no file that the build or the checks read. It replaces release 1.0 (commit 82021ef), whose timing views were kinder than the block's own sign-off at the core-clock ports.
+Release 1.1 of Carvel-IQI is the block ``iqi`` built from commit 43b83af. Later commits change documents only, and no file that the build or the checks read. It replaces release 1.0 (commit 82021ef), whose timing views were kinder than the block's own sign-off at the core-clock ports.
 
 Changes from 1.0
 ----------------
@@ -20,17 +20,21 @@ Sign-off
 
    * - run
      - verdict line
+   * - run 22: ``make signoff`` in a clean clone at 43b83af, with an empty build folder
+     - ``SIGNOFF PASS iqi: 30 passed; not applicable: frozen, rebuilt, levels, faults`` (runs/excerpts/run22_signoff.txt), in 29 minutes, with every own check passing
+   * - ``signoff run signoff/iqi.toml --release`` on the build of run 22
+     - ``SIGNOFF PASS iqi: 30 passed; not applicable: frozen, rebuilt, levels, faults``, the report marked as a release (runs/excerpts/run22_release.txt), in 24 minutes
    * - run 21: ``make signoff`` in a clean clone at 53ad891, with an empty build folder
      - ``SIGNOFF PASS iqi: 30 passed; not applicable: frozen, rebuilt, levels, faults`` (runs/excerpts/run21_signoff.txt), in 33 minutes, with every own check passing
    * - ``signoff run signoff/iqi.toml --release`` on the build of run 21
      - ``SIGNOFF PASS iqi: 30 passed; not applicable: frozen, rebuilt, levels, faults``, the report marked as a release (runs/excerpts/run21_release.txt), in 25 minutes
 
-``frozen``, ``rebuilt``, ``levels`` and ``faults`` have nothing to judge in this block: nothing is frozen, no view is rebuilt, no macro is a hardened block of the project's, and no fault is listed. The record check passed on all 22 recorded figures, within 2% of runs/signoff.csv, which was therefore not renewed.
+Commit 43b83af adds to 53ad891 a review of the change: the testbench's two copies of a strobe attempt became one task, the late and early views are written by a simpler pass that gives the same files, and the make rules share the naming of mode and corner. Runs 21 and 22 built the same final DEF, byte for byte, and gave the same check, own-check and reading tables. ``frozen``, ``rebuilt``, ``levels`` and ``faults`` have nothing to judge in this block: nothing is frozen, no view is rebuilt, no macro is a hardened block of the project's, and no fault is listed. The record check passed on all 22 recorded figures, within 2% of runs/signoff.csv, which was therefore not renewed.
 
 Figures that moved from 1.0, both from the sign-off command:
 
 =====================================  ===============  ===============
-figure                                 1.0 (run 19)     1.1 (run 21)
+figure                                 1.0 (run 19)     1.1 (run 22)
 =====================================  ===============  ===============
 setup slack (shift, reset bound)       +0.332 ns        +0.346 ns
 setup slack, func                      +1.64 ns         +1.638 ns
@@ -42,7 +46,7 @@ branch coverage                        97.2%            97.6%
 
 Power (122.7 mW), IR drop (0.045%), die area (4.834 mm2), the Gray-bus figures and line coverage (99.4%) are as in 1.0. The core tree's skew with the derates reads 0.419 ns against 0.418 ns.
 
-The project's own checks on the layout of run 21:
+The project's own checks on the layout of run 22:
 
 ====================  ======  =====================================================================================
 check                 result  figures

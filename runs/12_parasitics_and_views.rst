@@ -87,6 +87,8 @@ branch coverage                         97.2%            97.6%
 
 The slow-corner clock reports of the hand-off moved with the new parasitics (``runs/excerpts/run21_clocks.txt``): ``core_clk`` reads 2.840 ns latest and 2.296 ns earliest, against 2.712 and 2.183 ns from the flow's old extraction.
 
+A review of the change then found the testbench's strobe attempt written twice, once in the window run and again in the test-mode run, and a view split more intricate than it needed to be, which would also have scaled an index line of a delay table. Commit 43b83af mends both and shares the naming of mode and corner in the make rules. The window and test-mode runs print the same lines as before, and the views of run 20's layout came out the same files. Run 22 is ``make signoff`` in a clean clone at 43b83af: SIGNOFF PASS, 30 checks, every own check passing, in 29 minutes (``runs/excerpts/run22_signoff.txt``), with the same final DEF, the same own-check tables and the same reading table as run 21. ``signoff run --release`` on its build passed too, 30 checks, the report marked as a release, in 24 minutes (``runs/excerpts/run22_release.txt``). Release 1.1 is this commit.
+
 Failures seen
 -------------
 

@@ -1,7 +1,7 @@
 Survivors of the mutant draw
 ============================
 
-The sign-off ``mutants`` check of release 1.0 passed its bars, 27 of 30 over all modules and 17 of 20 in control logic, and six mutants survived. Each was worked through from the RTL, applied by hand to a scratch copy of it, and given a better test where the specification allows one. Commit 53ad891 adds the test-mode run (``+test=test_mode``) and a check in ``+test=resets``. The design is unchanged.
+The sign-off ``mutants`` check of release 1.0 passed its bars, 27 of 30 over all modules and 17 of 20 in control logic, and six mutants survived. Each was worked through from the RTL, applied by hand to a scratch copy of it, and given a better test where the specification allows one. Commit 53ad891 adds the test-mode run (``+test=test_mode``) and a check in ``+test=resets``. The design is unchanged. Commit 43b83af later moved the strobe attempt that the test-mode run shares with the window run into one task, with the same results.
 
 Killed
 ------

@@ -26,6 +26,7 @@ run  what changed                           stage reached           WNS (ns)   T
 19   release 1.0 at 82021ef, clean clone    sign-off                +0.33 (s)  0         +0.085 (s)  as run 16     0, deck 0 (s)    44,520 cells, 47.2%  11
 20   extraction as sign-off, one ECO round  GDS                     +0.35      0         +0.086      1 soft edge   0                44,578 cells, 47.2%  12
 21   release 1.1 at 53ad891, clean clone    sign-off                +0.35 (s)  0         +0.086 (s)  as run 20     0, deck 0 (s)    44,578 cells, 47.2%  12, 13
+22   release 1.1 at 43b83af, clean clone    sign-off                +0.35 (s)  0         +0.086 (s)  as run 20     0, deck 0 (s)    44,578 cells, 47.2%  12
 ===  =====================================  ======================  =========  ========  ==========  ============  ===============  ===================  ======
 
-``runs/signoff.csv`` is generated: the sign-off command writes it with ``--record``. It holds the main figures of run 16's layout, recorded by a run of the design, bench, size, layout, timing, power and constraint checks on that layout, and the sign-off check ``record`` holds later runs to it within 2%. Runs 17, 18 and 19 rebuilt the same layout in clean clones. The release bars (``signoff run --release``) were applied to the builds of runs 17 and 19 and passed (runs/excerpts/run17_release.txt, run19_release.txt). Runs 20 and 21 have a new layout, since the ECO stage acted on the new parasitics, and the record check of run 21 still held all 22 figures within 2%, so the file was not renewed. The release bars were applied to run 21's build (runs/excerpts/run21_release.txt).
+``runs/signoff.csv`` is generated: the sign-off command writes it with ``--record``. It holds the main figures of run 16's layout, recorded by a run of the design, bench, size, layout, timing, power and constraint checks on that layout, and the sign-off check ``record`` holds later runs to it within 2%. Runs 17, 18 and 19 rebuilt the same layout in clean clones. The release bars (``signoff run --release``) were applied to the builds of runs 17 and 19 and passed (runs/excerpts/run17_release.txt, run19_release.txt). Runs 20 to 22 have a new layout, since the ECO stage acted on the new parasitics, and the record checks of runs 21 and 22 still held all 22 figures within 2%, so the file was not renewed. The release bars were applied to the builds of runs 21 and 22 (runs/excerpts/run21_release.txt, run22_release.txt).
