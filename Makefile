@@ -9,25 +9,31 @@ CI_OUT := build/ci
 include flow/flow.mk
 include scripts/checks.mk
 include tools/equivalence.mk
+include eco/eco.mk
 
-.PHONY: help test ci ci-function ci-flow early bench mutants coverage signoff signoff-run own-checks handoff clean
+.PHONY: help test ci ci-function ci-eco ci-flow early bench mutants coverage signoff signoff-release-1.1 signoff-run own-checks handoff clean
 
 help:
 	@echo "make test       CI: function checks, flow through placement, equivalence, early sign-off, floorplan check"
 	@echo "make bench      testbench on the RTL through the sign-off command"
 	@echo "make place      synthesis, floorplan and placement"
 	@echo "make final      through routing to GDS"
-	@echo "make signoff    every stage from a clean build, the sign-off command and the project's own checks"
+	@echo "make signoff    release 1.2: release 1.1 from a clean build, the ECO, the sign-off command and own checks"
+	@echo "make signoff-release-1.1   release 1.1 alone, on its own sign-off configuration"
 	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC in build/iqi/handoff"
 
 test: ci
 
-# the function checks and the layout run side by side
+# the function checks of both releases, the property check and the layout run side by side
 ci:
-	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) -j3 ci-function ci-eco ci-flow
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
+
+ci-eco: eco-source
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/eco_function
+	$(MAKE) proof
 
 ci-flow: place
 	$(MAKE) check-floorplan
@@ -46,9 +52,22 @@ mutants:
 coverage:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only coverage --out build/coverage
 
-# a clean rebuild to GDS, the sign-off command, then the project's own checks on the same layout
-# the own checks run even when the sign-off command fails, and make fails if either did
+# Release 1.2: a clean rebuild of release 1.1 to GDS, the ECO on it, the hand-off views, the
+# sign-off command, the project's own checks on the ECO layout and the property check. Each runs
+# even when an earlier one fails, and make fails if any did.
 signoff:
+	$(MAKE) flow-clean
+	rm -rf $(ECO_BUILD)
+	$(MAKE) eco-layout eco-handoff eco-picture
+	status=0; \
+	$(MAKE) eco-lef || status=1; \
+	$(MAKE) eco-signoff-run || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) proof || status=1; \
+	exit $$status
+
+# release 1.1 as it was signed off, on its own configuration
+signoff-release-1.1:
 	$(MAKE) flow-clean
 	$(MAKE) final handoff
 	status=0; \
@@ -60,8 +79,9 @@ signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
 # on the final layout, with the parasitics that the sign-off command extracted
+SIGNOFF_NAME ?= iqi
 FINAL_CHECKS = CHECK_DB=$(FINAL)/$(FLOW_DESIGN).odb CHECK_DEF=$(FINAL)/$(FLOW_DESIGN).def \
-  CHECK_SPEF=build/signoff/iqi/parasitics/CORNER.spef RESET_X_NETLIST=$(FINAL)/$(FLOW_DESIGN).v
+  CHECK_SPEF=build/signoff/$(SIGNOFF_NAME)/parasitics/CORNER.spef RESET_X_NETLIST=$(FINAL)/$(FLOW_DESIGN).v
 
 own-checks:
 	$(MAKE) check-floorplan $(FINAL_CHECKS)
