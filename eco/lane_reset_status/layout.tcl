@@ -41,6 +41,11 @@ proc find_cell {name} {
   return $inst
 }
 
+# names as the database keeps them, with the brackets of an escaped Verilog name escaped
+proc database_name {name} {
+  return [string map {\\\[ \\\[ \\\] \\\] [ \\[ ] \\]} $name]
+}
+
 proc pin_net {inst pin} {
   set net [[$inst findITerm $pin] getNet]
   if {$net eq "NULL"} {
@@ -56,7 +61,7 @@ proc cone_net {reference} {
   }
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block [database_name $name]]
   }
   return $net
 }
@@ -102,12 +107,12 @@ foreach register $eco_registers {
   }
   set partner [find_cell $partner_name]
   set scan_master [$db findMaster [regsub {__df} $master {__sdf}]]
-  set inst [odb::dbInst_create $block $scan_master $name]
+  set inst [odb::dbInst_create $block $scan_master [database_name $name]]
   lappend added $inst
   lappend new_registers [list $inst $partner]
 
   set partner_q [pin_net $partner Q]
-  set q_net [odb::dbNet_create $block $q_name]
+  set q_net [odb::dbNet_create $block [database_name $q_name]]
   remember $partner_q
   foreach iterm [$partner_q getITerms] {
     if {[$iterm getInst] ne $partner} {
@@ -127,7 +132,7 @@ foreach register $eco_registers {
 # gates of the new registers' fan-in cones
 foreach gate $eco_gates {
   lassign $gate master name connections
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $master] [database_name $name]]
   lappend added $inst
   foreach {pin reference} $connections {
     connect $inst $pin [cone_net $reference]
