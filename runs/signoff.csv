@@ -19,3 +19,23 @@ iqi,setup_slack_ns,0.332206
 iqi,synth_cells,36748
 iqi,timed_endpoints,31770
 iqi,wire_length_um,2.86336e+06
+iqi-eco,bench_cycles,41504
+iqi-eco,bench_eb_to_output_cycles,9
+iqi-eco,bench_link_restarts,27
+iqi-eco,bench_restart_latency_spread_cycles,0
+iqi-eco,bench_samples_per_cycle,2
+iqi-eco,bench_steady_end_ns,540223
+iqi-eco,bench_steady_start_ns,468934
+iqi-eco,cell_area_um2,465237
+iqi-eco,core_area_um2,4.72711e+06
+iqi-eco,die_area_um2,4.83428e+06
+iqi-eco,excepted_endpoints,2740
+iqi-eco,exceptions,26
+iqi-eco,hold_slack_ns,0.086544
+iqi-eco,max_delays_ns,6.5
+iqi-eco,period_ns,13.02
+iqi-eco,power_mw,122.727
+iqi-eco,setup_slack_ns,0.346423
+iqi-eco,synth_cells,36553
+iqi-eco,timed_endpoints,31842
+iqi-eco,wire_length_um,2.87053e+06
