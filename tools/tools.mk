@@ -31,7 +31,7 @@ gds_version = $(GDS_TOOL) -v
 check_recipe = $(CHECK_TOOL) -no_splash -exit $(1)
 
 # every tool that the flow and the checks call, present before a run starts
-TOOL_COMMANDS = $(SYNTH_TOOL) $(LAYOUT_TOOL) $(PICTURE_TOOL) $(GDS_TOOL) $(CHECK_TOOL) eqcheck poppy verilator signoff
+TOOL_COMMANDS = $(SYNTH_TOOL) $(LAYOUT_TOOL) $(PICTURE_TOOL) $(GDS_TOOL) $(CHECK_TOOL) eqcheck poppy verilator signoff sby yices-smt2
 
 .PHONY: tools-check
 tools-check:
