@@ -10,6 +10,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include tools/equivalence.mk
 include eco/eco.mk
+include formal/formal.mk
 
 .PHONY: help test ci ci-function ci-eco ci-flow early bench mutants coverage signoff signoff-release-1.1 signoff-run own-checks handoff clean
 

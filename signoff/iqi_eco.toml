@@ -108,8 +108,8 @@ to_ns = "steady_end_ns"
 name = "released_status_logic"
 patch = "eco/lane_reset_status/faults/released_status.patch"
 build = "make eco-source"
-command = "make proof"
-says = "FAIL"
+command = "make proof-trace"
+says = "DONE (FAIL"
 
 [[goal]]
 figure = "cells_moved"

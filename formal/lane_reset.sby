@@ -1,0 +1,45 @@
+[tasks]
+patched_prove patched prove
+patched_cover patched cover
+patched_bmc patched bmc
+released_prove released prove
+released_bmc released bmc
+
+[options]
+prove: mode prove
+bmc: mode bmc
+cover: mode cover
+prove: depth 16
+bmc: depth 56
+cover: depth 60
+multiclock on
+timeout 1800
+
+[engines]
+smtbmc yices
+
+[script]
+patched: read_slang -D RECORDED deskew.sv lane_receiver.sv elastic_buffer.sv reset_synchronizer.sv synchronizer.sv free_bits.sv lane_reset_check.sv --blackboxed-module free_bits --top lane_reset_check
+released: read_slang deskew.sv lane_receiver.sv elastic_buffer.sv reset_synchronizer.sv synchronizer.sv free_bits.sv lane_reset_check.sv --blackboxed-module free_bits --top lane_reset_check
+read_verilog -formal -sv free_bits.sv
+prove: read_verilog -formal -sv lane_reset_proof.sv
+bmc: read_verilog -formal -sv lane_reset_proof.sv
+cover: read_verilog -formal -sv -DSLOW_LANE lane_reset_proof.sv
+hierarchy -top lane_reset_proof
+flatten
+memory_map
+prep -top lane_reset_proof
+
+[files]
+patched: build/eco/lane_reset_status/source/rtl/deskew.sv
+patched: build/eco/lane_reset_status/source/rtl/lane_receiver.sv
+patched: build/eco/lane_reset_status/source/rtl/elastic_buffer.sv
+patched: build/eco/lane_reset_status/source/rtl/reset_synchronizer.sv
+released: rtl/deskew.sv
+released: rtl/lane_receiver.sv
+released: rtl/elastic_buffer.sv
+released: rtl/reset_synchronizer.sv
+formal/synchronizer.sv
+formal/free_bits.sv
+formal/lane_reset_check.sv
+formal/lane_reset_proof.sv
