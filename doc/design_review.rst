@@ -154,7 +154,7 @@ Second review
 Closure findings
 ----------------
 
-Faults found while closing the layout and the hand-off, after the plan was fixed. Each is shown by a failing check or reading, named in the last columns.
+Faults found while closing the layout and the hand-off, and after release 1.1, once the plan was fixed. Each is shown by a failing check, reading or proof, named in the last columns.
 
 .. list-table::
    :header-rows: 1
@@ -190,3 +190,9 @@ Faults found while closing the layout and the hand-off, after the plan was fixed
      - Parasitics extracted as sign-off extracts them, in OpenROAD with the kit's via resistances, for the flow, the ECO stage, the clock reports and the views; a late and an early view for each mode and corner, clock-to-output arcs times the constraints' derates (commit 3cc771f).
      - ``make handoff-read``: every port group in an empty top beside flat timing with the sign-off parasitics, func at three corners and shift at two (runs/12).
      - passes for every data port group: within 0.004 ns; the resets' 6.5 ns bound can't be held by a view and is given in the integration notes
+   * - CR5
+     - A reset of lane 0 while the link is RUNNING clears the write pointer from 00110 to 00000 and the ``aligned`` level at once. At the next core edge bit 1 of the pointer and the ``aligned`` bit resolve late, so the pointer synchronizer shows 00010, equal to the read pointer, while ``aligned`` still reads high. Release 1.1 leaves RUNNING for an underflow and records UNDERFLOW[0] without LOST (the property check's trace, runs/14, step 53).
+     - serious
+     - The deskew unit records the cause one core cycle after the stop and adds every lane seen lost in that cycle (``eco/lane_reset_status``, release 1.2, applied as an ECO on release 1.1's layout). The STATUS event bits appear one core cycle later.
+     - ``make proof`` (k-induction on the patched copy), ``make proof-released`` (fails on release 1.1), the sign-off fault that takes the fix out; the ECO configuration's sign-off and own checks (runs/15).
+     - passes on release 1.2; fails on release 1.1 as expected

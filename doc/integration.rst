@@ -1,12 +1,14 @@
 Integration notes
 =================
 
-Carvel-IQI is delivered as the hardened block ``iqi``. The ASIC places two copies, one per RF output. Each copy is the same GDS, abstract and timing views. This document lists what chip integration needs beyond the interface document. Figures come from the layout of release 1.1 (doc/release.rst).
+Carvel-IQI is delivered as the hardened block ``iqi``. The ASIC places two copies, one per RF output. Each copy is the same GDS, abstract and timing views. This document lists what chip integration needs beyond the interface document. Figures come from the layout of release 1.2 (doc/release.rst).
+
+Release 1.2 replaces release 1.1 in place. Its abstract and pin plan are the same files, so a floorplan built on release 1.1 stands, and its GDS, netlist, parasitics and timing views are new. At the ports it differs only in the STATUS event bits LOST, OVERFLOW and UNDERFLOW, which appear one core cycle later (the interface document, STATUS), and in a lane reset while the link runs, which now always sets LOST and never UNDERFLOW for that lane. Software that waits for the event bits after seeing LINK_STATE leave RUNNING must allow one more core cycle.
 
 Hand-off views
 --------------
 
-``make handoff`` rebuilds every view from the checkout into ``build/iqi/handoff``.
+``make eco-handoff`` rebuilds every view of release 1.2 from the checkout into ``build/eco/lane_reset_status/handoff``, and ``make handoff`` those of release 1.1 into ``build/iqi/handoff``.
 
 ============  ============================================  ===========================================================================================
 view          file                                          contents
@@ -24,7 +26,7 @@ The func views model the block with ``test_mode`` and ``scan_en`` at 0, and the 
 
 The views of a mode and corner are read as a pair, the late view with ``read_liberty -max`` and the early view with ``read_liberty -min``. A Liberty arc has one delay, so the clock-to-output arcs of the late view carry the constraints' late derate (1.05) and those of the early view the early derate (0.95). The setup, hold and clock-tree arcs are the same in both and already carry the derates, so the chip's own derates must not be applied to the block's instance again. The views must be used with propagated clocks at the top, or their clock tree paths are not counted and every arc at the ports is off by the block's insertion delay (2.3 to 2.8 ns for ``core_clk`` at ss).
 
-Read this way in an empty top, every data port group was within 0.004 ns of flat timing of the block with the sign-off parasitics, in setup and in hold, in func at all three corners and in shift at both: each lane's data and control, the register port in and out, ``release_strobe``, ``capture_in``, ``capture_out``, ``sample_data``, ``sample_valid``, and in shift the scan ports (runs/12). ``make handoff-read`` repeats that reading on a build with the sign-off command's parasitics.
+Read this way in an empty top, every data port group was within 0.004 ns of flat timing of the block with the sign-off parasitics, in setup and in hold, in func at all three corners and in shift at both: each lane's data and control, the register port in and out, ``release_strobe``, ``capture_in``, ``capture_out``, ``sample_data``, ``sample_valid``, and in shift the scan ports (runs/12 for release 1.1, runs/15 for release 1.2). ``make eco-handoff-read`` repeats that reading for release 1.2, and ``make handoff-read`` for release 1.1, on a build with the sign-off command's parasitics.
 
 The resets are the exception. The constraints bound each reset from its pin to the reset synchronizers (in shift, to every flop) by 6.5 ns, with clock latency ignored and no removal check, and a Liberty view can't hold such a bound. The views carry a setup arc against the reset's clock edge instead, which is not the block's requirement and should be left out of chip timing. The chip must bound the path from its reset source to each reset pin itself, by 6.5 ns less the block's own delay:
 

@@ -3,6 +3,8 @@ Carvel-IQI interface
 
 Carvel-IQI takes baseband samples from the waveform engine over four lanes, applies a gain and phase matrix and a DC offset, rotates each sample by a frequency offset plus phase noise, and sends two complex 16-bit samples per core cycle to the DAC interface. It also passes the 144-bit capture bus through two registers. This document gives everything that is seen at the ports and registers, fully enough to verify the block from. The design behind it is in the Carvel-IQI specification.
 
+It describes release 1.2, whose RTL is the frozen release 1.1 RTL with the lane-reset status change applied. The change makes the STATUS event bits LOST, OVERFLOW and UNDERFLOW appear one core cycle later than in release 1.1, and a lane reset while the link runs always sets LOST, never UNDERFLOW, for the reset lane.
+
 Numbers are decimal unless written as hexadecimal (``0x``). A core edge is a rising edge of ``core_clk``. Signed values are two's complement. ``sat16(x)`` limits ``x`` to the range -32768 to 32767. ``>>>`` is an arithmetic shift right, which rounds towards minus infinity.
 
 Ports
@@ -155,7 +157,7 @@ bits   field           access  meaning
 21:20  LINK_STATE      RO      0 STOP, 1 ARM, 2 ARMED, 3 RUNNING
 =====  ==============  ======  ========================================================================
 
-Writing 1 to a RW1C bit clears it. A bit that is set by an event in the same core cycle as the clearing write stays set. When the link leaves RUNNING, one cause is recorded for the whole link: LOST for every lane that lost alignment or was reset, otherwise OVERFLOW for the lanes that overflowed, otherwise UNDERFLOW for the lanes found empty.
+Writing 1 to a RW1C bit clears it. A bit that is set by an event in the same core cycle as the clearing write stays set. When the link leaves RUNNING, one cause is recorded for the whole link: LOST for every lane that lost alignment or was reset, otherwise OVERFLOW for the lanes that overflowed, otherwise UNDERFLOW for the lanes found empty. With E the core edge at which LINK_STATE leaves RUNNING, the event bits read set from core edge E + 2 (release 1.1: E + 1).
 
 The link states are: STOP (the lanes are told to stop and the pointers are cleared), ARM (the lanes search for the marker), ARMED (all lanes aligned, waiting for the strobe) and RUNNING (buffers are read every core cycle).
 

@@ -5,6 +5,8 @@ Carvel-IQI is the IQ impairment and phase-noise injector of the vector signal ge
 
 The behaviour at the ports and registers is defined in the Carvel-IQI interface document. This document describes how the block is built: units, pipelines, clocks, crossings, memories, floorplan and the derivations behind the figures in the interface document.
 
+This document describes release 1.2. Its RTL is release 1.1's RTL, which stays frozen in ``rtl/``, with the lane-reset status change of ``eco/lane_reset_status`` applied to a copy at build time. The change is in the deskew unit's status recording (Link control), and its layout is an ECO on release 1.1's final layout (ECO of release 1.2).
+
 Units
 -----
 
@@ -87,11 +89,11 @@ ARMED    Waits for the strobe. Accepts it when every buffer is not empty, else r
 RUNNING  Reads one entry of every buffer per cycle.
 =======  ==============================================================================================================================================================================================================================================================================================================================
 
-From ARM, ARMED or RUNNING the machine returns to STOP when a lane's ``ack`` rises again (lane reset), when a lane is not aligned (RESTART or lane reset), when a lane reports overflow, or, in RUNNING, when a buffer is empty at a read. Only the cycle that leaves RUNNING sets the status bits, for the whole link at once: LOST for every lane that is not aligned or whose ``ack`` is high, otherwise OVERFLOW for the lanes that overflowed, otherwise UNDERFLOW for the empty lanes. A core reset enters STOP. In ARM a lane that is not yet aligned is normal. ARM stops on an ``ack`` that rises again after all were seen low, on an overflow, and on a buffer that fills while its lane is not aligned (a lane that aligned and then received RESTART before the others aligned). The read is suppressed in the cycle in which a fault is seen, so the last pair read is the last good one. The settle wait is 8 consecutive cycles with every ``ack`` high and every read pointer at 0. A lane raises ``ack`` one lane cycle after its write pointer reaches 0, and leaves STOPPED only when ``run`` is high.
+From ARM, ARMED or RUNNING the machine returns to STOP when a lane's ``ack`` rises again (lane reset), when a lane is not aligned (RESTART or lane reset), when a lane reports overflow, or, in RUNNING, when a buffer is empty at a read. The cycle that leaves RUNNING takes the cause for the whole link: LOST for every lane that is not aligned or whose ``ack`` is high, otherwise OVERFLOW for the lanes that overflowed, otherwise UNDERFLOW for the empty lanes. The cause is recorded one cycle later, adding LOST for every lane that is seen not aligned or acknowledging in that cycle, and a lane so added clears the OVERFLOW and UNDERFLOW bits of the cause. A core reset enters STOP. In ARM a lane that is not yet aligned is normal. ARM stops on an ``ack`` that rises again after all were seen low, on an overflow, and on a buffer that fills while its lane is not aligned (a lane that aligned and then received RESTART before the others aligned). The read is suppressed in the cycle in which a fault is seen, so the last pair read is the last good one. The settle wait is 8 consecutive cycles with every ``ack`` high and every read pointer at 0. A lane raises ``ack`` one lane cycle after its write pointer reaches 0, and leaves STOPPED only when ``run`` is high.
 
 Each Gray pointer bus changes at most one bit per cycle of its source clock, outside the source's reset. Clearing by forward steps keeps this true, and the far side ignores the bus while the lane is stopped, so a reset jump of a pointer is never used.
 
-A lane reset while RUNNING clears the lane's pointer at once, a multi-bit step at the core's synchronizers. Its ``aligned`` and ``ack`` levels reach the core through synchronizers of their own. Should metastability let the core see the empty buffer one cycle before ``aligned`` falls, UNDERFLOW[N] is reported in place of LOST[N]. No simulation can show this case, and it is left as a known weakness.
+A lane reset while RUNNING clears the lane's write pointer at once, a step of several bits at the core's pointer synchronizer, and clears the lane's ``aligned`` level in the same instant. Every level crosses through a two-flop synchronizer. A bit that changes near a core edge is taken by the first flop at that edge or, if metastability resolves the old way, at the next one, so bits that change together in the lane domain reach the core's logic at most one cycle apart, whatever the synchronizer's depth. The core can therefore see the buffer empty one cycle before ``aligned`` falls, and release 1.1, which recorded the cause in the cycle that left RUNNING, then reported UNDERFLOW[N] in place of LOST[N]. The property check of the link control (``make proof-released``) shows that case on the release 1.1 RTL. The one-cycle wait before the cause is recorded covers it, which the same check proves for release 1.2 by induction (``make proof``). It also proves, for both releases, that every word the core reads up to the stop was written by the lane and not read before, so the last pair read is the last good one. The wait cannot mistake the link's own stop for a loss, because the lanes answer the falling ``run`` through a synchronizer each way, two cycles in each direction, so ``aligned`` falls for that reason no earlier than four cycles after the stop.
 
 Release window
 ~~~~~~~~~~~~~~
@@ -222,3 +224,10 @@ Scan
 ----
 
 Scan flip-flops replace every flip-flop after the floorplan, and eight chains are stitched by location after the first global placement, with a lockup latch wherever a chain passes from one clock tree to another. Each chain starts and ends on a core_clk flip-flop, a synchronizer's first stage is always followed by its own second stage, and each ``scan_out`` bit is gated by ``test_mode``, so it is 0 in operation. ``scan_en`` gets its own buffer tree.
+
+ECO of release 1.2
+------------------
+
+Release 1.2's layout is release 1.1's final layout with the lane-reset status change added in place, so that the outline, pins and abstract stay as released. The start is rebuilt by the frozen flow and must match the signed-off DEF by its SHA-256 digest. The new registers and the gates of their fan-in cones are taken from the patched copy's synthesis, 12 registers and 23 gates, and copied into the routed database. Their inputs come from existing registers by name, or from the nearest copy of such a register's output behind the start's buffers.
+
+Each new register is a scan flip-flop that follows, in its scan chain, the status register whose output it takes over (``lost`` and ``lost_recorded``, for example), on that register's reset and scan enable, so the chains keep the rules of Scan and each grows by the new registers on it. It joins the core clock tree at the leaf buffer nearest to it, and the tree is otherwise unchanged. The status registers lie over about 0.53 mm, so the new nets are repaired for slew and load with every start cell and every unchanged net held. Each new cell goes into a stretch of a row that holds only filler, next to the cells that it drives, outside the units' regions. Only the filler under it is taken out, and the legalizer runs with every start cell locked. The changed nets alone are routed again, antennas are repaired, and filler is put back in what is left of the stretches. No power grid layer changes.

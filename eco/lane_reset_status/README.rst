@@ -28,8 +28,9 @@ cycle later than in release 1.1.
 UNDERFLOW bit at all, where release 1.1's bench allowed UNDERFLOW for the reset lane.
 
 ``faults/released_status.patch`` takes the fix back out of ``rtl.patch`` (the new registers then
-record the stop cycle's view unchanged, one cycle later). The sign-off configuration plants it to
-show in every run that the property check fails on release 1.1's logic.
+record the stop cycle's view unchanged, one cycle later). The sign-off configuration plants it and
+runs the bounded property check from reset (``make proof-trace``), to show in every run that the
+check fails on release 1.1's logic.
 
 Size of the change
 ------------------
