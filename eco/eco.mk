@@ -54,8 +54,10 @@ $(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/cones.sha256
 	$(call flow_run,eco cones,$(ECO_BUILD)/cones.log,python3 $(ECO_DIR)/cones.py $(ECO_SYNTH) $(ECO_START)/$(FLOW_DESIGN).v $@)
 
 # the change on the routed database: cells, places, clock, scan, routes and fill
+ECO_KIT_FILES = $(patsubst $(KIT)/%,$(ECO_BUILD)/kit/%,$(KIT_FILES))
+
 $(ECO_FINAL)/inputs.sha256: $(ECO_BUILD)/cones.tcl flow-inputs
-	$(call flow_inputs,$(ECO_START)/$(FLOW_DESIGN).odb $(ECO_BUILD)/cones.tcl $(KIT_FILES) $(FLOW_SDC) constraints/$(FLOW_DESIGN)_shift.sdc \
+	$(call flow_inputs,$(ECO_START)/$(FLOW_DESIGN).odb $(ECO_BUILD)/cones.tcl $(ECO_KIT_FILES) $(FLOW_SDC) constraints/$(FLOW_DESIGN)_shift.sdc \
 	  flow/settings.tcl flow/timing.tcl flow/parasitics.tcl flow/extract.tcl $(ECO_DIR)/layout.tcl,$(call layout_recipe,$(ECO_DIR)/layout.tcl),$(layout_extract_version))
 
 $(ECO_FINAL)/$(FLOW_DESIGN).odb $(ECO_FINAL)/$(FLOW_DESIGN).def $(ECO_FINAL)/$(FLOW_DESIGN).v $(ECO_FINAL)/$(FLOW_DESIGN).lef &: $(ECO_FINAL)/inputs.sha256
@@ -65,7 +67,7 @@ $(ECO_FINAL)/$(FLOW_DESIGN).odb $(ECO_FINAL)/$(FLOW_DESIGN).def $(ECO_FINAL)/$(F
 
 # GDS and picture of the changed layout
 $(ECO_FINAL)/gds.sha256: $(ECO_FINAL)/$(FLOW_DESIGN).def flow-inputs
-	$(call flow_inputs,$(ECO_FINAL)/$(FLOW_DESIGN).def $(KIT_FILES) flow/settings.tcl flow/gds.py,$(call gds_recipe,flow/gds.py),$(gds_version))
+	$(call flow_inputs,$(ECO_FINAL)/$(FLOW_DESIGN).def $(ECO_KIT_FILES) flow/settings.tcl flow/gds.py,$(call gds_recipe,flow/gds.py),$(gds_version))
 
 $(ECO_FINAL)/$(FLOW_DESIGN).gds: $(ECO_FINAL)/gds.sha256
 	$(call flow_run,eco gds,$(ECO_FINAL)/gds.log,BUILD_DIR=$(ECO_BUILD) $(call gds_recipe,flow/gds.py))
@@ -73,7 +75,8 @@ $(ECO_FINAL)/$(FLOW_DESIGN).gds: $(ECO_FINAL)/gds.sha256
 eco-layout: $(ECO_FINAL)/$(FLOW_DESIGN).gds
 
 # Later steps reuse the frozen flow's rules on the ECO's build folder. The ECO's own final files
-# are given to make as made, so that it never tries to rebuild them through the frozen stages.
+# are given to make as made (-o), so that it never tries to rebuild them through the frozen
+# stages. make does not pass -o on to a nested make, so these steps call no target that starts one.
 ECO_MADE = $(foreach type,odb def v lef gds,-o $(ECO_FINAL)/$(FLOW_DESIGN).$(type))
 ECO_SIGNOFF_CONFIG := signoff/iqi_eco.toml
 ECO_SIGNOFF_NAME := iqi-eco
@@ -88,7 +91,9 @@ eco-handoff-read: eco-handoff
 	$(eco_make) handoff-read READ_PARASITICS=build/signoff/$(ECO_SIGNOFF_NAME)/parasitics
 
 eco-own-checks: eco-layout
-	$(eco_make) -k own-checks
+	$(eco_make) -k check-floorplan check-gray check-clock-tree check-scan check-reset-x \
+	  CHECK_DB=$(ECO_FINAL)/$(FLOW_DESIGN).odb CHECK_DEF=$(ECO_FINAL)/$(FLOW_DESIGN).def \
+	  CHECK_SPEF=build/signoff/$(ECO_SIGNOFF_NAME)/parasitics/CORNER.spef RESET_X_NETLIST=$(ECO_FINAL)/$(FLOW_DESIGN).v
 
 eco-signoff-run: eco-layout
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
