@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 of Carvel-IQI is the block ``iqi`` built from commit fd7e690. Later commits change documents, and at 5034747 the ECO's make rules, which had run the frozen flow's stages in the ECO's folder once more without touching the judged layout (runs/15); run 26 is ``make signoff`` at that commit. It is release 1.1 (commit 43b83af) with one functional change, the lane-reset status change, made as an ECO on release 1.1's final layout. The chip keeps the block's outline, pins and abstract.
+Release 1.2 of Carvel-IQI is the block ``iqi`` built from commit fd7e690. Later commits change documents, and at 5034747 the ECO's make rules, which had run the frozen flow's stages in the ECO's folder once more without touching the judged layout (runs/15); run 26, ``make signoff`` at that commit in a clean clone, gave SIGNOFF PASS with the same 32 checks and the same ECO DEF, with every own check and the property check passing (runs/excerpts/run26_signoff.txt). It is release 1.1 (commit 43b83af) with one functional change, the lane-reset status change, made as an ECO on release 1.1's final layout. The chip keeps the block's outline, pins and abstract.
 
 Changes from 1.1
 ----------------

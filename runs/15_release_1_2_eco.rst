@@ -73,7 +73,7 @@ Run 25: release 1.2 from a clean clone
 
 ``make signoff`` in a clean clone at commit fd7e690 with an empty build folder rebuilt release 1.1 with the frozen flow (its final DEF matched run 22's digest), applied the ECO, built the hand-off views and the pictures, checked the abstract, ran the ECO configuration, every own check on the ECO layout and the property check. It gave SIGNOFF PASS with 32 checks passing, ``frozen`` and ``faults`` among them, and ``rebuilt`` and ``levels`` with nothing to judge; every own check passed, the abstract equalled release 1.1's, and the property check passed, in 52 minutes (runs/excerpts/run25_signoff.txt). The record check held all 22 figures of run 24's rows. ``make eco-handoff-read`` on that build then gave the same reading table as on run 24's build: every data port group within 0.004 ns at all five sets, the resets over the aim as listed (runs/excerpts/run25_handoff_read.txt).
 
-The run also showed a fault of the ECO's make rules. Its own-check step called the checks through nested makes, which do not get make's list of files given as made (-o), and there the frozen flow's rule for the final stage added its own prerequisite, the ECO stage's database of the ECO's folder. The frozen flow's floorplan to ECO stages therefore ran in ``build/eco/lane_reset_status`` (about 12 minutes), and the ECO layout was made again, also because the layout's input list named the kit files through the calling make's folder. Nothing judged was touched: the ECO script reads only release 1.1's final database, and the ECO DEF was the same file each time (2fc415f4), the one that the sign-off run read. Commit 5034747 calls the five checks in one make and names the ECO folder's kit files, and run 26 is ``make signoff`` at that commit. @RUN26@
+The run also showed a fault of the ECO's make rules. Its own-check step called the checks through nested makes, which do not get make's list of files given as made (-o), and there the frozen flow's rule for the final stage added its own prerequisite, the ECO stage's database of the ECO's folder. The frozen flow's floorplan to ECO stages therefore ran in ``build/eco/lane_reset_status`` (about 12 minutes), and the ECO layout was made again, also because the layout's input list named the kit files through the calling make's folder. Nothing judged was touched: the ECO script reads only release 1.1's final database, and the ECO DEF was the same file each time (2fc415f4), the one that the sign-off run read. Commit 5034747 calls the five checks in one make and names the ECO folder's kit files, and run 26 is ``make signoff`` at that commit. It gave SIGNOFF PASS with the same 32 checks, every own check and the property check passing, in 46 minutes; the ECO layout was made once, no frozen stage ran in the ECO's folder, and the DEF was the same file, 2fc415f4 (runs/excerpts/run26_signoff.txt). The release bars were not applied again to run 26's build.
 
 The layout equals the one of runs 23 and 24, as the script is deterministic at a fixed thread count, so the close-up below stands for all three. The new cells are highlighted. The lane tiles lie at the left edge, the status registers and most new cells between them and the datapath on the right.
 

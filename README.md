@@ -38,7 +38,7 @@ Every figure comes from run 25 in runs/runs.rst (commit `fd7e690`, release 1.2, 
 
 ## Status
 
-This is **release 1.2**, commit `fd7e690`, and it is **signed off**. The whole sign-off run of run 25 in runs/runs.rst (`make signoff` in a clean clone at `fd7e690` with an empty build folder, 52 minutes) rebuilt release 1.1 with the frozen flow, matched its final DEF to the signed-off one, applied the ECO and gave SIGNOFF PASS on release 1.2's configuration, with 32 checks passing, among them `frozen`, `faults`, `rtl`, `equiv`, DRC, LVS, timing in func and shift at three corners and the record check, and `rebuilt` and `levels` with nothing to judge. Every project check passed on the same ECO layout (floorplan, Gray buses, clock trees, scan shift, four-state reset), the abstract equals release 1.1's, and the property check passed. The release bars (`signoff run --release`) were then applied to the same build: SIGNOFF PASS with 32 checks passing, its report marked as a release, in 34 minutes. Nothing is open: signoff/pending is empty. Later commits change documents, and the ECO's make rules at `5034747`, which had run the frozen flow's stages once more in the ECO's folder without touching the judged layout (runs/15_release_1_2_eco.rst; run 26 is `make signoff` at that commit). doc/release.rst gives the verdict lines, the frozen figures, what changed from release 1.1 (commit `43b83af`) and the hand-off package.
+This is **release 1.2**, commit `fd7e690`, and it is **signed off**. The whole sign-off run of run 25 in runs/runs.rst (`make signoff` in a clean clone at `fd7e690` with an empty build folder, 52 minutes) rebuilt release 1.1 with the frozen flow, matched its final DEF to the signed-off one, applied the ECO and gave SIGNOFF PASS on release 1.2's configuration, with 32 checks passing, among them `frozen`, `faults`, `rtl`, `equiv`, DRC, LVS, timing in func and shift at three corners and the record check, and `rebuilt` and `levels` with nothing to judge. Every project check passed on the same ECO layout (floorplan, Gray buses, clock trees, scan shift, four-state reset), the abstract equals release 1.1's, and the property check passed. The release bars (`signoff run --release`) were then applied to the same build: SIGNOFF PASS with 32 checks passing, its report marked as a release, in 34 minutes. Nothing is open: signoff/pending is empty. Later commits change documents, and the ECO's make rules at `5034747`, which had run the frozen flow's stages once more in the ECO's folder without touching the judged layout (runs/15_release_1_2_eco.rst; run 26, `make signoff` at that commit in a clean clone, gave SIGNOFF PASS with the same ECO DEF and every own check passing). doc/release.rst gives the verdict lines, the frozen figures, what changed from release 1.1 (commit `43b83af`) and the hand-off package.
 
 Release 1.2 fixes one functional fault of release 1.1, found by a property check of the link control: a reset of a lane while the link is RUNNING could be reported as UNDERFLOW in place of LOST, when metastability let the core see the cleared write pointer one cycle before the lane's `aligned` level fell (runs/14_lane_reset_proof.rst). The deskew unit now records the cause one core cycle after the stop. The STATUS event bits therefore appear one core cycle later, and nothing else at the ports changes. The check proves the fix by induction, and a sign-off fault shows in every run that it fails on release 1.1's logic.
 
