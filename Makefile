@@ -80,9 +80,8 @@ signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
 # on the final layout, with the parasitics that the sign-off command extracted
-SIGNOFF_NAME ?= iqi
 FINAL_CHECKS = CHECK_DB=$(FINAL)/$(FLOW_DESIGN).odb CHECK_DEF=$(FINAL)/$(FLOW_DESIGN).def \
-  CHECK_SPEF=build/signoff/$(SIGNOFF_NAME)/parasitics/CORNER.spef RESET_X_NETLIST=$(FINAL)/$(FLOW_DESIGN).v
+  CHECK_SPEF=build/signoff/iqi/parasitics/CORNER.spef RESET_X_NETLIST=$(FINAL)/$(FLOW_DESIGN).v
 
 own-checks:
 	$(MAKE) check-floorplan $(FINAL_CHECKS)

@@ -1,5 +1,4 @@
-# Release 1.2: the lane-reset status change, applied as an ECO on release 1.1's final layout.
-# The frozen RTL, testbench and flow stay as released; the change is a patch to a copy in build/.
+# release 1.2: the lane-reset status change as an ECO on release 1.1's final layout
 ECO_NAME := lane_reset_status
 ECO_DIR := eco/$(ECO_NAME)
 ECO_BUILD := build/eco/$(ECO_NAME)
@@ -64,7 +63,6 @@ $(ECO_FINAL)/$(FLOW_DESIGN).odb $(ECO_FINAL)/$(FLOW_DESIGN).def $(ECO_FINAL)/$(F
 	$(call flow_run,eco layout,$(ECO_FINAL)/layout.log,$(layout_environment) BUILD_DIR=$(ECO_BUILD) \
 	  ECO_START_DB=$(ECO_START)/$(FLOW_DESIGN).odb ECO_CONES=$(ECO_BUILD)/cones.tcl $(call layout_recipe,$(ECO_DIR)/layout.tcl))
 
-
 # GDS and picture of the changed layout
 $(ECO_FINAL)/gds.sha256: $(ECO_FINAL)/$(FLOW_DESIGN).def flow-inputs
 	$(call flow_inputs,$(ECO_FINAL)/$(FLOW_DESIGN).def $(ECO_KIT_FILES) flow/settings.tcl flow/gds.py,$(call gds_recipe,flow/gds.py),$(gds_version))
@@ -80,7 +78,7 @@ eco-layout: $(ECO_FINAL)/$(FLOW_DESIGN).gds
 ECO_MADE = $(foreach type,odb def v lef gds,-o $(ECO_FINAL)/$(FLOW_DESIGN).$(type))
 ECO_SIGNOFF_CONFIG := signoff/iqi_eco.toml
 ECO_SIGNOFF_NAME := iqi-eco
-eco_make = $(MAKE) FLOW_BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN_JSON) SIGNOFF_NAME=$(ECO_SIGNOFF_NAME) $(ECO_MADE)
+eco_make = $(MAKE) FLOW_BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN_JSON) $(ECO_MADE)
 
 .PHONY: eco-handoff eco-handoff-read eco-own-checks eco-signoff-run eco-picture eco-lef
 

@@ -5,7 +5,7 @@ formal_run = TMPDIR=/tmp sby -f -j 3 $(FORMAL_JOB) --prefix $(FORMAL_BUILD)/lane
 
 .PHONY: proof proof-trace proof-released
 
-# k-induction of every property and helper invariant, and the covers that show the cases are reached
+# k-induction of every property and auxiliary invariant, and the covers that show the cases are reached
 proof: eco-source
 	@mkdir -p $(FORMAL_BUILD)
 	$(formal_run) patched_prove patched_cover

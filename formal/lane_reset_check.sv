@@ -246,7 +246,7 @@ module lane_reset_check (
     end
   end
 
-  // helper invariants, up to the second lane reset
+  // auxiliary invariants, up to the second lane reset
   logic       before_reset;
   logic [1:0] data_seen;
 

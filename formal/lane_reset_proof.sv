@@ -34,7 +34,7 @@
 // taken at the deskew outputs and kept as the register keeps them), test mode and scan, and
 // metastability at the release of a reset.
 //
-// The proof is a k-induction of 16 steps over every property and every helper invariant, so it
+// The proof is a k-induction of 16 steps over every property and every auxiliary invariant, so it
 // holds in every reachable state, at any pointer value.
 
 module lane_reset_proof;

@@ -44,7 +44,7 @@ The k-induction of the same check on the released RTL (``sby -f formal/lane_rese
 Patched copy
 ------------
 
-``make proof`` applies the change, proves every property and helper invariant by k-induction of 16 steps, and runs the covers:
+``make proof`` applies the change, proves every property and auxiliary invariant by k-induction of 16 steps, and runs the covers:
 
 ::
 
@@ -52,7 +52,7 @@ Patched copy
   summary: engine_0 (smtbmc yices) returned pass for induction
   summary: successful proof by k-induction.
 
-Because the induction holds in every reachable state, the result covers a reset at any point of RUNNING and any pointer value, not only the first cycles after the release. The helper invariants tie the pointers, the synchronizer stages, the unread buffer entries and the link state to the words sent and read. They also show that a link released by a strobe inside the release window of the Carvel-IQI interface document runs without overflow or underflow, with a late resolution allowed at every synchronizer bit. All five covers were reached. They are the link running (step 47), a read after the lane reset (step 48), deskew seeing lane 0 empty while the reset is in progress (step 53), the slow lane recording UNDERFLOW without LOST (step 53), and LOST kept after the reset (step 57).
+Because the induction holds in every reachable state, the result covers a reset at any point of RUNNING and any pointer value, not only the first cycles after the release. The auxiliary invariants tie the pointers, the synchronizer stages, the unread buffer entries and the link state to the words sent and read. They also show that a link released by a strobe inside the release window of the Carvel-IQI interface document runs without overflow or underflow, with a late resolution allowed at every synchronizer bit. All five covers were reached. They are the link running (step 47), a read after the lane reset (step 48), deskew seeing lane 0 empty while the reset is in progress (step 53), the slow lane recording UNDERFLOW without LOST (step 53), and LOST kept after the reset (step 57).
 
 ===========================================  ===========================================  ==============================
 check                                        released RTL                                 patched copy
@@ -83,4 +83,4 @@ Not checked
 - The register block is not part of the check. The status bits are taken at the deskew outputs and kept as the STATUS register keeps them.
 - Metastability at the release of a reset is not modelled.
 - A synchronizer bit may resolve late by one edge only, as the specification assumes.
-- The induction needs 16 steps and takes 4 to 5 minutes. With 14 steps it fails from a state of the start-up before the marker, which the helper invariants leave loose, and with a status window of 6 core edges it needed 18 steps and 8 minutes.
+- The induction needs 16 steps and takes 4 to 5 minutes. With 14 steps it fails from a state of the start-up before the marker, which the auxiliary invariants leave loose, and with a status window of 6 core edges it needed 18 steps and 8 minutes.

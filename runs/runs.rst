@@ -27,10 +27,13 @@ run  what changed                           stage reached           WNS (ns)   T
 20   extraction as sign-off, one ECO round  GDS                     +0.35      0         +0.086      1 soft edge   0                44,578 cells, 47.2%  12
 21   release 1.1 at 53ad891, clean clone    sign-off                +0.35 (s)  0         +0.086 (s)  as run 20     0, deck 0 (s)    44,578 cells, 47.2%  12, 13
 22   release 1.1 at 43b83af, clean clone    sign-off                +0.35 (s)  0         +0.086 (s)  as run 20     0, deck 0 (s)    44,578 cells, 47.2%  12
+E1   ECO gates at the centre of their pins  GDS                     +0.35      0         +0.09       not recorded  0                44,613 cells, 47.2%  15
+E2   ECO gates beside their loads           GDS                     +0.35      0         +0.09       not recorded  0                44,613 cells, 47.2%  15
+E3   ECO nets repaired, cells placed again  legalization (failed)   not timed                        not routed    not routed       44,626 cells         15
 23   release 1.2 ECO, first sign-off        sign-off                +0.35 (s)  0         +0.086 (s)  not recorded  0, deck 0 (s)    44,626 cells, 47.2%  15
 24   ECO names escaped, --record            sign-off                +0.35 (s)  0         +0.087 (s)  not recorded  0, deck 0 (s)    44,626 cells, 47.2%  15
 25   release 1.2 at fd7e690, clean clone    sign-off                +0.35 (s)  0         +0.087 (s)  not recorded  0, deck 0 (s)    44,626 cells, 47.2%  14, 15
 26   ECO make rules at 5034747, clone       sign-off                +0.35 (s)  0         +0.087 (s)  not recorded  0, deck 0 (s)    44,626 cells, 47.2%  15
 ===  =====================================  ======================  =========  ========  ==========  ============  ===============  ===================  ======
 
-``runs/signoff.csv`` is generated: the sign-off command writes it with ``--record``. It holds the main figures of run 16's layout, recorded by a run of the design, bench, size, layout, timing, power and constraint checks on that layout, and the sign-off check ``record`` holds later runs to it within 2%. Runs 17, 18 and 19 rebuilt the same layout in clean clones. The release bars (``signoff run --release``) were applied to the builds of runs 17 and 19 and passed (runs/excerpts/run17_release.txt, run19_release.txt). Runs 20 to 22 have a new layout, since the ECO stage acted on the new parasitics, and the record checks of runs 21 and 22 still held all 22 figures within 2%, so the file was not renewed. The release bars were applied to the builds of runs 21 and 22 (runs/excerpts/run21_release.txt, run22_release.txt). Runs 23 to 25 are release 1.2, the ECO on run 22's layout, judged by the ECO configuration (name ``iqi-eco``). Its figures were recorded by run 24 (runs/excerpts/run24_record.txt) as rows of their own in ``runs/signoff.csv``, beside release 1.1's, which stay as they were. The release bars were applied to the build of run 25 and passed (runs/excerpts/run25_release.txt).
+``runs/signoff.csv`` is generated: the sign-off command writes it with ``--record``. It holds the main figures of run 16's layout, recorded by a run of the design, bench, size, layout, timing, power and constraint checks on that layout, and the sign-off check ``record`` holds later runs to it within 2%. Runs 17, 18 and 19 rebuilt the same layout in clean clones. The release bars (``signoff run --release``) were applied to the builds of runs 17 and 19 and passed (runs/excerpts/run17_release.txt, run19_release.txt). Runs 20 to 22 have a new layout, since the ECO stage acted on the new parasitics, and the record checks of runs 21 and 22 still held all 22 figures within 2%, so the file was not renewed. The release bars were applied to the builds of runs 21 and 22 (runs/excerpts/run21_release.txt, run22_release.txt). Runs E1 to E3 are trials of the ECO script on run 22's layout, from the flow's own timing (E1 and E2 routed clean but missed the slew limit by up to 2.76 ns, E3 failed legalization), and runs 23 to 26 are release 1.2, the ECO on run 22's layout, judged by the ECO configuration (name ``iqi-eco``). Its figures were recorded by run 24 (runs/excerpts/run24_record.txt) as rows of their own in ``runs/signoff.csv``, beside release 1.1's, which stay as they were. The release bars were applied to the build of run 25 and passed (runs/excerpts/run25_release.txt).

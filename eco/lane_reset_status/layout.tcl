@@ -15,7 +15,6 @@ file mkdir $final_dir
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 
 # the start's cells and places, to show what the change moved
 set start_cells [dict create]

@@ -34,7 +34,7 @@ Every figure comes from run 25 in runs/runs.rst (commit `fd7e690`, release 1.2, 
 | control outputs known after reset (four-state) | no X | none, RTL and routed netlist | met | run 25 (`fd7e690`), `check-reset-x` |
 | lane reset while RUNNING records LOST, never UNDERFLOW (property check) | proof | k-induction of 16 steps on the patched copy, fails on release 1.1 as expected | met | run 25 (`fd7e690`), `make proof`, sign-off fault |
 | ECO: start cells moved, cells added and removed, nets rerouted, abstract | 0, at most 150, 100 and 350, unchanged | 0, 48 and 0, 96, unchanged | met | run 25 (`fd7e690`), sign-off frozen and goals, `make eco-lef` |
-| hand-off views against flat timing with the sign-off parasitics, every port group, func at three corners and shift at two | no port kinder by over 0.02 ns | data ports within 0.004 ns; the resets' 6.5 ns bound can't be held by a view (listed below) | met for data ports | run 25 (`fd7e690`), `make handoff-read` |
+| hand-off views against flat timing with the sign-off parasitics, every port group, func at three corners and shift at two | no port kinder by over 0.02 ns | data ports within 0.004 ns; the resets' 6.5 ns bound can't be held by a view (listed below) | met for data ports | run 25 (`fd7e690`), `make eco-handoff-read` |
 
 ## Status
 
