@@ -231,3 +231,74 @@ ECO of release 1.2
 Release 1.2's layout is release 1.1's final layout with the lane-reset status change added in place, so that the outline, pins and abstract stay as released. The start is rebuilt by the frozen flow and must match the signed-off DEF by its SHA-256 digest. The new registers and the gates of their fan-in cones are taken from the patched copy's synthesis, 12 registers and 23 gates, and copied into the routed database. Their inputs come from existing registers by name, or from the nearest copy of such a register's output behind the start's buffers.
 
 Each new register is a scan flip-flop that follows, in its scan chain, the status register whose output it takes over (``lost`` and ``lost_recorded``, for example), on that register's reset and scan enable, so the chains keep the rules of Scan and each grows by the new registers on it. It joins the core clock tree at the leaf buffer nearest to it, and the tree is otherwise unchanged. The status registers lie over about 0.53 mm, so the new nets are repaired for slew and load with every start cell and every unchanged net held. Each new cell goes into a stretch of a row that holds only filler, next to the cells that it drives, outside the units' regions. Only the filler under it is taken out, and the legalizer runs with every start cell locked. The changed nets alone are routed again, antennas are repaired, and filler is put back in what is left of the stretches. No power grid layer changes.
+
+Spare cells of release 1.3
+--------------------------
+
+Release 1.3 is release 1.2's final layout with clusters of spare cells added in place. From 1.3 on, the base layers are those the chip tapes out with, and a later change is made on these spares in metal and via layers alone. The spares change no function, move no cell and leave the outline, pins and abstract as released.
+
+The mix follows what the logic of release 1.2 uses. Logic cells here are the cells of the final netlist other than fill, taps, tie cells, antenna diodes, clock-tree cells and the buffers added by the layout's repairs: 37,084 cells. Counted by function, the logic uses each function in the cluster below mostly at the drive listed.
+
+==========================  =========================  ==========================  =====================
+function                    most used in the logic     cells of the function       per cluster
+==========================  =========================  ==========================  =====================
+inverter                    inv_1, 1,516               2,401                       2
+NAND2                       nand2_1, 4,656             4,800                       2
+NOR2                        nor2_1, 2,093              2,140                       2
+AOI21                       a21oi_1, 1,221             1,256                       1
+OAI21                       o21ai_0, 1,697             2,725                       1
+2:1 mux                     mux2_2, 9                  16                          1
+XOR2                        xor2_1, 1,911              1,916                       1
+buffer                      buf_2, 1,495 of repairs    4,622 repair buffers        1
+scan flop, no reset         sdfxtp_1, 5,750            6,052                       1
+scan flop, async reset      sdfrtp_1, 980              1,036                       1
+tie                         conb_1                                                 1
+==========================  =========================  ==========================  =====================
+
+The counts are from ``eco/spare_cells/plan.py`` on release 1.2's final DEF. Two inverters, NAND2 and NOR2 gates are kept because the common small change (an inverted enable, a gated term, one more input to a condition) takes them in pairs. XNOR2 is an XOR2 with an inverter, and the buffer is the strength that the slew and load repairs used most. The 2:1 mux is taken at the drive the logic uses, although synthesis builds most selections from AOI and OAI gates. A cluster is 13 spares and its tie cell, about 45 um of row.
+
+The quantity is 69 clusters, 897 spares and 69 tie cells. The spares are 2.4% of the logic cells and 2.0% of the 44,626 cells of the routed layout other than fill and taps, inside the bounds of 1.5% and 3% on either count.
+
+The clusters go where the logic is. The density of logic cells in 200 um squares (from the same script, south at the bottom) shows the south band, the logic channel across the SRAM field, the capture channel and the register port in the north band. The SRAM columns themselves hold none.
+
+::
+
+   y (um)  x:   0   200   400   600   800  1000  1200  1400  1600  1800  2000  2200  2400
+   1800         0     0     0    84   127    41     0     0     0     0     0     0     0
+   1600         2     0     0    17   209    58    50    28    16    83     2     0     2
+   1400         0     0     0    29    54     0     2     0     0     3     0     0     0
+   1200         4    88   572   230   872   761   544   876   749   487   472     0     6
+   1000         5    73   379   119   528   268   349   459   587   199   355     0     2
+    800         0     0     0   106    56     0     1     0     0     1     0     0     0
+    600       458   249   422  1213  1429   436  1156   636    54    33    32    22     4
+    400       777   450   861  2600  1567   995   900  2133   213     0     1     0     0
+    200       763   397   140  1048  1140  1780  1018  1104   314    36     0     0     0
+      0       694   334     1    90   885   742     0     2     0     0     0     0     0
+
+Every logic cell must have a complete cluster within 200 um, Manhattan, from the cell's centre to the centre of the cluster's bounding box. A change of a few gates then adds at most about 0.4 mm of route from the cell it mends. The clusters are placed by a greedy cover of the logic cells at 180 um, so that a cluster's own spread of up to 20 um still keeps the bound. The script puts one cluster at the centre of each lane tile and of the register port's region first. A tile is 250 um by 178 um and its centre is 214 um from its corners, so the cover adds clusters inside the tiles (lane 0 holds three, lane 1 one, lane 2 two and lane 3 three), and two more inside the register port's region, where the north band's logic lies along the channel. Every cluster inside a lane tile or the register port's region joins that region's group, so that a change to lane or reg_clk logic stays in its domain and beside its tree. No cluster is placed in the capture stages' regions.
+
+No spare lies over an SRAM or inside the 10 um halo around one. The capture channel holds logic (noise-source, stage and register logic beside the capture repeaters) that lies more than 200 um from any place outside it, so clusters do stand in the channel, 12 of them along its length from the south band to the north band. Each keeps within 40 um of the channel's west or east side, so that none lies across it and the middle 70 um stay free for the capture bus and its repeaters.
+
+Every spare input is tied to the LO output of its cluster's own ``conb_1``. No spare input is on a rail or left floating, and every spare output is left unconnected. A 0 on every input keeps each gate's output steady. The flip-flop with reset is held in reset (``RESET_B`` at 0), and both flip-flops have ``D``, ``SCD`` and ``SCE`` at 0, so no spare can toggle and none is on a scan chain.
+
+The spare flip-flops' clocks are tied as well, not put on a leaf of the nearest tree. A tied clock adds no load to the trees, so their skew and the frozen clock tree stay as released, and the 138 spare flip-flops draw no clock power. The cost falls on the later change. A metal-only change that uses a spare flip-flop must cut its clock from the tie and route it from the nearest leaf buffer of its domain, a new sink on that leaf. A spare without reset keeps an unknown state in simulation while its clock is tied. It drives nothing, so the unknown goes nowhere.
+
+Spares and their tie cells carry ``dont_touch`` in the database, so that no repair step uses, sizes or removes them.
+
+Spares are counted apart from the logic in every cell figure of the documents. The planned size of about 36,000 cells, corrected to 40,400 placed, is a figure of the logic, and spares neither add to it nor come out of it. The sign-off command's own cell figures count every cell, spares included.
+
+ECO of release 1.3
+------------------
+
+The start is release 1.2's final database, rebuilt by make from committed files and checked against the signed-off DEF's digest. The positions come from ``eco/spare_cells/spares.tsv``, written by ``plan.py`` from that DEF. The planner takes only stretches of rows that hold filler, keeps the tie cell's padding of one site on each side, and avoids places under routed met1, because the flip-flops carry met1 of their own and every spare's pins must be reached from met1. The ECO script finds the filler under each spare by query and stops if anything else is there. It removes that filler alone, places the spares, and runs the legalizer with every start cell locked. It then routes the 69 tie nets by incremental global and detailed routing of those nets only, repairs antennas and puts filler back. No power grid layer changes.
+
+The estimate for the change is set before the first ECO run.
+
+==================  ========  ========================================================================================
+figure              bound     basis
+==================  ========  ========================================================================================
+``cells_moved``     0         every start cell is locked
+``cells_removed``   0         only filler is taken out
+``cells_added``     990       897 spares and 69 tie cells, and up to 24 antenna diodes on rerouted nets
+``nets_rerouted``   450       69 tie nets, the 189 nets whose met1 crosses a spare's place in the start layout, and as many again for neighbours that the router moves
+==================  ========  ========================================================================================

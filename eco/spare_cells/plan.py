@@ -1,0 +1,356 @@
+#!/usr/bin/env python3
+"""usage: plan.py DEF SETTINGS OUT_TSV REPORT LEF [LEF ...]"""
+import collections
+import heapq
+import re
+import sys
+
+# one cluster, tie cell apart
+MIX = [
+    ("sky130_fd_sc_hd__sdfrtp_1", 1),
+    ("sky130_fd_sc_hd__sdfxtp_1", 1),
+    ("sky130_fd_sc_hd__mux2_2", 1),
+    ("sky130_fd_sc_hd__xor2_1", 1),
+    ("sky130_fd_sc_hd__a21oi_1", 1),
+    ("sky130_fd_sc_hd__o21ai_0", 1),
+    ("sky130_fd_sc_hd__buf_2", 1),
+    ("sky130_fd_sc_hd__nand2_1", 2),
+    ("sky130_fd_sc_hd__nor2_1", 2),
+    ("sky130_fd_sc_hd__inv_1", 2),
+]
+TIE = "sky130_fd_sc_hd__conb_1"
+
+# Targets are chosen for 180 um so that the cluster's own spread of up to 20 um still leaves every
+# logic cell within the specification's 200 um of a cluster centre.
+REACH = 200.0
+PLAN_REACH = 180.0
+CANDIDATE_STEP = 10.0
+SIDE_STRIP = 40.0
+# each routed first-metal wire over a place counts as this much distance (um)
+WIRE_PENALTY = 10.0
+
+LAYOUT_PREFIXES = re.compile(
+    r"^(clkbuf_|clkload|ANTENNA_|(load_slew|max_cap|max_length|wire|rebuffer|split|hold|input|output|antbuf|antload)\d)")
+
+
+def fail(message):
+    sys.exit("plan: " + message)
+
+
+def section(text, name):
+    start = text.find("\n" + name + " ")
+    end = text.find("\nEND " + name, start)
+    if start < 0 or end < 0:
+        fail("no %s section" % name)
+    return text[start:end]
+
+
+def read_lef_sizes(path):
+    sizes = {}
+    for match in re.finditer(r"MACRO (\S+)(.*?)\n\s*END\s+\1\b", open(path).read(), re.S):
+        size = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", match.group(2))
+        if size:
+            sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def read_setting(path, name):
+    match = re.search(r"^set %s (\S+)" % name, open(path).read(), re.M)
+    if not match:
+        fail("no %s in %s" % (name, path))
+    return float(match.group(1))
+
+
+def classify(name, master):
+    if "__fill_" in master or "__decap_" in master:
+        return "fill"
+    if master.endswith("tapvpwrvgnd_1"):
+        return "tap"
+    if not master.startswith("sky130_fd_sc_hd__"):
+        return "macro"
+    if master == TIE:
+        return "tie"
+    if master.endswith("__diode_2"):
+        return "diode"
+    if LAYOUT_PREFIXES.match(name):
+        return "clock" if name.startswith(("clkbuf_", "clkload")) else "repair"
+    return "logic"
+
+
+def overlaps(box, other):
+    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+def inside(box, other):
+    return box[0] >= other[0] and box[1] >= other[1] and box[2] <= other[2] and box[3] <= other[3]
+
+
+def main():
+    if len(sys.argv) < 6:
+        fail(__doc__)
+    def_path, settings_path, out_path, report_path = sys.argv[1:5]
+    text = open(def_path).read()
+    sizes = {}
+    for lef_path in sys.argv[5:]:
+        sizes.update(read_lef_sizes(lef_path))
+    soft_halo = read_setting(settings_path, "soft_halo")
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+
+    # placed cells
+    cells = []
+    for match in re.finditer(r"\n\s*- (\S+) (\S+)\s*((?:[^;])*);", section(text, "COMPONENTS")):
+        name, master, rest = match.groups()
+        place = re.search(r"(PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        if not place:
+            fail("unplaced component %s" % name)
+        x, y = int(place.group(2)) / scale, int(place.group(3)) / scale
+        orient = place.group(4)
+        if master not in sizes:
+            fail("no size for %s" % master)
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        cells.append((name, master, (x, y, x + width, y + height), classify(name, master)))
+
+    rows = []
+    for match in re.finditer(r"\nROW \S+ (\S+) (\d+) (\d+) (\S+) DO (\d+) BY 1 STEP (\d+) 0", text):
+        site, x, y, orient, count, step = match.groups()
+        rows.append((int(y) / scale, int(x) / scale, (int(x) + int(count) * int(step)) / scale, orient, int(step) / scale))
+    if not rows:
+        fail("no rows")
+    site_width = rows[0][4]
+    row_height = sizes["sky130_fd_sc_hd__inv_1"][1]
+
+    # routed first-metal wires, which a spare cell's pins and the flops' own first metal must avoid
+    wires = collections.defaultdict(list)
+    segment = re.compile(r"met1 \( (\d+) (\d+) \) \( (\S+) (\S+) \)")
+    for match in segment.finditer(section(text, "NETS")):
+        x1, y1 = int(match.group(1)), int(match.group(2))
+        x2 = x1 if match.group(3) == "*" else int(match.group(3))
+        y2 = y1 if match.group(4) == "*" else int(match.group(4))
+        wire = (min(x1, x2) / scale - 0.07, min(y1, y2) / scale - 0.07, max(x1, x2) / scale + 0.07, max(y1, y2) / scale + 0.07)
+        for bin_x in range(int(wire[0] // 20), int(wire[2] // 20) + 1):
+            for bin_y in range(int(wire[1] // 20), int(wire[3] // 20) + 1):
+                wires[(bin_x, bin_y)].append(wire)
+
+    def crossings(box):
+        inner = (box[0], box[1] + 0.48, box[2], box[3] - 0.48)
+        found = set()
+        for bin_x in range(int(inner[0] // 20), int(inner[2] // 20) + 1):
+            for bin_y in range(int(inner[1] // 20), int(inner[3] // 20) + 1):
+                found.update(wire for wire in wires.get((bin_x, bin_y), ()) if overlaps(inner, wire))
+        return len(found)
+
+    regions = {}
+    for match in re.finditer(r"- (\S+) \( (\d+) (\d+) \) \( (\d+) (\d+) \)", section(text, "REGIONS")):
+        regions[match.group(1)] = tuple(int(value) / scale for value in match.groups()[1:])
+    for name in ["lane_tile%d" % lane for lane in range(4)] + ["register_port", "capture_south", "capture_north"]:
+        if name not in regions:
+            fail("no region %s" % name)
+
+    # keep-outs: every SRAM with its halo, the middle of the capture channel, the capture regions
+    keep_out = []
+    for name, master, box, kind in cells:
+        if kind == "macro":
+            keep_out.append((box[0] - soft_halo, box[1] - soft_halo, box[2] + soft_halo, box[3] + soft_halo))
+    south, north = regions["capture_south"], regions["capture_north"]
+    channel = (south[0], south[3], south[2], north[1])
+    keep_out.append((channel[0] + SIDE_STRIP, channel[1], channel[2] - SIDE_STRIP, channel[3]))
+    keep_out += [south, north]
+
+    # room in each row: everything but fill, with the tie cell's padding of one site
+    taken = collections.defaultdict(list)
+    for name, master, box, kind in cells:
+        if kind == "fill":
+            continue
+        pad = site_width if master == TIE else 0.0
+        first = int(round((box[1] - rows[0][0]) / row_height))
+        last = int(round((box[3] - rows[0][0]) / row_height))
+        for index in range(first, max(last, first + 1)):
+            taken[index].append((box[0] - pad, box[2] + pad))
+    row_segments = collections.defaultdict(list)
+    for y, x_min, x_max, orient, step in rows:
+        row_segments[int(round((y - rows[0][0]) / row_height))].append((x_min, x_max, y, orient))
+
+    logic = [cell for cell in cells if cell[3] == "logic"]
+    points = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for name, master, box, kind in logic]
+
+    def region_of(box):
+        for name, region in regions.items():
+            if inside(box, region):
+                return name
+        return None
+
+    def allowed(box, home):
+        if any(overlaps(box, zone) for zone in keep_out):
+            return False
+        for name, region in regions.items():
+            if name == home:
+                if not inside(box, region):
+                    return False
+            elif overlaps(box, region):
+                return False
+        return True
+
+    def free(index, x_min, x_max):
+        return all(x_max <= start or x_min >= end for start, end in taken[index])
+
+    def place_cell(master, target_x, target_y, home, pad):
+        width = sizes[master][0]
+        centre_row = int(round((target_y - rows[0][0] - row_height / 2) / row_height))
+        best = None
+        for step in range(0, 30):
+            for index in {centre_row - step, centre_row + step}:
+                for x_min, x_max, y, orient in row_segments.get(index, []):
+                    sites = int(round((x_max - x_min) / site_width))
+                    centre_site = int(round((target_x - width / 2 - x_min) / site_width))
+                    for offset in range(0, 200):
+                        for site in {centre_site - offset, centre_site + offset}:
+                            if site < 0 or site + width / site_width > sites:
+                                continue
+                            x = x_min + site * site_width
+                            box = (x, y, x + width, y + row_height)
+                            cost = abs(x + width / 2 - target_x) + abs(y + row_height / 2 - target_y)
+                            if best is not None and cost >= best[0]:
+                                continue
+                            if not allowed(box, home) or not free(index, x - pad, x + width + pad):
+                                continue
+                            cost += WIRE_PENALTY * crossings(box)
+                            if best is not None and cost >= best[0]:
+                                continue
+                            best = (cost, index, box, orient)
+            if best is not None and best[0] < step * row_height:
+                break
+        return best
+
+    def place_cluster(number, target, home):
+        placed = []
+        for master, count in [(TIE, 1)] + MIX:
+            for copy in range(count):
+                pad = site_width if master == TIE else 0.0
+                best = place_cell(master, target[0], target[1], home, pad)
+                if best is None:
+                    for index, start, end in [entry[3] for entry in placed]:
+                        taken[index].remove((start, end))
+                    return None
+                cost, index, box, orient = best
+                short = master.replace("sky130_fd_sc_hd__", "")
+                name = "spare_c%02d_tie" % number if master == TIE else "spare_c%02d_%s_%d" % (number, short, copy)
+                span = (box[0] - pad, box[2] + pad)
+                taken[index].append(span)
+                placed.append((name, master, box, (index,) + span, orient))
+        return placed
+
+    def centre(placed):
+        boxes = [entry[2] for entry in placed]
+        return ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+
+    # points within reach, binned
+    bins = collections.defaultdict(list)
+    for number, (x, y) in enumerate(points):
+        bins[(int(x // 50), int(y // 50))].append(number)
+
+    def reached(x, y, reach):
+        found = set()
+        for bin_x in range(int((x - reach) // 50), int((x + reach) // 50) + 1):
+            for bin_y in range(int((y - reach) // 50), int((y + reach) // 50) + 1):
+                for number in bins.get((bin_x, bin_y), ()):
+                    px, py = points[number]
+                    if abs(px - x) + abs(py - y) <= reach:
+                        found.add(number)
+        return found
+
+    clusters = []
+
+    def add(target, home):
+        placed = place_cluster(len(clusters), target, home)
+        if placed is None:
+            return False
+        clusters.append((target, home, placed))
+        return True
+
+    # one cluster in each lane tile and in the register port, at the region's centre
+    for home in ["lane_tile%d" % lane for lane in range(4)] + ["register_port"]:
+        region = regions[home]
+        if not add(((region[0] + region[2]) / 2, (region[1] + region[3]) / 2), home):
+            fail("no room for a cluster in %s" % home)
+
+    # the rest by greedy cover of the logic cells
+    left = set(range(len(points)))
+    for target, home, placed in clusters:
+        left -= reached(*centre(placed), PLAN_REACH)
+    core = (rows[0][1], min(r[0] for r in rows), max(r[2] for r in rows), max(r[0] for r in rows) + row_height)
+    candidates = []
+    y = core[1] + CANDIDATE_STEP
+    while y < core[3]:
+        x = core[0] + CANDIDATE_STEP
+        while x < core[2]:
+            probe = (x - 5, y - 5, x + 5, y + 5)
+            home = region_of(probe)
+            if home in (None, "register_port") or (home or "").startswith("lane_tile"):
+                if allowed(probe, home):
+                    candidates.append((x, y))
+            x += CANDIDATE_STEP
+        y += CANDIDATE_STEP
+    # lazy greedy: a candidate's count only falls as cells are reached
+    queue = [(-len(reached(*candidate, PLAN_REACH)), candidate) for candidate in candidates]
+    heapq.heapify(queue)
+    while left:
+        if not queue:
+            fail("%d logic cells out of reach of any place, such as %s" % (len(left), [(logic[n][0], points[n]) for n in sorted(left)[:8]]))
+        count, candidate = heapq.heappop(queue)
+        fresh = len(reached(*candidate, PLAN_REACH) & left)
+        if fresh == 0:
+            continue
+        if queue and fresh < -queue[0][0]:
+            heapq.heappush(queue, (-fresh, candidate))
+            continue
+        if add(candidate, region_of((candidate[0] - 5, candidate[1] - 5, candidate[0] + 5, candidate[1] + 5))):
+            left -= reached(*candidate, PLAN_REACH)
+
+    # distances with the clusters as placed
+    centres = [centre(placed) for target, home, placed in clusters]
+    worst = 0.0
+    for x, y in points:
+        worst = max(worst, min(abs(x - cx) + abs(y - cy) for cx, cy in centres))
+
+    if worst > REACH:
+        fail("a logic cell lies %.1f um from the nearest cluster" % worst)
+
+    with open(out_path, "w") as out:
+        out.write("# generated by eco/spare_cells/plan.py from %s; cell origins in um\n" % def_path)
+        out.write("instance\tcell\tx_um\ty_um\torient\tcluster\tregion\n")
+        for number, (target, home, placed) in enumerate(clusters):
+            for name, master, box, span, orient in placed:
+                out.write("%s\t%s\t%.3f\t%.3f\t%s\tc%02d\t%s\n" % (name, master, box[0], box[1], orient, number, home or "none"))
+
+    # counts for the specification
+    report = []
+    kinds = collections.Counter(cell[3] for cell in cells)
+    report.append("cells by kind: " + ", ".join("%s %d" % item for item in sorted(kinds.items())))
+    uses = collections.Counter(master.replace("sky130_fd_sc_hd__", "") for name, master, box, kind in logic)
+    report.append("logic cells by function and drive (first 40):")
+    for master, count in uses.most_common(40):
+        report.append("  %-12s %6d" % (master, count))
+    spares = sum(count for master, count in MIX) * len(clusters)
+    report.append("clusters %d, spares %d, tie cells %d, share of logic %.2f%%, of all but fill and taps %.2f%%" % (
+        len(clusters), spares, len(clusters), 100.0 * spares / len(logic),
+        100.0 * spares / sum(count for kind, count in kinds.items() if kind not in ("fill", "tap", "macro"))))
+    report.append("largest distance from a logic cell to a cluster centre %.1f um" % worst)
+    report.append("density of logic cells, 200 um bins, north at the top:")
+    grid = collections.Counter((int(x // 200), int(y // 200)) for x, y in points)
+    columns = int(core[2] // 200) + 1
+    for row in range(int(core[3] // 200), -1, -1):
+        report.append("  %5d " % (row * 200) + " ".join("%5d" % grid.get((column, row), 0) for column in range(columns)))
+    report.append("clusters:")
+    for number, (target, home, placed) in enumerate(clusters):
+        x, y = centre(placed)
+        report.append("  c%02d %7.1f %7.1f %s" % (number, x, y, home or "none"))
+    text_report = "\n".join(report)
+    print(text_report)
+    open(report_path, "w").write(text_report + "\n")
+
+
+if __name__ == "__main__":
+    main()
