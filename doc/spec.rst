@@ -257,7 +257,7 @@ tie                         conb_1                                              
 
 The counts are from ``eco/spare_cells/plan.py`` on release 1.2's final DEF. Two inverters, NAND2 and NOR2 gates are kept because the common small change (an inverted enable, a gated term, one more input to a condition) takes them in pairs. XNOR2 is an XOR2 with an inverter, and the buffer is the strength that the slew and load repairs used most. The 2:1 mux is taken at the drive the logic uses, although synthesis builds most selections from AOI and OAI gates. A cluster is 13 spares and its tie cell, about 45 um of row.
 
-The quantity is 69 clusters, 897 spares and 69 tie cells. The spares are 2.4% of the logic cells and 2.0% of the 44,626 cells of the routed layout other than fill and taps, inside the bounds of 1.5% and 3% on either count.
+The quantity is 59 clusters, 767 spares and 59 tie cells. The spares are 2.1% of the logic cells and 1.7% of the 44,626 cells of the routed layout other than fill and taps, inside the bounds of 1.5% and 3% on either count.
 
 The clusters go where the logic is. The density of logic cells in 200 um squares (from the same script, south at the bottom) shows the south band, the logic channel across the SRAM field, the capture channel and the register port in the north band. The SRAM columns themselves hold none.
 
@@ -275,13 +275,13 @@ The clusters go where the logic is. The density of logic cells in 200 um squares
     200       763   397   140  1048  1140  1780  1018  1104   314    36     0     0     0
       0       694   334     1    90   885   742     0     2     0     0     0     0     0
 
-Every logic cell must have a complete cluster within 200 um, Manhattan, from the cell's centre to the centre of the cluster's bounding box. A change of a few gates then adds at most about 0.4 mm of route from the cell it mends. The clusters are placed by a greedy cover of the logic cells at 180 um, so that a cluster's own spread of up to 20 um still keeps the bound. The script puts one cluster at the centre of each lane tile and of the register port's region first. A tile is 250 um by 178 um and its centre is 214 um from its corners, so the cover adds clusters inside the tiles (lane 0 holds three, lane 1 one, lane 2 two and lane 3 three), and two more inside the register port's region, where the north band's logic lies along the channel. Every cluster inside a lane tile or the register port's region joins that region's group, so that a change to lane or reg_clk logic stays in its domain and beside its tree. No cluster is placed in the capture stages' regions.
+Every logic cell must have a complete cluster within 200 um, Manhattan, from the cell's centre to the centre of the cluster's bounding box. A change of a few gates then adds at most about 0.4 mm of route from the cell it mends. The script first puts a cluster as near the centre of each lane tile and of the register port's region as there is room, then covers the logic cells greedily at 180 um. A cluster's cells must lie within a square of 40 um, so its centre stays within 20 um of its target and the bound holds. Where the logic is dense, 32 cells had no such room within reach, and two clusters of up to 71 um cover them. Clusters that the others make unnecessary are then removed, the last placed first, which took the count from 72 to 59 and left every logic cell within 198.8 um. Lane tiles 0, 1 and 2 hold one cluster each (lane 0's in its south-west corner), lane 3 two and the register port's region two. Every cluster inside a lane tile or the register port's region joins that region's group, so that a change to lane or reg_clk logic stays in its domain and beside its tree. No cluster is placed in the capture stages' regions.
 
-No spare lies over an SRAM or inside the 10 um halo around one. The capture channel holds logic (noise-source, stage and register logic beside the capture repeaters) that lies more than 200 um from any place outside it, so clusters do stand in the channel, 12 of them along its length from the south band to the north band. Each keeps within 40 um of the channel's west or east side, so that none lies across it and the middle 70 um stay free for the capture bus and its repeaters.
+No spare lies over an SRAM or inside the 10 um halo around one. The capture channel holds logic (noise-source, stage and register logic beside the capture repeaters) that lies more than 200 um from any place outside it, so clusters do stand in the channel, seven of them along its length from the south band to the north band. Each keeps within 40 um of the channel's west or east side, so that none lies across it and the middle 70 um stay free for the capture bus and its repeaters.
 
 Every spare input is tied to the LO output of its cluster's own ``conb_1``. No spare input is on a rail or left floating, and every spare output is left unconnected. A 0 on every input keeps each gate's output steady. The flip-flop with reset is held in reset (``RESET_B`` at 0), and both flip-flops have ``D``, ``SCD`` and ``SCE`` at 0, so no spare can toggle and none is on a scan chain.
 
-The spare flip-flops' clocks are tied as well, not put on a leaf of the nearest tree. A tied clock adds no load to the trees, so their skew and the frozen clock tree stay as released, and the 138 spare flip-flops draw no clock power. The cost falls on the later change. A metal-only change that uses a spare flip-flop must cut its clock from the tie and route it from the nearest leaf buffer of its domain, a new sink on that leaf. A spare without reset keeps an unknown state in simulation while its clock is tied. It drives nothing, so the unknown goes nowhere.
+The spare flip-flops' clocks are tied as well, not put on a leaf of the nearest tree. A tied clock adds no load to the trees, so their skew and the frozen clock tree stay as released, and the 118 spare flip-flops draw no clock power. The cost falls on the later change. A metal-only change that uses a spare flip-flop must cut its clock from the tie and route it from the nearest leaf buffer of its domain, a new sink on that leaf. A spare without reset keeps an unknown state in simulation while its clock is tied. It drives nothing, so the unknown goes nowhere.
 
 Spares and their tie cells carry ``dont_touch`` in the database, so that no repair step uses, sizes or removes them.
 
@@ -290,9 +290,9 @@ Spares are counted apart from the logic in every cell figure of the documents. T
 ECO of release 1.3
 ------------------
 
-The start is release 1.2's final database, rebuilt by make from committed files and checked against the signed-off DEF's digest. The positions come from ``eco/spare_cells/spares.tsv``, written by ``plan.py`` from that DEF. The planner takes only stretches of rows that hold filler, keeps the tie cell's padding of one site on each side, and avoids places under routed met1, because the flip-flops carry met1 of their own and every spare's pins must be reached from met1. The ECO script finds the filler under each spare by query and stops if anything else is there. It removes that filler alone, places the spares, and runs the legalizer with every start cell locked. It then routes the 69 tie nets by incremental global and detailed routing of those nets only, repairs antennas and puts filler back. No power grid layer changes.
+The start is release 1.2's final database, rebuilt by make from committed files and checked against the signed-off DEF's digest. The positions come from ``eco/spare_cells/spares.tsv``, written by ``plan.py`` from that DEF. The planner takes only stretches of rows that hold filler, keeps the tie cell's padding of one site on each side, and never takes a place under a routed met1 wire, because the flip-flops carry met1 of their own and every spare's pins must be reached from met1. The filler in the tie cell's padding is taken out too, or the legalizer moves the tie cell. The ECO script finds the filler under each spare by query and stops if anything else is there. It removes that filler alone, places the spares, and runs the legalizer with every start cell locked. It then routes the 59 tie nets by incremental global and detailed routing of those nets only, repairs antennas and puts filler back. No power grid layer changes.
 
-The estimate for the change is set before the first ECO run.
+The estimate for the change was set before the first ECO run.
 
 ==================  ========  ========================================================================================
 figure              bound     basis
@@ -302,3 +302,5 @@ figure              bound     basis
 ``cells_added``     990       897 spares and 69 tie cells, and up to 24 antenna diodes on rerouted nets
 ``nets_rerouted``   450       69 tie nets, the 189 nets whose met1 crosses a spare's place in the start layout, and as many again for neighbours that the router moves
 ==================  ========  ========================================================================================
+
+The bounds were set for the first plan, of 69 clusters whose places avoided routed met1 only where there was a choice. Its first ECO run rerouted 812 nets, because the router rips up and reroutes every neighbour of a spare whose pins or met1 meet an existing wire. The plan above is the revised one, with places under routed met1 excluded. It adds 826 cells and should reroute little more than its 59 tie nets. The bounds stand as first set.

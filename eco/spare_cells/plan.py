@@ -2,6 +2,7 @@
 """usage: plan.py DEF SETTINGS OUT_TSV REPORT LEF [LEF ...]"""
 import collections
 import heapq
+import math
 import re
 import sys
 
@@ -20,14 +21,16 @@ MIX = [
 ]
 TIE = "sky130_fd_sc_hd__conb_1"
 
-# Targets are chosen for 180 um so that the cluster's own spread of up to 20 um still leaves every
-# logic cell within the specification's 200 um of a cluster centre.
+# Targets are chosen for 180 um so that a cluster's centre, which lies within 20 um of its target,
+# still leaves every logic cell within the specification's 200 um.
 REACH = 200.0
 PLAN_REACH = 180.0
 CANDIDATE_STEP = 10.0
 SIDE_STRIP = 40.0
-# each routed first-metal wire over a place counts as this much distance (um)
-WIRE_PENALTY = 10.0
+# a cluster's cells lie within a square of this side (um), in rows this far from its target
+MAX_SPREAD = 40.0
+LOOSE_SPREAD = 80.0
+ROW_SEARCH = 12
 
 LAYOUT_PREFIXES = re.compile(
     r"^(clkbuf_|clkload|ANTENNA_|(load_slew|max_cap|max_length|wire|rebuffer|split|hold|input|output|antbuf|antload)\d)")
@@ -121,7 +124,8 @@ def main():
     site_width = rows[0][4]
     row_height = sizes["sky130_fd_sc_hd__inv_1"][1]
 
-    # routed first-metal wires, which a spare cell's pins and the flops' own first metal must avoid
+    # A place under a routed met1 wire is never taken. The flops carry met1 of their own, every
+    # pin is reached from met1, and the router then rips up and reroutes the neighbours.
     wires = collections.defaultdict(list)
     segment = re.compile(r"met1 \( (\d+) (\d+) \) \( (\S+) (\S+) \)")
     for match in segment.finditer(section(text, "NETS")):
@@ -192,33 +196,61 @@ def main():
                 return False
         return True
 
-    def free(index, x_min, x_max):
-        return all(x_max <= start or x_min >= end for start, end in taken[index])
+    # what blocks each row: cells, met1 wires over its inside and the keep-outs
+    blocked = collections.defaultdict(list)
+    for index, spans in taken.items():
+        blocked[index].extend(spans)
+    for wire_list in wires.values():
+        for wire in wire_list:
+            first = int((wire[1] - rows[0][0]) // row_height)
+            last = int((wire[3] - rows[0][0]) // row_height)
+            for index in range(first, last + 1):
+                bottom = rows[0][0] + index * row_height
+                if wire[3] > bottom + 0.48 and wire[1] < bottom + row_height - 0.48:
+                    blocked[index].append((wire[0], wire[2]))
+    for zone in keep_out:
+        for index in range(int((zone[1] - rows[0][0]) // row_height), int((zone[3] - rows[0][0]) // row_height) + 1):
+            blocked[index].append((zone[0], zone[2]))
+
+    def open_stretches(index, x_min, x_max):
+        stretches = []
+        x = x_min
+        for start, end in sorted(blocked[index]):
+            if end <= x:
+                continue
+            if start >= x_max:
+                break
+            if start > x:
+                stretches.append((x, start))
+            x = max(x, end)
+        if x < x_max:
+            stretches.append((x, x_max))
+        return stretches
 
     def place_cell(master, target_x, target_y, home, pad):
         width = sizes[master][0]
         centre_row = int(round((target_y - rows[0][0] - row_height / 2) / row_height))
         best = None
-        for step in range(0, 30):
+        for step in range(0, ROW_SEARCH + 1):
             for index in {centre_row - step, centre_row + step}:
                 for x_min, x_max, y, orient in row_segments.get(index, []):
-                    sites = int(round((x_max - x_min) / site_width))
-                    centre_site = int(round((target_x - width / 2 - x_min) / site_width))
-                    for offset in range(0, 200):
-                        for site in {centre_site - offset, centre_site + offset}:
-                            if site < 0 or site + width / site_width > sites:
-                                continue
-                            x = x_min + site * site_width
-                            box = (x, y, x + width, y + row_height)
-                            cost = abs(x + width / 2 - target_x) + abs(y + row_height / 2 - target_y)
-                            if best is not None and cost >= best[0]:
-                                continue
-                            if not allowed(box, home) or not free(index, x - pad, x + width + pad):
-                                continue
-                            cost += WIRE_PENALTY * crossings(box)
-                            if best is not None and cost >= best[0]:
-                                continue
-                            best = (cost, index, box, orient)
+                    for start, end in open_stretches(index, x_min, x_max):
+                        low = start + pad
+                        high = end - pad - width
+                        if high < low - 1e-6:
+                            continue
+                        x = min(max(target_x - width / 2, low), high)
+                        site = math.ceil((x - x_min) / site_width - 1e-6)
+                        x = x_min + site * site_width
+                        if x > high + 1e-6:
+                            continue
+                        box = (x, y, x + width, y + row_height)
+                        cost = abs(x + width / 2 - target_x) + abs(y + row_height / 2 - target_y)
+                        if best is not None and cost >= best[0]:
+                            continue
+                        if not allowed(box, home):
+                            continue
+                        best = (cost, index, box, orient)
             if best is not None and best[0] < step * row_height:
                 break
         return best
@@ -231,13 +263,13 @@ def main():
                 best = place_cell(master, target[0], target[1], home, pad)
                 if best is None:
                     for index, start, end in [entry[3] for entry in placed]:
-                        taken[index].remove((start, end))
+                        blocked[index].remove((start, end))
                     return None
                 cost, index, box, orient = best
                 short = master.replace("sky130_fd_sc_hd__", "")
                 name = "spare_c%02d_tie" % number if master == TIE else "spare_c%02d_%s_%d" % (number, short, copy)
                 span = (box[0] - pad, box[2] + pad)
-                taken[index].append(span)
+                blocked[index].append(span)
                 placed.append((name, master, box, (index,) + span, orient))
         return placed
 
@@ -263,17 +295,25 @@ def main():
 
     clusters = []
 
-    def add(target, home):
+    def add(target, home, spread=MAX_SPREAD):
         placed = place_cluster(len(clusters), target, home)
         if placed is None:
+            return False
+        boxes = [entry[2] for entry in placed]
+        if max(max(b[2] for b in boxes) - min(b[0] for b in boxes), max(b[3] for b in boxes) - min(b[1] for b in boxes)) > spread:
+            for name, master, box, span, orient in placed:
+                blocked[span[0]].remove(span[1:])
             return False
         clusters.append((target, home, placed))
         return True
 
-    # one cluster in each lane tile and in the register port, at the region's centre
+    # one cluster in each lane tile and in the register port, as near the region's centre as there is room
     for home in ["lane_tile%d" % lane for lane in range(4)] + ["register_port"]:
         region = regions[home]
-        if not add(((region[0] + region[2]) / 2, (region[1] + region[3]) / 2), home):
+        centre_x, centre_y = (region[0] + region[2]) / 2, (region[1] + region[3]) / 2
+        targets = [(centre_x + dx, centre_y + dy) for dx in range(-100, 101, 10) for dy in range(-80, 81, 10)]
+        targets.sort(key=lambda target: abs(target[0] - centre_x) + abs(target[1] - centre_y))
+        if not any(add(target, home) for target in targets):
             fail("no room for a cluster in %s" % home)
 
     # the rest by greedy cover of the logic cells
@@ -294,20 +334,45 @@ def main():
             x += CANDIDATE_STEP
         y += CANDIDATE_STEP
     # lazy greedy: a candidate's count only falls as cells are reached
-    queue = [(-len(reached(*candidate, PLAN_REACH)), candidate) for candidate in candidates]
-    heapq.heapify(queue)
-    while left:
-        if not queue:
-            fail("%d logic cells out of reach of any place, such as %s" % (len(left), [(logic[n][0], points[n]) for n in sorted(left)[:8]]))
-        count, candidate = heapq.heappop(queue)
-        fresh = len(reached(*candidate, PLAN_REACH) & left)
-        if fresh == 0:
+    def cover(left, spread):
+        queue = [(-len(reached(*candidate, PLAN_REACH) & left), candidate) for candidate in candidates]
+        queue = [entry for entry in queue if entry[0] < 0]
+        heapq.heapify(queue)
+        while left and queue:
+            count, candidate = heapq.heappop(queue)
+            fresh = len(reached(*candidate, PLAN_REACH) & left)
+            if fresh == 0:
+                continue
+            if queue and fresh < -queue[0][0]:
+                heapq.heappush(queue, (-fresh, candidate))
+                continue
+            if add(candidate, region_of((candidate[0] - 5, candidate[1] - 5, candidate[0] + 5, candidate[1] + 5)), spread):
+                left -= reached(*candidate, PLAN_REACH)
+
+    def uncovered():
+        centres = [centre(placed) for target, home, placed in clusters]
+        return {number for number, (x, y) in enumerate(points)
+                if min(abs(x - cx) + abs(y - cy) for cx, cy in centres) > REACH}
+
+    cover(left, MAX_SPREAD)
+
+    # Where the logic is dense, no compact room may lie within reach. Such cells get a looser cluster.
+    left = uncovered()
+    if left:
+        print("plan: %d logic cells beyond %.0f um of a compact cluster" % (len(left), REACH))
+        cover(left, LOOSE_SPREAD)
+
+    # clusters that others cover, the last placed first, keeping one in each required region
+    required = ["lane_tile%d" % lane for lane in range(4)] + ["register_port"]
+    for number in range(len(clusters) - 1, -1, -1):
+        home = clusters[number][1]
+        if home in required and sum(1 for other in clusters if other[1] == home) == 1:
             continue
-        if queue and fresh < -queue[0][0]:
-            heapq.heappush(queue, (-fresh, candidate))
-            continue
-        if add(candidate, region_of((candidate[0] - 5, candidate[1] - 5, candidate[0] + 5, candidate[1] + 5))):
-            left -= reached(*candidate, PLAN_REACH)
+        others = [centre(placed) for index, (target, other_home, placed) in enumerate(clusters) if index != number]
+        if all(min(abs(x - cx) + abs(y - cy) for cx, cy in others) <= REACH for x, y in points):
+            for name, master, box, span, orient in clusters[number][2]:
+                blocked[span[0]].remove(span[1:])
+            del clusters[number]
 
     # distances with the clusters as placed
     centres = [centre(placed) for target, home, placed in clusters]
@@ -316,13 +381,15 @@ def main():
         worst = max(worst, min(abs(x - cx) + abs(y - cy) for cx, cy in centres))
 
     if worst > REACH:
-        fail("a logic cell lies %.1f um from the nearest cluster" % worst)
+        far = [(x, y) for x, y in points if min(abs(x - cx) + abs(y - cy) for cx, cy in centres) > REACH]
+        fail("%d logic cells lie over %.0f um from the nearest cluster, up to %.1f um, such as %s" % (len(far), REACH, worst, far[:5]))
 
     with open(out_path, "w") as out:
         out.write("# generated by eco/spare_cells/plan.py from %s; cell origins in um\n" % def_path)
         out.write("instance\tcell\tx_um\ty_um\torient\tcluster\tregion\n")
         for number, (target, home, placed) in enumerate(clusters):
             for name, master, box, span, orient in placed:
+                name = re.sub(r"^spare_c\d+_", "spare_c%02d_" % number, name)
                 out.write("%s\t%s\t%.3f\t%.3f\t%s\tc%02d\t%s\n" % (name, master, box[0], box[1], orient, number, home or "none"))
 
     # counts for the specification
