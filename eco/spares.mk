@@ -63,11 +63,12 @@ spare-handoff-read: spare-handoff
 spare-check: spare-layout
 	$(spare_make) check-spares CHECK_DEF=$(SPARE_FINAL)/$(FLOW_DESIGN).def SPARE_LIST=$(SPARE_BUILD)/handoff/$(FLOW_DESIGN)_spares.tsv
 
+# the floorplan check sizes the core from release 1.2's synthesized netlist, which the spares' folder lacks
 spare-own-checks: spare-layout
 	$(spare_make) -k check-floorplan check-gray check-clock-tree check-scan check-reset-x check-spares \
 	  CHECK_DB=$(SPARE_FINAL)/$(FLOW_DESIGN).odb CHECK_DEF=$(SPARE_FINAL)/$(FLOW_DESIGN).def \
 	  CHECK_SPEF=build/signoff/$(SPARE_SIGNOFF_NAME)/parasitics/CORNER.spef RESET_X_NETLIST=$(SPARE_FINAL)/$(FLOW_DESIGN).v \
-	  SPARE_LIST=$(SPARE_BUILD)/handoff/$(FLOW_DESIGN)_spares.tsv
+	  CHECK_NETLIST=$(ECO_SYNTH) SPARE_LIST=$(SPARE_BUILD)/handoff/$(FLOW_DESIGN)_spares.tsv
 
 spare-signoff-run: spare-layout
 	$(SIGNOFF) run $(SPARE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

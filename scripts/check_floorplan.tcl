@@ -380,10 +380,16 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     incr chained [llength [dict get $chain flops]]
   }
 }
+# spare flip-flops stay off the chains, with their scan inputs tied
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[is_scan_flop [$inst getMaster]]} {
-    incr scan_flops
+    if {[string match spare_c* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 set ports [llength [lsearch -all -glob [dict keys $pin_side] {scan_in*}]]
@@ -397,6 +403,9 @@ if {[llength $lengths] > 0} {
     [expr {$spread <= 0.05}]
 }
 report_row "scan flops on chains" "$chained of $scan_flops" "all" [expr {$scan_flops > 0 && $chained == $scan_flops}]
+if {$spare_flops > 0} {
+  report_row "spare flops, off the chains" $spare_flops "" info
+}
 
 # routing layers
 proc layer_range {text} {
