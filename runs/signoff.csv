@@ -46,16 +46,16 @@ iqi-spares,bench_restart_latency_spread_cycles,0
 iqi-spares,bench_samples_per_cycle,2
 iqi-spares,bench_steady_end_ns,540223
 iqi-spares,bench_steady_start_ns,468934
-iqi-spares,cell_area_um2,465237
+iqi-spares,cell_area_um2,472250
 iqi-spares,core_area_um2,4.72711e+06
 iqi-spares,die_area_um2,4.83428e+06
 iqi-spares,excepted_endpoints,2740
 iqi-spares,exceptions,26
-iqi-spares,hold_slack_ns,0.086544
+iqi-spares,hold_slack_ns,0.086596
 iqi-spares,max_delays_ns,6.5
 iqi-spares,period_ns,13.02
-iqi-spares,power_mw,122.727
-iqi-spares,setup_slack_ns,0.346423
+iqi-spares,power_mw,122.729
+iqi-spares,setup_slack_ns,0.346239
 iqi-spares,synth_cells,36553
 iqi-spares,timed_endpoints,31842
-iqi-spares,wire_length_um,2.87053e+06
+iqi-spares,wire_length_um,2.87433e+06
