@@ -121,29 +121,19 @@ def main():
         rows.append((int(y) / scale, int(x) / scale, (int(x) + int(count) * int(step)) / scale, orient, int(step) / scale))
     if not rows:
         fail("no rows")
+    rows.sort()
     site_width = rows[0][4]
     row_height = sizes["sky130_fd_sc_hd__inv_1"][1]
 
     # A place under a routed met1 wire is never taken. The flops carry met1 of their own, every
     # pin is reached from met1, and the router then rips up and reroutes the neighbours.
-    wires = collections.defaultdict(list)
+    wires = []
     segment = re.compile(r"met1 \( (\d+) (\d+) \) \( (\S+) (\S+) \)")
     for match in segment.finditer(section(text, "NETS")):
         x1, y1 = int(match.group(1)), int(match.group(2))
         x2 = x1 if match.group(3) == "*" else int(match.group(3))
         y2 = y1 if match.group(4) == "*" else int(match.group(4))
-        wire = (min(x1, x2) / scale - 0.07, min(y1, y2) / scale - 0.07, max(x1, x2) / scale + 0.07, max(y1, y2) / scale + 0.07)
-        for bin_x in range(int(wire[0] // 20), int(wire[2] // 20) + 1):
-            for bin_y in range(int(wire[1] // 20), int(wire[3] // 20) + 1):
-                wires[(bin_x, bin_y)].append(wire)
-
-    def crossings(box):
-        inner = (box[0], box[1] + 0.48, box[2], box[3] - 0.48)
-        found = set()
-        for bin_x in range(int(inner[0] // 20), int(inner[2] // 20) + 1):
-            for bin_y in range(int(inner[1] // 20), int(inner[3] // 20) + 1):
-                found.update(wire for wire in wires.get((bin_x, bin_y), ()) if overlaps(inner, wire))
-        return len(found)
+        wires.append((min(x1, x2) / scale - 0.07, min(y1, y2) / scale - 0.07, max(x1, x2) / scale + 0.07, max(y1, y2) / scale + 0.07))
 
     regions = {}
     for match in re.finditer(r"- (\S+) \( (\d+) (\d+) \) \( (\d+) (\d+) \)", section(text, "REGIONS")):
@@ -200,14 +190,13 @@ def main():
     blocked = collections.defaultdict(list)
     for index, spans in taken.items():
         blocked[index].extend(spans)
-    for wire_list in wires.values():
-        for wire in wire_list:
-            first = int((wire[1] - rows[0][0]) // row_height)
-            last = int((wire[3] - rows[0][0]) // row_height)
-            for index in range(first, last + 1):
-                bottom = rows[0][0] + index * row_height
-                if wire[3] > bottom + 0.48 and wire[1] < bottom + row_height - 0.48:
-                    blocked[index].append((wire[0], wire[2]))
+    for wire in wires:
+        first = int((wire[1] - rows[0][0]) // row_height)
+        last = int((wire[3] - rows[0][0]) // row_height)
+        for index in range(first, last + 1):
+            bottom = rows[0][0] + index * row_height
+            if wire[3] > bottom + 0.48 and wire[1] < bottom + row_height - 0.48:
+                blocked[index].append((wire[0], wire[2]))
     for zone in keep_out:
         for index in range(int((zone[1] - rows[0][0]) // row_height), int((zone[3] - rows[0][0]) // row_height) + 1):
             blocked[index].append((zone[0], zone[2]))
