@@ -111,7 +111,7 @@ own-checks:
 clean:
 	rm -rf build/*
 
-# the README's picture, a smaller copy of the routed design's picture
+# the README's picture, a smaller copy of the release 1.3 layout with its spares highlighted
 .PHONY: layout-picture
-layout-picture: $(FLOW_BUILD)/routed.png
-	convert $(FLOW_BUILD)/routed.png -resize 640x doc/layout.png
+layout-picture: spare-pictures
+	convert $(SPARE_BUILD)/spares.png -resize 800x doc/layout.png

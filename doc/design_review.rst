@@ -154,7 +154,7 @@ Second review
 Closure findings
 ----------------
 
-Faults found while closing the layout and the hand-off, and after release 1.1, once the plan was fixed. Each is shown by a failing check, reading or proof, named in the last columns.
+Faults found while closing the layout and the hand-off, and after releases 1.1 and 1.2, once the plan was fixed. Each is shown by a failing check, reading or proof, named in the last columns.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +196,33 @@ Faults found while closing the layout and the hand-off, and after release 1.1, o
      - The deskew unit records the cause one core cycle after the stop and adds every lane seen lost in that cycle (``eco/lane_reset_status``, release 1.2, applied as an ECO on release 1.1's layout). The STATUS event bits appear one core cycle later.
      - ``make proof`` (k-induction on the patched copy), ``make proof-released`` (fails on release 1.1), the sign-off fault that takes the fix out; the ECO configuration's sign-off and own checks (runs/15).
      - passes on release 1.2; fails on release 1.1 as expected
+   * - CR6
+     - In the first trial of the spare ECO (runs.rst, S1) the legalizer moved 13 spares, every one a tie cell or its neighbour. The tie cell's padding of one site each side lay on filler, which the legalizer counts as a placed cell.
+     - minor
+     - The ECO script takes out the filler under the tie cell's padding as well, and stops if legalization moves any cell (``eco/spare_cells/layout.tcl``).
+     - The script's own count of moved cells; sign-off ``frozen`` placement and goal ``cells_moved``.
+     - passes: 0 cells moved
+   * - CR7
+     - The first plan of release 1.3 (69 clusters) rerouted 812 nets in its ECO run (run 27), against the bound of 450 that the specification set before the run. Spares stood under routed met1, where 189 nets crossed them. The router rips up the neighbours of any spare whose pins or own met1 meet an existing wire, and its repair passes changed the wiring of 806 existing nets, 589 of them within 30 um of a spare.
+     - serious
+     - The planner never takes a place under routed met1, keeps each cluster within 40 um and removes clusters that others make unnecessary (59 clusters). The bound stands as set.
+     - Sign-off goal ``nets_rerouted`` (runs/16).
+     - passes: 66 nets rerouted on run 30
+   * - CR8
+     - The sign-off ``frozen`` check, keeping ``logic`` and ``clock_tree``, counts each spare flip-flop as an added register and clock sink, although its clock is tied: ``138 changes: spare_c00_sdfrtp_1_0 (added) ...`` on run 27. The spare gates and tie cells pass ``logic`` without an entry.
+     - minor
+     - The spare flip-flops are listed under ``except`` with that reason (``signoff/iqi_spares.toml``).
+     - Sign-off ``frozen`` (runs/16).
+     - passes with the 118 spare flip-flops excepted
+   * - CR9
+     - Release 1.2 changed what software sees (the STATUS event bits one core cycle later, LOST and never UNDERFLOW after a lane reset while RUNNING), but the ID register still reads ``0x49510103`` as in release 1.1. Reading ID on a 1.1 part and on a 1.2 part gives the same value, so software can't tell them apart.
+     - serious
+     - Not fixed in release 1.3. Planned as the block's first metal-only change, on the spare cells, so that the metal-only flow is proven on a small known change before a fault needs it.
+     - None yet: a register read of ID on both releases shows the case.
+     - open
+   * - CR10
+     - The release notes' table of 1.1 against 1.2 called the routed counts (44,578 and 44,626) placed cells, where the README gave 40,594 placed and 44,578 routed for release 1.1.
+     - minor
+     - Every document uses one meaning for each count: placed is the placement stage's count, routed every cell of the final layout other than fill and taps, logic the routed cells other than tie cells, antenna diodes, clock-tree cells, the layout's repair buffers and spares, and spares apart.
+     - A search for placed and routed counts in the README, release notes, integration notes and specification of release 1.3.
+     - mended

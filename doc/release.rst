@@ -1,10 +1,102 @@
+Releases
+========
+
+Release 1.3
+-----------
+
+Release 1.3 of Carvel-IQI is the block ``iqi`` built from commit 9544cf5. It is release 1.2 (commit fd7e690) with 59 clusters of spare cells added to its routed layout by an ECO, for later changes in metal and via layers alone. It changes no function, and the chip keeps the block's outline, pins and abstract. From release 1.3 on, the block's base layers are the ones the chip tapes out with.
+
+Changes from 1.2
+~~~~~~~~~~~~~~~~
+
+- 767 spares in 59 clusters (two ``inv_1``, two ``nand2_1``, two ``nor2_1``, one each of ``a21oi_1``, ``o21ai_0``, ``mux2_2``, ``xor2_1``, ``buf_2``, ``sdfxtp_1`` and ``sdfrtp_1``), each cluster with its own ``conb_1``. Every spare input is tied to the cluster's LO, every output is open, the flip-flops' clocks are tied and the one with reset is held in reset. The spares are off the scan chains and carry ``dont_touch``. The plan is in the specification, sections Spare cells of release 1.3 and ECO of release 1.3.
+- The spares are 2.07% of the 37,084 logic cells. Every logic cell has a complete cluster within 198.8 um, each lane tile and the register port's region hold clusters of their own, and none lies over an SRAM, in a macro halo or across the capture channel (the project's spare check).
+- The layout is release 1.2's final layout, rebuilt by make and checked against the signed-off DEF by its digest, with 826 cells added (767 spares, 59 tie cells), none moved, removed or resized, and 66 nets routed again, the 59 tie nets among them. The abstract is unchanged (runs/16).
+- The hand-off gains ``iqi_spares.tsv``, the list of spares and tie cells.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - run
+     - verdict line
+   * - run 30: ``make signoff`` in a clean clone at 9544cf5, with an empty build folder
+     - ``SIGNOFF PASS iqi-spares: 32 passed; not applicable: rebuilt, levels`` (runs/excerpts/run30_signoff.txt), in 58 minutes with the rebuild of releases 1.1 and 1.2 and the spares, with every own check and the property check passing
+   * - ``signoff run signoff/iqi_spares.toml --release`` on the build of run 30
+     - ``SIGNOFF PASS iqi-spares: 32 passed; not applicable: rebuilt, levels``, the report marked as a release (runs/excerpts/run30_release.txt), in 36 minutes
+
+The sign-off configuration of release 1.3 is ``signoff/iqi_spares.toml`` (name ``iqi-spares``). It includes the same locked limits, and adds a ``[frozen]`` table against release 1.2's final DEF (ports, pins, pin order, outline, placement, clock tree and logic kept, met5 and via4 untouched, the 118 spare flip-flops excepted because the check counts each new flip-flop as an added register and clock sink), the goals set before the first ECO run, and three faults: release 1.1's status logic for the property check, and a removed cluster and a floating spare input for the spare check. Its record rows started as copies of release 1.2's, so that the record check held release 1.3's figures to release 1.2's. Releases 1.2 and 1.1 stay buildable on their own configurations, by ``make signoff-release-1.2`` and ``make signoff-release-1.1``. Neither target was run for release 1.3, but runs 29 and 30 rebuilt both layouts and matched the signed-off DEFs by their digests.
+
+=================  ========  ========
+frozen figure      goal      run 30
+=================  ========  ========
+cells_added        990       826
+cells_removed      0         0
+cells_resized      none      0
+cells_moved        0         0
+nets_rerouted      450       66
+=================  ========  ========
+
+Against release 1.2 the figures moved as follows. Cell counts: logic cells are the cells that synthesis and scan put in, routed cells every cell of the final layout other than fill and taps, and the sign-off count adds the spares.
+
+=====================================  ===============  ===============
+figure                                 1.2 (run 25)     1.3 (run 30)
+=====================================  ===============  ===============
+setup slack (shift, reset bound)       +0.346 ns        +0.346 ns
+setup slack, func                      +1.616 ns        +1.616 ns
+hold slack (func, ff_n40C_1v95)        +0.087 ns        +0.087 ns
+power, sustained workload              122.7 mW         122.7 mW
+routed cells without spares            44,626           44,626
+spare and tie cells                    none             826
+sign-off cell count                    44,626           45,452
+cell area                              465,237 um2      472,250 um2
+core_clk insertion and skew, ss        2.84, 0.419 ns   2.84, 0.420 ns
+=====================================  ===============  ===============
+
+The project's own checks on the layout of run 30:
+
+====================  ======  =====================================================================================
+check                 result  figures
+====================  ======  =====================================================================================
+``check-floorplan``   pass    utilization 45.0% at sizing, 47.3% routed, outline 1.2500, pins, macros, keep-outs, scan chains, 118 spare flops off them
+``check-gray``        pass    bit delay at most 2.01 ns against 6.5 ns, skew at most 0.56 ns against 1.0 ns, at ss
+``check-clock-tree``  pass    core_clk 2.84 ns and 0.420 ns, lane clocks at most 1.77 ns and 0.168 ns, at ss with OCV
+``check-scan``        pass    8 chains of 886 to 896 flip-flops, no mismatch
+``check-reset-x``     pass    no unknown control output after reset, patched RTL and routed netlist
+``check-spares``      pass    767 spares in 59 clusters, 2.07% of the logic cells, reach 198.8 um, every required region, 2,596 inputs tied
+``make proof``        pass    k-induction of 16 steps on the patched copy, 5 covers reached
+====================  ======  =====================================================================================
+
+Hand-off
+~~~~~~~~
+
+``make spare-handoff`` builds the release 1.3 package into ``build/eco/spare_cells/handoff``, with the same files as release 1.2's (below) and ``iqi_spares.tsv``. A chip team that holds release 1.2 keeps its LEF and pin plan, which are the same files, and takes a new GDS, netlist, SPEF, timing views and the spare list. ``make spare-handoff-read`` read every view pair in an empty top beside flat timing with the sign-off parasitics of run 30: every data port group agreed within 0.004 ns in setup and hold at all five sets, and the resets are again beyond what a view can hold, as listed in the integration notes (runs/excerpts/run30_handoff_read.txt).
+
+==============================================  ==================================================================================
+file                                            contents
+==============================================  ==================================================================================
+``iqi_spares.tsv``                              every spare and tie cell: instance, cell, centre in um, cluster, region, clock domain; generated by ``scripts/check_spares.py`` from the final layout
+==============================================  ==================================================================================
+
+Open and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Open: the ID register reads ``0x49510103`` on releases 1.1, 1.2 and 1.3, so software can't tell them apart, although release 1.2 changed the STATUS timing and the lane-reset status (design review CR9). It is planned as the first metal-only change, on the spares.
+- The largest distance from a logic cell to a cluster, 198.8 um, leaves 1.2 um against the bound, and two clusters spread over up to 71 um where dense logic left no compact room under free met1.
+- A change that uses a spare flip-flop must route its clock from a leaf of its domain's tree, a new sink there, and the spare without reset holds an unknown value in simulation until then.
+- No metal-only change has been made on the spares yet, so that flow is untried.
+- The weaknesses of release 1.2 below stand.
+
 Release 1.2
-===========
+-----------
 
 Release 1.2 of Carvel-IQI is the block ``iqi`` built from commit fd7e690. Later commits change documents, and at 5034747 the ECO's make rules, which had run the frozen flow's stages in the ECO's folder once more without touching the judged layout (runs/15); run 26, ``make signoff`` at that commit in a clean clone, gave SIGNOFF PASS with the same 32 checks and the same ECO DEF, with every own check and the property check passing (runs/excerpts/run26_signoff.txt). It is release 1.1 (commit 43b83af) with one functional change, the lane-reset status change, made as an ECO on release 1.1's final layout. The chip keeps the block's outline, pins and abstract.
 
 Changes from 1.1
-----------------
+~~~~~~~~~~~~~~~~
 
 - A reset of a lane while the link is RUNNING could be reported as UNDERFLOW in place of LOST. The property check of the link control shows it on release 1.1: the lane reset clears the write pointer and the ``aligned`` level at once, metastability lets the core see the pointer equal to the read pointer one cycle before ``aligned`` falls, and the link stops for an underflow (runs/14). Release 1.2 records the cause one core cycle after the stop and adds every lane seen lost in that cycle. The same check proves by induction that a lane reset while RUNNING then always records LOST alone, and that every word read up to the stop is a good one.
 - The STATUS event bits LOST, OVERFLOW and UNDERFLOW appear one core cycle later than in release 1.1: from core edge E + 2, where E is the edge at which the link leaves RUNNING. Reads, ``sample_valid`` and the sample path are unchanged.
@@ -12,7 +104,7 @@ Changes from 1.1
 - The layout is release 1.1's final layout, rebuilt by the frozen flow and checked against the signed-off DEF by its digest, with 48 cells added (12 registers, 23 gates, 13 buffers), none moved, removed or resized, and 96 nets routed again. The abstract is unchanged (runs/15).
 
 Sign-off
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +138,7 @@ setup slack (shift, reset bound)       +0.346 ns        +0.346 ns
 setup slack, func                      +1.638 ns        +1.616 ns
 hold slack (func, ff_n40C_1v95)        +0.086 ns        +0.087 ns
 synthesized cells                      36,748           36,553 (the patched copy)
-placed cells                           44,578           44,626
+routed cells                           44,578           44,626
 scan chains                            886 to 887       886 to 896
 branch coverage                        97.6%            97.7%
 =====================================  ===============  ===============
@@ -56,7 +148,7 @@ The project's own checks on the layout of run 25:
 ====================  ======  =====================================================================================
 check                 result  figures
 ====================  ======  =====================================================================================
-``check-floorplan``   pass    utilization 45.0% at sizing, 47.2% placed, outline 1.2500, pins, macros, keep-outs, scan chains
+``check-floorplan``   pass    utilization 45.0% at sizing, 47.2% routed, outline 1.2500, pins, macros, keep-outs, scan chains
 ``check-gray``        pass    bit delay at most 2.01 ns against 6.5 ns, skew at most 0.56 ns against 1.0 ns, at ss
 ``check-clock-tree``  pass    core_clk 2.84 ns and 0.419 ns, lane clocks at most 1.77 ns and 0.168 ns, at ss with OCV
 ``check-scan``        pass    8 chains of 886 to 896 flip-flops, no mismatch
@@ -65,7 +157,7 @@ check                 result  figures
 ====================  ======  =====================================================================================
 
 Hand-off
---------
+~~~~~~~~
 
 ``make eco-handoff`` builds the release 1.2 package into ``build/eco/lane_reset_status/handoff`` (release 1.1's ``make handoff`` still builds 1.1's into ``build/iqi/handoff``). A chip team that holds release 1.1 keeps its LEF and pin plan, which are the same files, and takes a new GDS, netlist, SPEF and timing views.
 
@@ -86,7 +178,7 @@ file                                            contents
 ``make eco-handoff-read`` read every view pair in an empty top beside flat timing with the sign-off parasitics of run 25. Every data port group agreed within 0.004 ns in setup and hold at all five sets, as in release 1.1, and the resets' bound is again given in the integration notes.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - The views can't hold the resets' bound of 6.5 ns from the pin to the reset synchronizers. They carry a setup arc against the reset's clock instead, kinder than the bound by up to 15 ns in func and 47 ns in shift. The integration notes give the block's own delay from each reset pin, which the chip must keep within the bound.
 - Three mutants survive the testbench, the same as in release 1.1 and reasoned in runs/13. The one mutant drawn in the new status logic was caught.
