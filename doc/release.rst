@@ -28,7 +28,7 @@ Sign-off
    * - ``signoff run signoff/iqi_spares.toml --release`` on the build of run 30
      - ``SIGNOFF PASS iqi-spares: 32 passed; not applicable: rebuilt, levels``, the report marked as a release (runs/excerpts/run30_release.txt), in 36 minutes
 
-The sign-off configuration of release 1.3 is ``signoff/iqi_spares.toml`` (name ``iqi-spares``). It includes the same locked limits, and adds a ``[frozen]`` table against release 1.2's final DEF (ports, pins, pin order, outline, placement, clock tree and logic kept, met5 and via4 untouched, the 118 spare flip-flops excepted because the check counts each new flip-flop as an added register and clock sink), the goals set before the first ECO run, and three faults: release 1.1's status logic for the property check, and a removed cluster and a floating spare input for the spare check. Its record rows started as copies of release 1.2's, so that the record check held release 1.3's figures to release 1.2's. Releases 1.2 and 1.1 stay buildable on their own configurations, by ``make signoff-release-1.2`` and ``make signoff-release-1.1``. Neither target was run for release 1.3, but runs 29 and 30 rebuilt both layouts and matched the signed-off DEFs by their digests.
+The sign-off configuration of release 1.3 is ``signoff/iqi_spares.toml`` (name ``iqi-spares``). It includes the same locked limits, and adds a ``[frozen]`` table against release 1.2's final DEF (ports, pins, pin order, outline, placement, clock tree and logic kept, met5 and via4 untouched, the 118 spare flip-flops excepted because the check counts each new flip-flop as an added register and clock sink), the goals set before the first ECO run, and three faults: release 1.1's status logic for the property check, and a removed cluster and a floating spare input for the spare check. Its record rows started as copies of release 1.2's, so that the record check held release 1.3's figures to release 1.2's. Releases 1.2 and 1.1 stay buildable on their own configurations, by ``make signoff-release-1.2`` and ``make signoff-release-1.1``. Run 32, ``make signoff-release-1.2`` in a clean clone at 2c75ea1, gave ``SIGNOFF PASS iqi-eco: 32 passed; not applicable: rebuilt, levels`` with every own check and the property check passing (runs/excerpts/run32_signoff.txt). ``make signoff-release-1.1`` was not run for release 1.3; runs 29, 30 and 32 rebuilt its layout and matched the signed-off DEF by its digest.
 
 =================  ========  ========
 frozen figure      goal      run 30

@@ -1,7 +1,7 @@
 Run record 16: spare cells (release 1.3)
 ========================================
 
-Release 1.3 adds clusters of spare cells to release 1.2's routed layout, for later changes in metal and via layers alone. The plan, the estimate and the bounds are in the specification (sections Spare cells of release 1.3 and ECO of release 1.3), committed at 7590fb5 before the first ECO run. This record covers the trials S1 to S3 and runs 27 to 31 in runs/runs.rst.
+Release 1.3 adds clusters of spare cells to release 1.2's routed layout, for later changes in metal and via layers alone. The plan, the estimate and the bounds are in the specification (sections Spare cells of release 1.3 and ECO of release 1.3), committed at 7590fb5 before the first ECO run. This record covers the trials S1 to S3 and runs 27 to 32 in runs/runs.rst.
 
 Start
 -----
@@ -35,7 +35,7 @@ The 812 nets were read against the start's DEF, net by net: 806 existing nets ha
 
 The planner then removes clusters that the others make unnecessary, the last placed first. That took the plan to 59 clusters, 767 spares and 59 tie cells, with every logic cell within 198.8 um of a cluster (the plan in ``eco/spare_cells/spares.tsv`` and the specification). The bounds were not changed.
 
-Runs 28 to 31
+Runs 28 to 32
 -------------
 
 Run 28 is ``signoff run signoff/iqi_spares.toml`` on that layout in the working build: SIGNOFF PASS, 32 checks passing, ``frozen``, ``faults``, ``goals`` and ``record`` among them, in 51 minutes. Run 29 is ``make signoff`` in a clean clone at dfed4db with an empty build folder.
@@ -61,6 +61,8 @@ Every own check passed (floorplan, Gray buses, clock trees, scan shift, four-sta
 ``make spare-handoff-read`` on the build of run 30 read every view pair in an empty top beside flat timing with run 30's sign-off parasitics. Every data port group agreed within 0.004 ns in setup and hold at all five sets, and the resets differ as in release 1.2, beyond what a view can hold (runs/excerpts/run30_handoff_read.txt).
 
 ``signoff run signoff/iqi_spares.toml --release`` on the build of run 30 gave ``SIGNOFF PASS iqi-spares: 32 passed; not applicable: rebuilt, levels``, the report marked as a release, in 36 minutes (runs/excerpts/run30_release.txt).
+
+Run 32 is ``make signoff-release-1.2`` in a clean clone at 2c75ea1, to show that release 1.2 stays signed off on its own configuration with the commits of release 1.3 in the tree (the floorplan check's change among them): ``SIGNOFF PASS iqi-eco: 32 passed; not applicable: rebuilt, levels``, every own check and the property check passing, the ECO DEF 2fc415f4, in 51 minutes (runs/excerpts/run32_signoff.txt).
 
 Frozen figures
 --------------

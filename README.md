@@ -44,7 +44,7 @@ This is **release 1.3**, commit `9544cf5`, and it is **signed off**. The whole s
 
 Release 1.3 adds spare cells for changes in metal and via layers alone, and changes no function: 59 clusters of 13 spares (inverters, NAND2, NOR2, AOI21, OAI21, a 2:1 mux, XOR2, a buffer and two scan flip-flops, one with reset), each with its own tie cell. The plan is in the specification (sections Spare cells of release 1.3 and ECO of release 1.3), set before the first ECO run. The ECO script in `eco/spare_cells` places them in stretches of release 1.2's rows that hold only filler and lie under no routed met1, ties every input, and routes only the tie nets: no start cell moved or removed, 66 nets routed again, the abstract unchanged (runs/16_release_1_3_spares.rst). `iqi_spares.tsv` in the hand-off lists every spare. From release 1.3 on, the base layers are the ones the chip tapes out with.
 
-Release 1.2 (commit `fd7e690`) fixed one functional fault of release 1.1: a reset of a lane while the link is RUNNING could be reported as UNDERFLOW in place of LOST (runs/14_lane_reset_proof.rst). The STATUS event bits appear one core cycle later since then. Each release is an ECO on the one before. Release 1.1's RTL (`rtl/`, locked), the 1.2 patches (locked) and the flow (`flow/`) stay as they were, and make rebuilds every release from them: `make signoff-release-1.1` and `make signoff-release-1.2` sign the older ones off on their own configurations, `signoff/iqi.toml` and `signoff/iqi_eco.toml` (neither was run for release 1.3; runs 29 and 30 rebuilt both layouts and matched their digests). Release 1.3's configuration is `signoff/iqi_spares.toml`.
+Release 1.2 (commit `fd7e690`) fixed one functional fault of release 1.1: a reset of a lane while the link is RUNNING could be reported as UNDERFLOW in place of LOST (runs/14_lane_reset_proof.rst). The STATUS event bits appear one core cycle later since then. Each release is an ECO on the one before. Release 1.1's RTL (`rtl/`, locked), the 1.2 patches (locked) and the flow (`flow/`) stay as they were, and make rebuilds every release from them: `make signoff-release-1.1` and `make signoff-release-1.2` sign the older ones off on their own configurations, `signoff/iqi.toml` and `signoff/iqi_eco.toml` (run 32 gave SIGNOFF PASS for release 1.2 at `2c75ea1`; `make signoff-release-1.1` was not run for release 1.3, and runs 29, 30 and 32 rebuilt release 1.1's layout and matched its digest). Release 1.3's configuration is `signoff/iqi_spares.toml`.
 
 The RTL was frozen at commit `9e7e1ac`, and changed once since, at commit `7a72bbb`, for the sign-off `rtl` check (runs/10_signoff_pass.rst). The planned size of about 36,000 cells is corrected to the measured 40,400 placed cells at three noise stages, as the specification states. Spares neither add to that figure nor come out of it.
 
