@@ -53,15 +53,15 @@ SPARE_SIGNOFF_CONFIG := signoff/iqi_spares.toml
 SPARE_SIGNOFF_NAME := iqi-spares
 spare_make = $(MAKE) FLOW_BUILD=$(SPARE_BUILD) DESIGN_JSON=$(ECO_DESIGN_JSON) $(SPARE_MADE)
 
-# the spare list goes into the hand-off beside the views
-spare-handoff: spare-layout
-	$(spare_make) handoff check-spares CHECK_DEF=$(SPARE_FINAL)/$(FLOW_DESIGN).def SPARE_LIST=$(SPARE_BUILD)/handoff/$(FLOW_DESIGN)_spares.tsv
+# the spare check writes the spare list into the hand-off beside the views
+spare-check: spare-layout
+	$(spare_make) check-spares CHECK_DEF=$(SPARE_FINAL)/$(FLOW_DESIGN).def SPARE_LIST=$(SPARE_BUILD)/handoff/$(FLOW_DESIGN)_spares.tsv
+
+spare-handoff: spare-check
+	$(spare_make) handoff
 
 spare-handoff-read: spare-handoff
 	$(spare_make) handoff-read READ_PARASITICS=build/signoff/$(SPARE_SIGNOFF_NAME)/parasitics
-
-spare-check: spare-layout
-	$(spare_make) check-spares CHECK_DEF=$(SPARE_FINAL)/$(FLOW_DESIGN).def SPARE_LIST=$(SPARE_BUILD)/handoff/$(FLOW_DESIGN)_spares.tsv
 
 # the floorplan check sizes the core from release 1.2's synthesized netlist, which the spares' folder lacks
 spare-own-checks: spare-layout

@@ -26,7 +26,7 @@ define check_run
 	@timeout $(CHECK_TIMEOUT) $(3) > $(2) 2>&1; tclsh scripts/check_log.tcl $(2) $$? '$(1)'
 endef
 
-.PHONY: check-floorplan check-gray check-scan check-reset-x
+.PHONY: check-floorplan check-gray check-scan check-reset-x check-spares
 
 check-floorplan:
 	$(call check_run,floorplan check,$(CHECKS)/floorplan.log, \
@@ -54,3 +54,11 @@ check-reset-x:
 	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(RESET_X_NETLIST) tb/reset_x_tb.sv > $(CHECKS)/reset_x/netlist.f
 	$(call check_run,four-state reset,$(CHECKS)/reset_x/netlist.log, \
 	  $(call simulation_recipe,$(CHECKS)/reset_x/netlist.f,reset_x_tb,$(CHECK_SEED)))
+
+# the spares of a final layout; reads the DEF as given and never asks make to rebuild it
+SPARE_LIST ?= $(CHECKS)/spare_list.tsv
+SPARE_MACRO_LEFS ?= $(wildcard $(KIT)/*.lef)
+
+check-spares:
+	$(call check_run,spares,$(CHECKS)/spares.log,python3 scripts/check_spares.py $(CHECK_DEF) --list $(SPARE_LIST) \
+	  $(addprefix --macro-lef=,$(SPARE_MACRO_LEFS)))

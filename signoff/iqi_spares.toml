@@ -13,7 +13,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 layers = ["met5", "via4"]
 # the spare flip-flops, which logic and clock_tree count as added registers and sinks although their clocks are tied
 except = ["spare_c*_sdfrtp_1_0", "spare_c*_sdfxtp_1_0"]
-reason = "release 1.3 is release 1.2's final layout with spare cells added by an ECO; the spares and their tie cells are new cells with tied inputs and open outputs and change no function, and the 138 spare flip-flops are excepted because logic and clock_tree count every new flip-flop as an added register and clock sink, whatever drives its clock"
+reason = "release 1.3 is release 1.2's final layout with spare cells added by an ECO; the spares and their tie cells are new cells with tied inputs and open outputs and change no function, and the spare flip-flops are excepted because logic and clock_tree count every new flip-flop as an added register and clock sink, whatever drives its clock"
 
 [[mode]]
 name = "func"

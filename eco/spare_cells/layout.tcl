@@ -198,10 +198,6 @@ report_checks -path_delay max -group_path_count 3 > $eco_dir/paths.txt
 report_checks -path_delay min -group_path_count 3 > $eco_dir/hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/electrical.txt
 
-set listing [open $eco_dir/added.txt w]
-puts $listing [join [lmap inst $added { $inst getName }] "\n"]
-close $listing
-
 write_db $final_dir/$design.odb
 write_def $final_dir/$design.def
 write_verilog -remove_cells $fill_cells $final_dir/$design.v
