@@ -14,7 +14,7 @@ include eco/spares.mk
 include formal/formal.mk
 include tests/cases/cases.mk
 
-.PHONY: help test ci ci-function ci-eco ci-flow early bench mutants coverage signoff signoff-release-1.2 signoff-release-1.1 signoff-run own-checks handoff clean
+.PHONY: help test ci ci-function ci-eco ci-flow early bench mutants coverage signoff signoff-release-1.3 signoff-release-1.2 signoff-release-1.1 signoff-run own-checks handoff clean
 
 help:
 	@echo "make test       CI: function checks, flow through placement, equivalence, early sign-off, floorplan check"
@@ -22,6 +22,7 @@ help:
 	@echo "make place      synthesis, floorplan and placement"
 	@echo "make final      through routing to GDS"
 	@echo "make signoff    release 1.3: releases 1.1 and 1.2 from a clean build, the spare cells, the sign-off command and own checks"
+	@echo "make signoff-release-1.3   release 1.3, on its own sign-off configuration"
 	@echo "make signoff-release-1.2   release 1.2, on its own sign-off configuration"
 	@echo "make signoff-release-1.1   release 1.1 alone, on its own sign-off configuration"
 	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC in build/iqi/handoff"
@@ -62,6 +63,19 @@ coverage:
 # the hand-off views, the sign-off command, the project's own checks on the 1.3 layout and the
 # property check. Each runs even when an earlier one fails, and make fails if any did.
 signoff:
+	$(MAKE) flow-clean
+	rm -rf $(ECO_BUILD) $(SPARE_BUILD)
+	$(MAKE) spare-plan
+	$(MAKE) spare-layout spare-handoff spare-pictures
+	status=0; \
+	$(MAKE) spare-lef || status=1; \
+	$(MAKE) spare-signoff-run || status=1; \
+	$(MAKE) spare-own-checks || status=1; \
+	$(MAKE) proof || status=1; \
+	exit $$status
+
+# release 1.3 as it was signed off, on its own configuration
+signoff-release-1.3:
 	$(MAKE) flow-clean
 	rm -rf $(ECO_BUILD) $(SPARE_BUILD)
 	$(MAKE) spare-plan
