@@ -3,7 +3,7 @@ Carvel-IQI interface
 
 Carvel-IQI takes baseband samples from the waveform engine over four lanes, applies a gain and phase matrix and a DC offset, rotates each sample by a frequency offset plus phase noise, and sends two complex 16-bit samples per core cycle to the DAC interface. It also passes the 144-bit capture bus through two registers. This document gives everything that is seen at the ports and registers, fully enough to verify the block from. The design behind it is in the Carvel-IQI specification.
 
-It describes release 1.2, whose RTL is the frozen release 1.1 RTL with the lane-reset status change applied. The change makes the STATUS event bits LOST, OVERFLOW and UNDERFLOW appear one core cycle later than in release 1.1, and a lane reset while the link runs always sets LOST, never UNDERFLOW, for the reset lane.
+It describes release 1.4, whose RTL is the frozen release 1.1 RTL with the lane-reset status change of release 1.2 and the ID revision of release 1.4 applied. The lane-reset status change makes the STATUS event bits LOST, OVERFLOW and UNDERFLOW appear one core cycle later than in release 1.1, and a lane reset while the link runs always sets LOST, never UNDERFLOW, for the reset lane. The ID revision sets the revision field of the ID register, so that software can tell the releases apart.
 
 Numbers are decimal unless written as hexadecimal (``0x``). A core edge is a rising edge of ``core_clk``. Signed values are two's complement. ``sat16(x)`` limits ``x`` to the range -32768 to 32767. ``>>>`` is an arithmetic shift right, which rounds towards minus infinity.
 
@@ -126,7 +126,7 @@ Register map
 ==================  ======================  ======  ==============  =======================================
 address             register                access  reset           fields
 ==================  ======================  ======  ==============  =======================================
-``0x000``           ID                      RO      ``0x4951010S``  S = number of noise stages
+``0x000``           ID                      RO      ``0x495101RS``  R = revision, S = number of noise stages
 ``0x001``           CONTROL                 RW      0               [0] NOISE_ENABLE, [1] OFFSET_BINARY
 ``0x002``           STATUS                  RW1C    0               see below
 ``0x004``           MATRIX_I                RW      ``0x00004000``  [15:0] GAIN_II, [31:16] GAIN_IQ
@@ -141,7 +141,21 @@ address             register                access  reset           fields
 ``0x900 + 0x200K``  HISTORY of stage K      RO      zero            256 words, word j at offset j
 ==================  ======================  ======  ==============  =======================================
 
-Bits that no field names read as 0 and ignore writes. STAGE_0 has no RATIO field (bits 5:4 read 0, reset value ``0x00``). Writes to STAGE_K are ignored while ``CONTROL.NOISE_ENABLE`` is set, so a ratio or corner changes only while the noise path is stopped and cleared.
+Bits that no field names read as 0 and ignore writes.
+
+ID bits 31:8 identify the block and bits 3:0 give the number of noise stages (3). Bits 7:4 are the revision field, which each metal-only change of the layout sets to a value that no earlier release read, so software can tell the releases apart by the whole word:
+
+=======  ==============  ========  ==============================================
+release  ID              revision  change
+=======  ==============  ========  ==============================================
+1.0      ``0x49510103``  0
+1.1      ``0x49510103``  0
+1.2      ``0x49510103``  0         lane-reset status change (an ECO)
+1.3      ``0x49510103``  0         spare cells, no change of function
+1.4      ``0x49510183``  8         ID revision, the first metal-only change
+=======  ==============  ========  ==============================================
+
+Releases 1.0 to 1.3 read the same ID, so software that must tell 1.2 or 1.3 from 1.1 can't do so by the ID register. Software should compare bits 31:8 to identify the block and use bits 3:0 as the number of stages, and treat the revision field as a release code, not as a count. STAGE_0 has no RATIO field (bits 5:4 read 0, reset value ``0x00``). Writes to STAGE_K are ignored while ``CONTROL.NOISE_ENABLE`` is set, so a ratio or corner changes only while the noise path is stopped and cleared.
 
 STATUS
 ~~~~~~
