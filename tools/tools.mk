@@ -30,6 +30,10 @@ gds_version = $(GDS_TOOL) -v
 # $(call check_recipe,SCRIPT); the project's own checks time the DEF as sign-off does, in OpenROAD
 check_recipe = $(CHECK_TOOL) -no_splash -exit $(1)
 
+# detailed router options for a metal-only change: antennas are cured by metal bridges alone,
+# since the router's default cure may add diodes or repeaters, which are base-layer changes
+metal_only_route_options = -bridge_antennas
+
 # every tool that the flow and the checks call, present before a run starts
 TOOL_COMMANDS = $(SYNTH_TOOL) $(LAYOUT_TOOL) $(PICTURE_TOOL) $(GDS_TOOL) $(CHECK_TOOL) eqcheck poppy verilator signoff sby yices-smt2
 
