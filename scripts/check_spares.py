@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""usage: check_spares.py DEF [--list TSV] [--macro-lef LEF ...] [--cell-lef LEF] [--settings TCL]"""
+"""usage: check_spares.py DEF [--list TSV] [--used TSV] [--far TSV] [--macro-lef LEF ...] [--cell-lef LEF]
+  [--settings TCL]"""
 
 import argparse
 import os
@@ -51,6 +52,7 @@ PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)
 CONNECTION = re.compile(r"\(\s*(\S+)\s+([^\s)]+)[^)]*\)")
 POINT = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 SUPPLY = ("POWER", "GROUND")
+USED_COLUMNS = ("instance", "cell", "cluster", "pin", "net")
 TURNED = ("E", "W", "FE", "FW")
 
 
@@ -105,6 +107,45 @@ def soft_halo(path):
             if found:
                 return float(found.group(1))
     raise CheckError(f"{path} does not set soft_halo")
+
+
+# used list
+
+def read_used(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"no used list at {path}")
+    header = None
+    used = {}
+    with open(path, encoding="latin-1") as source:
+        for number, line in enumerate(source, 1):
+            text = line.rstrip("\r\n")
+            if not text.strip() or text.lstrip().startswith("#"):
+                continue
+            fields = [field.strip() for field in text.split("\t")]
+            where = f"{path} line {number}"
+            if header is None:
+                missing = [column for column in USED_COLUMNS if column not in fields]
+                if missing:
+                    raise CheckError(f"{where}: the header lacks {', '.join(missing)}")
+                header = fields
+                continue
+            if len(fields) != len(header) or not all(fields):
+                raise CheckError(f"{where}: unparsed line: {text[:80]}")
+            row = dict(zip(header, fields))
+            key = (row["instance"], row["pin"])
+            if key in used:
+                raise CheckError(f"{where}: {row['instance']} {row['pin']} is listed twice")
+            used[key] = row
+    if header is None:
+        raise CheckError(f"{path} holds no header")
+    if not used:
+        raise CheckError(f"{path} lists no pin")
+    return used
+
+
+# The DEF may escape any character with a backslash (net\[3\]), so names are compared without the escapes.
+def plain(name):
+    return re.sub(r"\\(.)", r"\1", name)
 
 
 # layout
@@ -345,14 +386,21 @@ class Cluster:
         self.prefix = self.name + "_"
         self.cells = []
         self.counts = {}
+        self.left = {}
+        self.used = []
         self.tie = None
         self.missing = []
+        self.missing_left = []
         self.region = "none"
         self.straddles = []
 
     @property
     def complete(self):
         return not self.missing
+
+    @property
+    def complete_left(self):
+        return not self.missing_left
 
     def place(self, regions, dbu):
         self.box = bounds([cell["box"] for cell in self.cells])
@@ -367,7 +415,7 @@ class Cluster:
         self.domain = DOMAINS.get(self.region, DEFAULT_DOMAIN)
 
 
-def build_clusters(layout, cells, faults):
+def build_clusters(layout, cells, faults, used_names):
     clusters = {}
     for name, master, x, y, orient in layout.spares:
         found = SPARE.match(name)
@@ -386,13 +434,21 @@ def build_clusters(layout, cells, faults):
         if not named or named.group(1) != short:
             faults.append(("naming", f"{name} is a {master}"))
         cluster.counts[short] = cluster.counts.get(short, 0) + 1
+        if name in used_names:
+            cluster.used.append(cell)
+        else:
+            cluster.left[short] = cluster.left.get(short, 0) + 1
     for cluster in clusters.values():
         if cluster.tie is None:
             cluster.missing.append("tie")
+            cluster.missing_left.append("tie")
         for short, least in CLUSTER_MIX:
             have = cluster.counts.get(short, 0)
             if have < least:
                 cluster.missing.append(f"{short} {have} of {least}")
+            have = cluster.left.get(short, 0)
+            if have < least:
+                cluster.missing_left.append(f"{short} {have} of {least}")
         cluster.place(layout.regions, layout.dbu)
         for region in cluster.straddles:
             faults.append(("region", f"{cluster.name} lies partly in {region}"))
@@ -401,7 +457,9 @@ def build_clusters(layout, cells, faults):
 
 # tie-off
 
-def judge_ties(layout, cells, clusters, faults):
+# Pins in the used list are judged by judge_used. With a used list, a pin off its tie that the list
+# does not name is reported as such, and without one the messages of release 1.3 stay.
+def judge_ties(layout, cells, clusters, faults, used):
     for cluster in clusters:
         tie_nets = set()
         if cluster.tie is not None:
@@ -422,11 +480,15 @@ def judge_ties(layout, cells, clusters, faults):
             if cell["tie"]:
                 continue
             for pin, kind in sorted(cells[cell["master"]]["pins"].items()):
-                if kind["use"] in SUPPLY:
+                if kind["use"] in SUPPLY or (used is not None and (cell["name"], pin) in used):
                     continue
                 nets = layout.pin_nets.get((cell["name"], pin), [])
                 railed = (cell["name"], pin) in layout.rail_pins or pin in layout.rail_wildcards
                 place = f"{cell['name']} {pin}"
+                off = [net for net in nets if net not in tie_nets]
+                if used is not None and off:
+                    faults.append(("unlisted", f"{place} is on {off[0]}, connected but not in the change's list"))
+                    continue
                 if kind["direction"].startswith("OUTPUT"):
                     if nets or railed:
                         faults.append(("tie-off", f"{place} is an output on {(nets or ['a rail'])[0]}"))
@@ -439,25 +501,140 @@ def judge_ties(layout, cells, clusters, faults):
                     faults.append(("tie-off", f"{place} is on {nets[0]}, not on a net of {cluster.prefix}tie"))
 
 
+# used spares
+
+def pin_faults(layout, cells, spares, instance, pin, row):
+    if instance not in spares:
+        return [f"{instance} is listed but is no spare of the layout"]
+    cluster, cell = spares[instance]
+    if cell["tie"]:
+        return [f"{instance} is listed but is a tie cell, not a spare"]
+    texts = []
+    if row["cell"] != cell["master"]:
+        texts.append(f"{instance} is a {cell['master']}, the list gives {row['cell']}")
+    if row["cluster"] not in (cluster.name, cluster.name[len("spare_"):]):
+        texts.append(f"{instance} is in {cluster.name}, the list gives {row['cluster']}")
+    kind = cells[cell["master"]]["pins"].get(pin)
+    if kind is None or kind["use"] in SUPPLY:
+        return texts + [f"{instance} has no signal pin {pin}"]
+    nets = layout.pin_nets.get((instance, pin), [])
+    railed = (instance, pin) in layout.rail_pins or pin in layout.rail_wildcards
+    if railed or [plain(net) for net in nets] != [plain(row["net"])]:
+        found = "a rail" if railed else " and ".join(nets) or "no net"
+        texts.append(f"{instance} {pin} is on {found}, the list gives {row['net']}")
+    return texts
+
+
+# returns the number of listed pins with a fault
+def judge_used(layout, cells, clusters, used, faults):
+    spares = {cell["name"]: (cluster, cell) for cluster in clusters for cell in cluster.cells}
+    wrong = 0
+    for (instance, pin), row in sorted(used.items()):
+        texts = pin_faults(layout, cells, spares, instance, pin, row)
+        faults += [("used", text) for text in texts]
+        wrong += bool(texts)
+    return wrong
+
+
+def loads(layout, instance, pin, nets):
+    held = [f"{other}/{other_pin}" if other != "PIN" else f"port {other_pin}"
+            for net in nets for other, other_pin in layout.net_pins.get(net, [])
+            if (other, other_pin) != (instance, pin)]
+    return ", ".join(held) if held else "no load"
+
+
+def used_table(layout, cells, clusters, used):
+    say()
+    say(f"{'cluster':<11} {'instance':<24} {'cell':<10} {'pin':<8} {'net':<24} use")
+    for cluster in clusters:
+        tie_nets = set()
+        if cluster.tie is not None:
+            for pin in ("HI", "LO"):
+                tie_nets.update(layout.pin_nets.get((cluster.tie, pin), []))
+        for cell in sorted(cluster.used, key=lambda cell: cell["name"]):
+            short = cell["master"][len(PREFIX):] if cell["master"].startswith(PREFIX) else cell["master"]
+            for pin, kind in sorted(cells[cell["master"]]["pins"].items()):
+                if kind["use"] in SUPPLY:
+                    continue
+                nets = layout.pin_nets.get((cell["name"], pin), [])
+                output = kind["direction"].startswith("OUTPUT")
+                if (cell["name"], pin) in used:
+                    use = "listed, drives " + loads(layout, cell["name"], pin, nets) if output else "listed"
+                elif output:
+                    use = "open" if not nets else ""
+                else:
+                    use = "tie" if nets and set(nets) <= tie_nets else ""
+                say(f"{cluster.name:<11} {cell['name']:<24} {short:<10} {pin:<8} {' '.join(nets) or '-':<24} {use}")
+
+
 # report
 
-def write_list(path, def_path, clusters, dbu):
+def write_far(path, def_path, used_path, far):
     folder = os.path.dirname(path)
     if folder:
         os.makedirs(folder, exist_ok=True)
     with open(path, "w") as table:
+        table.write(f"# generated by scripts/check_spares.py from {def_path} and {used_path}; logic cells further than"
+                    f" {REACH_UM:.0f} um from every cluster that stays complete after the change\n")
+        table.write("instance\tx_um\ty_um\tdistance_um\tnearest_cluster\n")
+        for distance, name, x, y, nearest in far:
+            table.write(f"{name}\t{x:.3f}\t{y:.3f}\t{distance:.1f}\t{nearest}\n")
+
+
+def write_list(path, def_path, clusters, dbu, used):
+    folder = os.path.dirname(path)
+    if folder:
+        os.makedirs(folder, exist_ok=True)
+    pairs = {}
+    if used is not None:
+        for (instance, pin), row in sorted(used.items()):
+            pairs.setdefault(instance, []).append(f"{pin}={row['net']}")
+    with open(path, "w") as table:
         table.write(f"# generated by scripts/check_spares.py from {def_path}; one line per spare or tie cell;"
-                    " x_um and y_um give the cell centre\n")
-        table.write("instance\tcell\tx_um\ty_um\tcluster\tregion\tclock_domain\n")
+                    " x_um and y_um give the cell centre")
+        if used is None:
+            table.write("\n")
+            table.write("instance\tcell\tx_um\ty_um\tcluster\tregion\tclock_domain\n")
+        else:
+            table.write("; use gives the connected pins of a used spare\n")
+            table.write("instance\tcell\tx_um\ty_um\tcluster\tregion\tclock_domain\tuse\n")
         for cluster in clusters:
             for cell in sorted(cluster.cells, key=lambda cell: cell["name"]):
                 box = cell["box"]
                 table.write(f"{cell['name']}\t{cell['master']}\t{(box[0] + box[2]) / 2 / dbu:.3f}\t"
-                            f"{(box[1] + box[3]) / 2 / dbu:.3f}\t{cluster.name}\t{cluster.region}\t{cluster.domain}\n")
+                            f"{(box[1] + box[3]) / 2 / dbu:.3f}\t{cluster.name}\t{cluster.region}\t{cluster.domain}")
+                if used is None:
+                    table.write("\n")
+                elif cell["tie"]:
+                    table.write("\ttie\n")
+                elif cell["name"] in pairs:
+                    table.write(f"\tused {' '.join(pairs[cell['name']])}\n")
+                else:
+                    table.write("\tunused\n")
+
+
+def logic_centres(layout, cells):
+    centres = []
+    for name, master, x, y, orient in layout.logic:
+        box = cell_box(cells, layout.dbu, master, x, y, orient)
+        centres.append((name, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    return centres
+
+
+# distance in um from every logic cell to the nearest of the clusters, with that cluster's name
+def distances(centres, clusters, dbu):
+    points = [(cluster.name, cluster.centre[0] * dbu, cluster.centre[1] * dbu) for cluster in clusters]
+    result = []
+    for name, x, y in centres:
+        nearest = min(points, key=lambda point: abs(x - point[1]) + abs(y - point[2]))
+        distance = abs(x - nearest[1]) + abs(y - nearest[2])
+        result.append((distance / dbu, name, x / dbu, y / dbu, nearest[0]))
+    return result
 
 
 def figure(passed, label, value, bound):
-    say(f"{'pass' if passed else 'fail'}  {label:<38} {value:<44} {bound}")
+    state = passed if isinstance(passed, str) else "pass" if passed else "fail"
+    say(f"{state}  {label:<38} {value:<44} {bound}")
 
 
 def run(arguments):
@@ -471,6 +648,8 @@ def run(arguments):
     for path in arguments.macro_lef:
         read_lef(path, cells)
     halo_um = soft_halo(settings)
+    used = read_used(arguments.used) if arguments.used else None
+    used_names = {instance for instance, pin in used} if used else set()
 
     layout = read_def(arguments.def_path)
     dbu = layout.dbu
@@ -494,16 +673,20 @@ def run(arguments):
         say(f"class {kind:<14} {layout.classes[kind]:>8}")
 
     # clusters
-    clusters = build_clusters(layout, cells, faults)
+    clusters = build_clusters(layout, cells, faults, used_names)
     complete = [cluster for cluster in clusters if cluster.complete]
     say()
     say(f"{'cluster':<11} {'cells':>5} {'x um':>9} {'y um':>9}  {'region':<14} {'domain':<10} complete")
     for cluster in clusters:
         state = "yes" if cluster.complete else "no, lacks " + ", ".join(cluster.missing)
+        if cluster.complete and not cluster.complete_left:
+            state = "as placed, no after the change (lacks " + ", ".join(cluster.missing_left) + ")"
         say(f"{cluster.name:<11} {len(cluster.cells):>5} {cluster.centre[0]:>9.2f} {cluster.centre[1]:>9.2f}  "
             f"{cluster.region:<14} {cluster.domain:<10} {state}")
     if not clusters:
         say("no spare clusters")
+    if used is not None:
+        used_table(layout, cells, clusters, used)
 
     # spare count
     by_type = {}
@@ -516,6 +699,11 @@ def run(arguments):
         say(f"spare {short:<12} {by_type[short]:>6}")
     say(f"spare total        {spare_total:>6} in {len(clusters)} clusters, {len(complete)} complete, "
         f"{layout.classes['spare tie']} ties")
+    if used is not None:
+        used_count = sum(len(cluster.used) for cluster in clusters)
+        say(f"spares placed {spare_total}, used {used_count}, left {spare_total - used_count}")
+        emptied = [cluster.name for cluster in clusters if cluster.complete and not cluster.complete_left]
+        say(f"clusters the change leaves incomplete: {' '.join(emptied) or 'none'}")
     say()
 
     logic_count = len(layout.logic)
@@ -527,20 +715,11 @@ def run(arguments):
         misses.append("share")
 
     # reach
+    centres = logic_centres(layout, cells)
     if complete and layout.logic:
-        centres = [(cluster.centre[0] * dbu, cluster.centre[1] * dbu) for cluster in complete]
-        worst = (-1.0, None, None)
-        for name, master, x, y, orient in layout.logic:
-            box = cell_box(cells, dbu, master, x, y, orient)
-            cx, cy = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-            distance = min(abs(cx - sx) + abs(cy - sy) for sx, sy in centres)
-            if distance > worst[0]:
-                worst = (distance, name, (cx, cy))
-        distance, name, (cx, cy) = worst
-        nearest = min(complete, key=lambda cluster: abs(cx - cluster.centre[0] * dbu) + abs(cy - cluster.centre[1] * dbu))
-        reach = distance / dbu
+        reach, name, _, _, nearest = max(distances(centres, complete, dbu), key=lambda item: item[0])
         passed = reach <= REACH_UM
-        figure(passed, "reach of a complete cluster", f"{reach:.1f} um, {name} to {nearest.name}",
+        figure(passed, "reach of a complete cluster", f"{reach:.1f} um, {name} to {nearest}",
                f"at most {REACH_UM:.0f} um")
     else:
         passed = False
@@ -548,6 +727,28 @@ def run(arguments):
                f"at most {REACH_UM:.0f} um")
     if not passed:
         misses.append("reach")
+
+    # Used spares may take reach away, so the reach that is left is stated and its far cells listed, not failed.
+    if used is not None and layout.logic:
+        left = [cluster for cluster in clusters if cluster.complete_left]
+        if left:
+            reached = distances(centres, left, dbu)
+        else:
+            reached = [(float("inf"), name, x / dbu, y / dbu, "none") for name, x, y in centres]
+        far = sorted((item for item in reached if item[0] > REACH_UM), key=lambda item: (-item[0], item[1]))
+        worst = max(reached, key=lambda item: item[0])
+        value = f"{worst[0]:.1f} um, {worst[1]} to {worst[4]}" if left else "no complete cluster left"
+        figure("note", "reach of the clusters left complete", value, f"{len(far)} logic cells beyond {REACH_UM:.0f} um")
+        far_path = arguments.far
+        if far_path is None and arguments.list:
+            root, extension = os.path.splitext(arguments.list)
+            far_path = f"{root}_far{extension or '.tsv'}"
+        if far_path:
+            write_far(far_path, arguments.def_path, arguments.used, far)
+            say(f"note  logic cells beyond {REACH_UM:.0f} um of the clusters left complete are listed in {far_path}")
+        else:
+            for distance, name, x, y, nearest in far:
+                say(f"far   {name} at {x:.3f} {y:.3f} um, {distance:.1f} um from {nearest}")
 
     # regions
     for region in LANE_TILES + [REGISTER_PORT]:
@@ -559,6 +760,9 @@ def run(arguments):
             figure(bool(held), f"complete cluster in {region}", " ".join(held) or "none", "at least 1")
             if not held:
                 misses.append(region)
+            elif used is not None and not any(cluster.complete_left for cluster in complete
+                                              if cluster.region == region):
+                say(f"note  the change leaves no complete cluster in {region}")
 
     # macro halos
     halo = round(halo_um * dbu)
@@ -599,24 +803,35 @@ def run(arguments):
         misses.append("channel regions missing")
 
     # tie-off
-    judge_ties(layout, cells, clusters, faults)
-    tie_faults = [text for kind, text in faults if kind == "tie-off"]
+    judge_ties(layout, cells, clusters, faults, used)
+    tie_faults = [text for kind, text in faults if kind in ("tie-off", "unlisted")]
+    listed = used or {}
     pins = sum(1 for cluster in clusters for cell in cluster.cells if not cell["tie"]
-               for kind in cells[cell["master"]]["pins"].values() if kind["use"] not in SUPPLY)
+               for pin, kind in cells[cell["master"]]["pins"].items()
+               if kind["use"] not in SUPPLY and (cell["name"], pin) not in listed)
     figure(not tie_faults, "spare pins tied off as required", f"{pins - len(tie_faults)} of {pins}", "all")
+    wrong = 0
+    if used is not None:
+        wrong = judge_used(layout, cells, clusters, used, faults)
+        figure(not wrong, "used spare pins as listed", f"{len(used) - wrong} of {len(used)}", "all")
 
     say()
     for kind, text in faults:
         say(f"fail  {kind:<10} {text}")
-    for kind in ("tie-off", "halo", "naming", "region", "placement"):
+    for kind in ("used", "unlisted", "tie-off", "halo", "naming", "region", "placement"):
         if any(fault[0] == kind for fault in faults) and kind not in misses:
             misses.append(kind)
     floating = sum(1 for text in tie_faults if text.endswith("floating"))
     if floating:
         misses[misses.index("tie-off")] = f"tie-off, {floating} floating"
+    if wrong:
+        misses[misses.index("used")] = f"used, {wrong} of {len(used)} not as listed"
+    unlisted = sum(1 for kind, text in faults if kind == "unlisted")
+    if unlisted:
+        misses[misses.index("unlisted")] = f"unlisted, {unlisted} connected"
 
     if arguments.list:
-        write_list(arguments.list, arguments.def_path, clusters, dbu)
+        write_list(arguments.list, arguments.def_path, clusters, dbu, used)
         say(f"spare list in {arguments.list}")
     say(f"checked in {time.time() - started:.1f} s")
     if misses:
@@ -630,6 +845,8 @@ def main():
     parser = argparse.ArgumentParser(usage=__doc__.strip().split(": ", 1)[1])
     parser.add_argument("def_path")
     parser.add_argument("--list")
+    parser.add_argument("--used")
+    parser.add_argument("--far")
     parser.add_argument("--macro-lef", action="append", default=[])
     parser.add_argument("--cell-lef")
     parser.add_argument("--settings")

@@ -59,6 +59,10 @@ check-reset-x:
 SPARE_LIST ?= $(CHECKS)/spare_list.tsv
 SPARE_MACRO_LEFS ?= $(wildcard $(KIT)/*.lef)
 
+# SPARE_USED names the change's list of connected spare pins, if a change uses spares
+SPARE_USED ?=
+
 check-spares:
 	$(call check_run,spares,$(CHECKS)/spares.log,python3 scripts/check_spares.py $(CHECK_DEF) --list $(SPARE_LIST) \
-	  $(addprefix --macro-lef=,$(SPARE_MACRO_LEFS)))
+	  $(if $(SPARE_USED),--used $(SPARE_USED)) $(addprefix --macro-lef=,$(SPARE_MACRO_LEFS)))
+

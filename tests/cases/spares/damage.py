@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""usage: damage.py DEF remove-cluster|float-input [NN] [--output DEF]"""
+"""usage: damage.py DEF remove-cluster|float-input|connect-unlisted [NN] [--output DEF]
+       damage.py DEF connect INSTANCE PIN NET [--output DEF]"""
 
 import argparse
 import os
@@ -133,20 +134,21 @@ def remove_cluster(path, output, number):
     print(f"damage: spare_c{number} removed from {output}, {components} components and {nets} nets")
 
 
-def float_input(path, output, number):
+# first tie net of the cluster that holds a spare input, with that input
+def tie_input(path, number):
     prefix = f"spare_c{number}_"
-    target = None
     for section, lines, head in net_statements(path):
         if section == "NETS" and head is not None and prefix in head:
             pins = connections(head)
             ties = [pin for pin in pins if pin[0] == prefix + "tie"]
             others = [pin for pin in pins if pin[0].startswith(prefix) and pin[0] != prefix + "tie"]
             if ties and others:
-                target = (head.split()[1], others[0])
-                break
-    if target is None:
-        raise DamageError(f"no tie net of spare_c{number} with a spare input in {path}")
-    net, (instance, pin) = target
+                return head.split()[1], others[0]
+    raise DamageError(f"no tie net of spare_c{number} with a spare input in {path}")
+
+
+def float_input(path, output, number):
+    net, (instance, pin) = tie_input(path, number)
     connection = re.compile(r"\(\s*" + re.escape(instance) + r"\s+" + re.escape(pin) + r"\s*\)\s?")
     done = []
 
@@ -165,16 +167,74 @@ def float_input(path, output, number):
     print(f"damage: {instance} {pin} taken off net {net} in {output}")
 
 
+# Moves one pin from whatever net holds it onto another, which is made if the DEF lacks it. The new
+# net carries no route, which the spare check does not read.
+def connect(path, output, instance, pin, net):
+    connection = re.compile(r"\(\s*" + re.escape(instance) + r"\s+" + re.escape(pin) + r"\s*\)\s?")
+    name = re.compile(r"^(\s*-\s+" + re.escape(net) + r")(?=\s|$)")
+    found = False
+    for section, lines, head in net_statements(path):
+        if section == "NETS" and head is not None and head.split()[1] == net:
+            if (instance, pin) in connections(head):
+                raise DamageError(f"{instance} {pin} is already on {net}")
+            found = True
+    done = {"taken": None, "put": False}
+
+    def edit(section, lines, head):
+        if not found and section is None and HEADER.match(lines[0]) and HEADER.match(lines[0]).group(2) == "NETS":
+            header = HEADER.match(lines[0])
+            return [f"{header.group(1)}NETS{header.group(3)}{int(header.group(4)) + 1}{header.group(5)}"]
+        if not found and section is None and lines[0].split()[:2] == ["END", "NETS"]:
+            done["put"] = True
+            return [f"    - {net} ( {instance} {pin} ) + USE SIGNAL ;\n"] + lines
+        if section != "NETS" or head is None:
+            return lines
+        if (instance, pin) in connections(head):
+            for index, line in enumerate(lines):
+                if connection.search(line):
+                    lines[index] = connection.sub("", line, count=1)
+                    done["taken"] = head.split()[1]
+                    break
+        if head.split()[1] == net:
+            lines[0] = name.sub(lambda match: f"{match.group(1)} ( {instance} {pin} )", lines[0], count=1)
+            done["put"] = True
+        return lines
+
+    rewrite(path, output, edit)
+    if not done["put"]:
+        raise DamageError(f"net {net} not written in {output}")
+    print(f"damage: {instance} {pin} moved from {done['taken'] or 'no net'} to {'' if found else 'new '}net {net}"
+          f" in {output}")
+
+
+# first signal net of the logic, without spares, ports or a clock
+def logic_net(path):
+    for section, lines, head in net_statements(path):
+        if section == "NETS" and head is not None:
+            pins = connections(head)
+            if len(pins) >= 2 and "USE CLOCK" not in " ".join(lines) and \
+                    not any(instance.startswith("spare_c") or instance == "PIN" for instance, _ in pins):
+                return head.split()[1]
+    raise DamageError(f"no logic net in {path}")
+
+
 def main():
     parser = argparse.ArgumentParser(usage=__doc__.strip().split(": ", 1)[1])
     parser.add_argument("def_path")
-    parser.add_argument("kind", choices=["remove-cluster", "float-input"])
-    parser.add_argument("cluster", nargs="?")
+    parser.add_argument("kind", choices=["remove-cluster", "float-input", "connect-unlisted", "connect"])
+    parser.add_argument("values", nargs="*")
     parser.add_argument("--output")
     arguments = parser.parse_args()
     output = arguments.output or arguments.def_path
     try:
-        number = arguments.cluster
+        if arguments.kind == "connect":
+            if len(arguments.values) != 3:
+                raise DamageError("connect takes INSTANCE PIN NET")
+            connect(arguments.def_path, output, *arguments.values)
+            return 0
+        if len(arguments.values) > 1:
+            raise DamageError(f"{arguments.kind} takes at most a cluster number")
+        number = arguments.values[0] if arguments.values else None
         if number is not None and not re.fullmatch(r"\d\d", number):
             raise DamageError(f"cluster {number} is not two digits")
         if number is None:
@@ -184,8 +244,11 @@ def main():
             number = default_cluster(regions, cells) if arguments.kind == "remove-cluster" else sorted(cells)[0]
         if arguments.kind == "remove-cluster":
             remove_cluster(arguments.def_path, output, number)
-        else:
+        elif arguments.kind == "float-input":
             float_input(arguments.def_path, output, number)
+        else:
+            _, (instance, pin) = tie_input(arguments.def_path, number)
+            connect(arguments.def_path, output, instance, pin, logic_net(arguments.def_path))
     except (DamageError, OSError) as error:
         print(f"damage: {error}", file=sys.stderr)
         return 1

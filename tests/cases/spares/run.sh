@@ -55,6 +55,59 @@ head -n 4000 "$folder/good.def" > "$folder/truncated.def"
 case_run truncated "$folder/truncated.def" 'fail \(COMPONENTS: the file ends inside the section'
 case_run no_cell_lef "$folder/good.def" 'fail \(no LEF at ' --cell-lef "$folder/missing.lef"
 
+# used spares: S and A1 of c02's mux on two logic nets, X on a new net that takes over one load
+used_list() {
+  printf '# spare pins that the change connects\ninstance\tcell\tcluster\tpin\tnet\n'
+  printf 'spare_c02_mux2_2_0\tsky130_fd_sc_hd__mux2_2\tc02\t%s\t%s\n' S net20 A1 net21 X 'id_revision_read[0]'
+}
+used_list > "$folder/pins.tsv"
+load=$(sed -nE 's/^\s*- net30 \( \S+ \S+ \) \( (\S+) (\S+) \).*/\1 \2/p' "$folder/good.def")
+cp "$folder/good.def" "$folder/used.def"
+for move in "spare_c02_mux2_2_0 S net20" "spare_c02_mux2_2_0 A1 net21" 'spare_c02_mux2_2_0 X id_revision_read\[0\]' \
+  "$load id_revision_read\\[0\\]"; do
+  python3 $here/damage.py "$folder/used.def" connect $move > /dev/null || failures=$((failures + 1))
+done
+
+case_run used "$folder/used.def" pass --used "$folder/pins.tsv"
+for expect in 'clusters the change leaves incomplete: spare_c02$' \
+  'note  the change leaves no complete cluster in lane_tile2' \
+  "X +id_revision_read\\\\\[0\\\\\] +listed, drives ${load/ //}$" \
+  'reach of the clusters left complete +[0-9.]+ um.* [1-9][0-9]* logic cells beyond'; do
+  grep -Eq "$expect" "$folder/used.log" || { echo "used: FAILED, the log lacks /$expect/"; failures=$((failures + 1)); }
+done
+grep -q "^spare_c02_mux2_2_0	.*	used A1=net21 S=net20 X=id_revision_read\[0\]$" "$folder/used.tsv" && \
+  grep -q "^spare_c02_inv_1_0	.*	unused$" "$folder/used.tsv" || {
+  echo "used: FAILED, the spare list does not mark the used spare"
+  failures=$((failures + 1))
+}
+[ "$(grep -c '	spare_c' "$folder/used_far.tsv" 2>/dev/null)" -gt 0 ] || {
+  echo "used: FAILED, no far cells listed in $folder/used_far.tsv"
+  failures=$((failures + 1))
+}
+
+case_run used_not_listed "$folder/used.def" 'fail \(tie-off'
+case_run used_not_connected "$folder/good.def" 'fail \(used, 3 of 3 not as listed' --used "$folder/pins.tsv"
+
+python3 $here/damage.py "$folder/used.def" connect-unlisted --output "$folder/unlisted.def" > /dev/null ||
+  failures=$((failures + 1))
+case_run unlisted "$folder/unlisted.def" 'fail \(unlisted, 1 connected' --used "$folder/pins.tsv"
+grep -q "connected but not in the change's list" "$folder/unlisted.log" || {
+  echo "unlisted: FAILED, the connected pin is not named"
+  failures=$((failures + 1))
+}
+
+{ used_list; printf 'spare_c02_mux2_2_7\tsky130_fd_sc_hd__mux2_2\tc02\tS\tnet20\n'; } > "$folder/unknown.tsv"
+case_run used_unknown "$folder/used.def" 'fail \(used, 1 of 4' --used "$folder/unknown.tsv"
+
+# a used list that can't be read fails
+used_list | cut -f 1-4 > "$folder/no_net.tsv"
+{ used_list; printf 'spare_c02_mux2_2_0 sky130_fd_sc_hd__mux2_2 c02 A0 net22\n'; } > "$folder/spaces.tsv"
+used_list | head -n 2 > "$folder/empty.tsv"
+case_run used_missing "$folder/used.def" 'fail \(no used list at ' --used "$folder/missing.tsv"
+case_run used_no_net "$folder/used.def" 'fail \(.*header lacks net' --used "$folder/no_net.tsv"
+case_run used_unparsed "$folder/used.def" 'fail \(.*line 6: unparsed line' --used "$folder/spaces.tsv"
+case_run used_empty "$folder/used.def" 'fail \(.*lists no pin' --used "$folder/empty.tsv"
+
 if [ $failures -ne 0 ]; then
   echo "spare cases: $failures failed"
   exit 1
