@@ -26,7 +26,7 @@ define check_run
 	@timeout $(CHECK_TIMEOUT) $(3) > $(2) 2>&1; tclsh scripts/check_log.tcl $(2) $$? '$(1)'
 endef
 
-.PHONY: check-floorplan check-gray check-scan check-reset-x check-spares
+.PHONY: check-floorplan check-gray check-scan check-reset-x check-spares check-masks
 
 check-floorplan:
 	$(call check_run,floorplan check,$(CHECKS)/floorplan.log, \
@@ -66,3 +66,12 @@ check-spares:
 	$(call check_run,spares,$(CHECKS)/spares.log,python3 scripts/check_spares.py $(CHECK_DEF) --list $(SPARE_LIST) \
 	  $(if $(SPARE_USED),--used $(SPARE_USED)) $(addprefix --macro-lef=,$(SPARE_MACRO_LEFS)))
 
+# the mask layers that differ between two GDS files of the block; both files must be named
+MASK_BEFORE ?=
+MASK_AFTER ?=
+MASK_LIST ?= $(CHECKS)/mask_list.tsv
+
+check-masks:
+	$(if $(and $(MASK_BEFORE),$(MASK_AFTER)),,$(error MASK_BEFORE and MASK_AFTER must name the two GDS files))
+	$(call check_run,masks,$(CHECKS)/masks.log,$(or $(PYTHON_EXE),python3) scripts/check_masks.py \
+	  $(MASK_BEFORE) $(MASK_AFTER) --top $(FLOW_DESIGN) --list $(MASK_LIST) --threads $(THREADS))

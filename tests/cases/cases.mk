@@ -1,4 +1,7 @@
-.PHONY: spare-cases
+.PHONY: spare-cases mask-cases
 
 spare-cases:
 	tests/cases/spares/run.sh
+
+mask-cases:
+	tests/cases/masks/run.sh
