@@ -369,6 +369,7 @@ if {[dict exists $pin_x core_clk]} {
 # scan chains
 set lengths {}
 set chained 0
+set spares_on_chains {}
 set broken 0
 for {set index 0} {$index < $scan_chains} {incr index} {
   set chain [trace_scan_chain $block $index]
@@ -377,7 +378,13 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     puts "floorplan check: scan chain $index: [dict get $chain error]"
   } else {
     lappend lengths [llength [dict get $chain flops]]
-    incr chained [llength [dict get $chain flops]]
+    foreach name [dict get $chain flops] {
+      if {[string match spare_c* $name]} {
+        lappend spares_on_chains $name
+      } else {
+        incr chained
+      }
+    }
   }
 }
 # spare flip-flops stay off the chains, with their scan inputs tied
@@ -403,7 +410,12 @@ if {[llength $lengths] > 0} {
     [expr {$spread <= 0.05}]
 }
 report_row "scan flops on chains" "$chained of $scan_flops" "all" [expr {$scan_flops > 0 && $chained == $scan_flops}]
-if {$spare_flops > 0} {
+if {[llength $spares_on_chains] > 0} {
+  report_row "spare flops, off the chains" "[expr {$spare_flops - [llength $spares_on_chains]}] of $spare_flops" "all" 0
+  foreach name [lrange $spares_on_chains 0 4] {
+    puts "floorplan check: spare $name is on a scan chain"
+  }
+} elseif {$spare_flops > 0} {
   report_row "spare flops, off the chains" $spare_flops "" info
 }
 
