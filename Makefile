@@ -11,17 +11,18 @@ include scripts/checks.mk
 include tools/equivalence.mk
 include eco/eco.mk
 include eco/spares.mk
+include eco/revision.mk
 include formal/formal.mk
 include tests/cases/cases.mk
 
-.PHONY: help test ci ci-function ci-eco ci-flow early bench mutants coverage signoff signoff-release-1.3 signoff-release-1.2 signoff-release-1.1 signoff-run own-checks handoff clean
+.PHONY: help test ci ci-function ci-eco ci-revision ci-flow early bench mutants coverage signoff signoff-release-1.3 signoff-release-1.2 signoff-release-1.1 signoff-run own-checks handoff clean
 
 help:
 	@echo "make test       CI: function checks, flow through placement, equivalence, early sign-off, floorplan check"
 	@echo "make bench      testbench on the RTL through the sign-off command"
 	@echo "make place      synthesis, floorplan and placement"
 	@echo "make final      through routing to GDS"
-	@echo "make signoff    release 1.3: releases 1.1 and 1.2 from a clean build, the spare cells, the sign-off command and own checks"
+	@echo "make signoff    release 1.4: releases 1.1 to 1.3 from a clean build, the metal-only ID revision, the sign-off command and own checks"
 	@echo "make signoff-release-1.3   release 1.3, on its own sign-off configuration"
 	@echo "make signoff-release-1.2   release 1.2, on its own sign-off configuration"
 	@echo "make signoff-release-1.1   release 1.1 alone, on its own sign-off configuration"
@@ -29,9 +30,10 @@ help:
 
 test: ci
 
-# the function checks of both releases, the property check and the layout run side by side
+# the function checks of releases 1.1, 1.2 and 1.4, the property check, the spare and mask cases and the
+# layout run side by side
 ci:
-	$(MAKE) -j3 ci-function ci-eco ci-flow
+	$(MAKE) -j4 ci-function ci-eco ci-revision ci-flow
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
@@ -41,6 +43,11 @@ ci-eco: eco-source
 	$(SIGNOFF) validate $(SPARE_SIGNOFF_CONFIG)
 	$(MAKE) spare-cases
 	$(MAKE) proof
+
+ci-revision: revision-source
+	$(SIGNOFF) run $(REVISION_SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/revision_function
+	$(SIGNOFF) validate $(REVISION_SIGNOFF_CONFIG)
+	$(MAKE) mask-cases
 
 ci-flow: place
 	$(MAKE) check-floorplan
@@ -59,18 +66,21 @@ mutants:
 coverage:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only coverage --out build/coverage
 
-# Release 1.3: a clean rebuild of release 1.1 to GDS, the 1.2 ECO on it, the spare cells on that,
-# the hand-off views, the sign-off command, the project's own checks on the 1.3 layout and the
-# property check. Each runs even when an earlier one fails, and make fails if any did.
+# Release 1.4: a clean rebuild of release 1.1 to GDS, the 1.2 ECO on it, the 1.3 spares on that, the
+# metal-only ID revision on the spares, its spare list, mask list and hand-off views, the sign-off
+# command, the project's own checks on the 1.4 layout and the property check. Each runs even when an
+# earlier one fails, and make fails if any did.
 signoff:
 	$(MAKE) flow-clean
-	rm -rf $(ECO_BUILD) $(SPARE_BUILD)
+	rm -rf $(ECO_BUILD) $(SPARE_BUILD) $(REVISION_BUILD)
 	$(MAKE) spare-plan
-	$(MAKE) spare-layout spare-handoff spare-pictures
+	$(MAKE) revision-layout revision-synth revision-pictures
 	status=0; \
-	$(MAKE) spare-lef || status=1; \
-	$(MAKE) spare-signoff-run || status=1; \
-	$(MAKE) spare-own-checks || status=1; \
+	$(MAKE) revision-handoff || status=1; \
+	$(MAKE) revision-lef || status=1; \
+	$(MAKE) revision-signoff-run || status=1; \
+	$(MAKE) revision-own-checks || status=1; \
+	$(MAKE) revision-read-path || status=1; \
 	$(MAKE) proof || status=1; \
 	exit $$status
 
@@ -125,7 +135,7 @@ own-checks:
 clean:
 	rm -rf build/*
 
-# the README's picture, a smaller copy of the release 1.3 layout with its spares highlighted
+# the README's picture, a smaller copy of the release 1.4 layout with the used spares highlighted
 .PHONY: layout-picture
-layout-picture: spare-pictures
-	convert $(SPARE_BUILD)/spares.png -resize 800x doc/layout.png
+layout-picture: revision-pictures
+	convert $(REVISION_BUILD)/revision.png -resize 800x doc/layout.png
