@@ -111,14 +111,14 @@ revision-pictures: revision-layout
 	  PICTURE_PNG=$(REVISION_BUILD)/revision.png PICTURE_CLOSEUP=$(REVISION_BUILD)/closeup.png PICTURE_SPARES=$(REVISION_SPARES) \
 	  PICTURE_LOADS=$(REVISION_LOADS) $(call picture_recipe,$(REVISION_DIR)/pictures.tcl))
 
-# slack of the changed read path, release 1.3 and 1.4 each with its own sign-off parasitics
+# slack of the changed read path, release 1.3 and 1.4 each with the parasitics of its own layout step
 REVISION_ENDPOINT := u_registers.read_data[7]$$_DFFE_PP_/D
 
 revision-read-path: revision-layout
 	$(call flow_run,read path 1.3,$(REVISION_BUILD)/read_path_1.3.log,$(layout_environment) BUILD_DIR=$(REVISION_BUILD) \
-	  READ_PATH_DB=$(REVISION_START)/$(FLOW_DESIGN).odb READ_PATH_PARASITICS=build/signoff/$(SPARE_SIGNOFF_NAME)/parasitics \
+	  READ_PATH_DB=$(REVISION_START)/$(FLOW_DESIGN).odb READ_PATH_SPEF=$(SPARE_BUILD)/eco/$(FLOW_DESIGN)_CORNER.spef \
 	  READ_PATH_ENDPOINT='$(REVISION_ENDPOINT)' READ_PATH_OUT=$(REVISION_BUILD)/read_path_1.3.txt $(call layout_recipe,$(REVISION_DIR)/read_path.tcl))
 	$(call flow_run,read path 1.4,$(REVISION_BUILD)/read_path_1.4.log,$(layout_environment) BUILD_DIR=$(REVISION_BUILD) \
-	  READ_PATH_DB=$(REVISION_FINAL)/$(FLOW_DESIGN).odb READ_PATH_PARASITICS=build/signoff/$(REVISION_SIGNOFF_NAME)/parasitics \
+	  READ_PATH_DB=$(REVISION_FINAL)/$(FLOW_DESIGN).odb READ_PATH_SPEF=$(REVISION_BUILD)/eco/$(FLOW_DESIGN)_CORNER.spef \
 	  READ_PATH_ENDPOINT='$(REVISION_ENDPOINT)' READ_PATH_OUT=$(REVISION_BUILD)/read_path_1.4.txt $(call layout_recipe,$(REVISION_DIR)/read_path.tcl))
 	@grep -h '^read path:' $(REVISION_BUILD)/read_path_1.3.log $(REVISION_BUILD)/read_path_1.4.log

@@ -2,13 +2,13 @@ source flow/settings.tcl
 source flow/timing.tcl
 source flow/parasitics.tcl
 
-# the read path of the changed register, timed with a sign-off run's parasitics
+# the read path of the changed register, timed with the parasitics that its layout step extracted
 read_libraries
 read_db $env(READ_PATH_DB)
 set ::clock_tree_built 1
 read_constraints
 define_scenes
-read_corners $timing_corners $env(READ_PATH_PARASITICS)/CORNER.spef
+read_corners $timing_corners $env(READ_PATH_SPEF)
 
 set endpoint [get_pins $env(READ_PATH_ENDPOINT)]
 report_checks -path_delay max -to $endpoint -format full_clock_expanded > $env(READ_PATH_OUT)
