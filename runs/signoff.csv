@@ -19,6 +19,26 @@ iqi,setup_slack_ns,0.332206
 iqi,synth_cells,36748
 iqi,timed_endpoints,31770
 iqi,wire_length_um,2.86336e+06
+iqi-1.4,bench_cycles,41504
+iqi-1.4,bench_eb_to_output_cycles,9
+iqi-1.4,bench_link_restarts,27
+iqi-1.4,bench_restart_latency_spread_cycles,0
+iqi-1.4,bench_samples_per_cycle,2
+iqi-1.4,bench_steady_end_ns,540223
+iqi-1.4,bench_steady_start_ns,468934
+iqi-1.4,cell_area_um2,472250
+iqi-1.4,core_area_um2,4.72711e+06
+iqi-1.4,die_area_um2,4.83428e+06
+iqi-1.4,excepted_endpoints,2740
+iqi-1.4,exceptions,26
+iqi-1.4,hold_slack_ns,0.086651
+iqi-1.4,max_delays_ns,6.5
+iqi-1.4,period_ns,13.02
+iqi-1.4,power_mw,122.73
+iqi-1.4,setup_slack_ns,0.345142
+iqi-1.4,synth_cells,36636
+iqi-1.4,timed_endpoints,31842
+iqi-1.4,wire_length_um,2.87492e+06
 iqi-eco,bench_cycles,41504
 iqi-eco,bench_eb_to_output_cycles,9
 iqi-eco,bench_link_restarts,27
@@ -59,23 +79,3 @@ iqi-spares,setup_slack_ns,0.346239
 iqi-spares,synth_cells,36553
 iqi-spares,timed_endpoints,31842
 iqi-spares,wire_length_um,2.87433e+06
-iqi-1.4,bench_cycles,41504
-iqi-1.4,bench_eb_to_output_cycles,9
-iqi-1.4,bench_link_restarts,27
-iqi-1.4,bench_restart_latency_spread_cycles,0
-iqi-1.4,bench_samples_per_cycle,2
-iqi-1.4,bench_steady_end_ns,540223
-iqi-1.4,bench_steady_start_ns,468934
-iqi-1.4,cell_area_um2,472250
-iqi-1.4,core_area_um2,4.72711e+06
-iqi-1.4,die_area_um2,4.83428e+06
-iqi-1.4,excepted_endpoints,2740
-iqi-1.4,exceptions,26
-iqi-1.4,hold_slack_ns,0.086596
-iqi-1.4,max_delays_ns,6.5
-iqi-1.4,period_ns,13.02
-iqi-1.4,power_mw,122.729
-iqi-1.4,setup_slack_ns,0.346239
-iqi-1.4,synth_cells,36553
-iqi-1.4,timed_endpoints,31842
-iqi-1.4,wire_length_um,2.87433e+06
