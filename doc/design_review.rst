@@ -154,7 +154,7 @@ Second review
 Closure findings
 ----------------
 
-Faults found while closing the layout and the hand-off, and after releases 1.1 and 1.2, once the plan was fixed. Each is shown by a failing check, reading or proof, named in the last columns.
+Faults found while closing the layout and the hand-off, and after releases 1.1 to 1.3, once the plan was fixed. Each is shown by a failing check, reading or proof, named in the last columns.
 
 .. list-table::
    :header-rows: 1
@@ -217,12 +217,36 @@ Faults found while closing the layout and the hand-off, and after releases 1.1 a
    * - CR9
      - Release 1.2 changed what software sees (the STATUS event bits one core cycle later, LOST and never UNDERFLOW after a lane reset while RUNNING), but the ID register still reads ``0x49510103`` as in release 1.1. Reading ID on a 1.1 part and on a 1.2 part gives the same value, so software can't tell them apart.
      - serious
-     - Not fixed in release 1.3. Planned as the block's first metal-only change, on the spare cells, so that the metal-only flow is proven on a small known change before a fault needs it.
-     - None yet: a register read of ID on both releases shows the case.
-     - open
+     - ID bits 7:4 are a revision field, 0 on releases 1.0 to 1.3 and 8 on release 1.4 (ID ``0x49510183``), set by the block's first metal-only change on the spares (``eco/id_revision``; interface, Register map).
+     - ``resets``: ID read as a core reset ends and as a register reset alone ends, against the release's own value; ``registers`` and every reset check read ID through the model. At gate level through sign-off ``gatesim``, and the sign-off fault ``revision_unconnected`` takes the new connection out of the final DEF (runs/17).
+     - closed: ID reads ``0x49510183`` at gate level in runs 34 and 36, and the fault fails as it must
    * - CR10
      - The release notes' table of 1.1 against 1.2 called the routed counts (44,578 and 44,626) placed cells, where the README gave 40,594 placed and 44,578 routed for release 1.1.
      - minor
      - Every document uses one meaning for each count: placed is the placement stage's count, routed every cell of the final layout other than fill and taps, logic the routed cells other than tie cells, antenna diodes, clock-tree cells, the layout's repair buffers and spares, and spares apart.
      - A search for placed and routed counts in the README, release notes, integration notes and specification of release 1.3.
      - mended
+   * - CR11
+     - The estimate of nets rerouted by the metal-only change, 30 for 4 touched nets and a few neighbours, was written into the configuration before the first trial of the script, and the trials rerouted 307 nets. Partial trials put 119 of them on the two taps of the ID select and 251 on the cut of the read data: the router reworks the neighbours of every new pin access and branch in the read multiplexer, whose met1 and met2 are among the densest of the block.
+     - minor
+     - The bound was raised to 400 after the trials, with the partial trials as its basis (specification, Metal-only change of release 1.4). The change was not altered to meet it. The change folder's procedure tells a later fix to count the dense regions that its connections enter.
+     - Sign-off goal ``nets_rerouted`` (runs/17).
+     - passes against the raised bound: 307 nets rerouted (runs 34 and 36); the first bound of 30 was missed
+   * - CR12
+     - The first form of the change took the ID select from ``_01141_``, the or2_1 that drives it to 7 loads, into a 2:1 mux of cluster c07. The 130 um branch raised the net's load from 0.030 to 0.058 pF, and its slew to 0.86 ns at ss_100C_1v60 against the limit of 0.75 ns.
+     - serious
+     - The select is built in c07 from the or2's inputs, ``net1967`` (buf_4) and ``_00963_`` (nand2_1, 0.012 pF), by the spare o21ai_0, which also takes the read data, and the spare inverter drives the route back.
+     - Sign-off ``electrical`` (runs/17).
+     - passes: no slew, load or fanout violation (runs 34 and 36)
+   * - CR13
+     - In a trial of the metal-only change, the detailed router cured an antenna violation by adding a diode (``ANTENNA_1073``), a base-layer change. The script's comparison of every cell with the start stopped the run.
+     - serious
+     - The router is told to cure antennas with metal jumpers alone (``tools/tools.mk``, option of a metal-only change), and the script still stops on any cell that differs from the start and on any antenna violation left.
+     - The script's cell comparison; sign-off ``frozen`` base layers and the mask list (runs/17).
+     - passes: no cell added, base layers unchanged, masks mcon to met4 (runs 34 and 36)
+   * - CR14
+     - The floorplan check, changed in release 1.3 to count spare flip-flops apart, was never tried with a spare on a scan chain. Tried on copies of release 1.3's database: a spare stitched into a chain failed it (7106 of 7105 chained), but a spare in place of a chain flop passed, because the chained count included spares and the swap left it unchanged.
+     - serious
+     - The check counts spares found on the chains apart, fails its spare row and names each such spare. Release 1.3's own database gives the same log as before.
+     - ``make floorplan-spare-case``: both copies, built by query from release 1.3's database, must fail the spare row.
+     - passes: both copies fail, release 1.3 passes

@@ -1,7 +1,9 @@
 Integration notes
 =================
 
-Carvel-IQI is delivered as the hardened block ``iqi``. The ASIC places two copies, one per RF output. Each copy is the same GDS, abstract and timing views. This document lists what chip integration needs beyond the interface document. Figures come from the layout of release 1.2. Release 1.3's hand-off reading and clock reports differ from them by at most 0.003 ns (doc/release.rst).
+Carvel-IQI is delivered as the hardened block ``iqi``. The ASIC places two copies, one per RF output. Each copy is the same GDS, abstract and timing views. This document lists what chip integration needs beyond the interface document. Figures come from the layout of release 1.2. The hand-off readings of releases 1.3 and 1.4 differ from them by at most 0.003 ns, and their clock reports by at most 0.003 ns in release 1.3 and 0.001 ns more in release 1.4 (doc/release.rst).
+
+Release 1.4 replaces release 1.3 in place. It is release 1.3's layout changed in metal and via layers alone, so the chip keeps the block's abstract, pin plan and base layers. The masks to make again are listed in ``iqi_masks.tsv`` in the hand-off: mcon, met1, via, met2, via2, met3, via3 and met4. At the ports it differs only in the ID register, which reads ``0x49510183`` where releases 1.0 to 1.3 read ``0x49510103`` (the interface document, Register map). Its GDS, netlist, parasitics and timing views are new, and the spare list marks the two spares that the change uses.
 
 Release 1.3 replaces release 1.2 in place. It adds 59 clusters of spare cells to release 1.2's layout and changes no function, so the ports behave exactly as in release 1.2. Its abstract and pin plan are the same files, and its GDS, netlist, parasitics and timing views are new, together with the spare list. From release 1.3 on, the block's base layers (diffusion, poly and the cells' own layers) are the ones the chip tapes out with, and a later change to the block is planned as a change of metal and via layers on the spares.
 
@@ -10,7 +12,7 @@ Release 1.2 replaced release 1.1 in place. Its abstract and pin plan are the sam
 Hand-off views
 --------------
 
-``make spare-handoff`` rebuilds every view of release 1.3 from the checkout into ``build/eco/spare_cells/handoff``, ``make eco-handoff`` those of release 1.2 into ``build/eco/lane_reset_status/handoff``, and ``make handoff`` those of release 1.1 into ``build/iqi/handoff``.
+``make revision-handoff`` rebuilds every view of release 1.4 from the checkout into ``build/eco/id_revision/handoff``, ``make spare-handoff`` those of release 1.3 into ``build/eco/spare_cells/handoff``, ``make eco-handoff`` those of release 1.2 into ``build/eco/lane_reset_status/handoff``, and ``make handoff`` those of release 1.1 into ``build/iqi/handoff``.
 
 ============  ============================================  ===========================================================================================
 view          file                                          contents
@@ -28,7 +30,7 @@ The func views model the block with ``test_mode`` and ``scan_en`` at 0, and the 
 
 The views of a mode and corner are read as a pair, the late view with ``read_liberty -max`` and the early view with ``read_liberty -min``. A Liberty arc has one delay, so the clock-to-output arcs of the late view carry the constraints' late derate (1.05) and those of the early view the early derate (0.95). The setup, hold and clock-tree arcs are the same in both and already carry the derates, so the chip's own derates must not be applied to the block's instance again. The views must be used with propagated clocks at the top, or their clock tree paths are not counted and every arc at the ports is off by the block's insertion delay (2.3 to 2.8 ns for ``core_clk`` at ss).
 
-Read this way in an empty top, every data port group was within 0.004 ns of flat timing of the block with the sign-off parasitics, in setup and in hold, in func at all three corners and in shift at both: each lane's data and control, the register port in and out, ``release_strobe``, ``capture_in``, ``capture_out``, ``sample_data``, ``sample_valid``, and in shift the scan ports (runs/12 for release 1.1, runs/15 for release 1.2). ``make spare-handoff-read`` repeats that reading for release 1.3, ``make eco-handoff-read`` for release 1.2 and ``make handoff-read`` for release 1.1, on a build with the sign-off command's parasitics.
+Read this way in an empty top, every data port group was within 0.004 ns of flat timing of the block with the sign-off parasitics, in setup and in hold, in func at all three corners and in shift at both: each lane's data and control, the register port in and out, ``release_strobe``, ``capture_in``, ``capture_out``, ``sample_data``, ``sample_valid``, and in shift the scan ports (runs/12 for release 1.1, runs/15 for release 1.2). ``make revision-handoff-read`` repeats that reading for release 1.4, ``make spare-handoff-read`` for release 1.3, ``make eco-handoff-read`` for release 1.2 and ``make handoff-read`` for release 1.1, on a build with the sign-off command's parasitics.
 
 The resets are the exception. The constraints bound each reset from its pin to the reset synchronizers (in shift, to every flop) by 6.5 ns, with clock latency ignored and no removal check, and a Liberty view can't hold such a bound. The views carry a setup arc against the reset's clock edge instead, which is not the block's requirement and should be left out of chip timing. The chip must bound the path from its reset source to each reset pin itself, by 6.5 ns less the block's own delay:
 
@@ -114,9 +116,11 @@ Spare cells
 
 The block holds 59 clusters of spare cells for changes in metal and via layers alone. Each cluster has two ``inv_1``, two ``nand2_1``, two ``nor2_1``, one each of ``a21oi_1``, ``o21ai_0``, ``mux2_2``, ``xor2_1`` and ``buf_2``, a scan flip-flop without reset (``sdfxtp_1``) and one with asynchronous reset (``sdfrtp_1``), and its own tie cell (``conb_1``). Every spare input is tied to the tie cell's LO output, every spare output is open, and the flip-flop with reset is held in reset, so the spares never switch. Their clocks are tied too. A change that uses a spare flip-flop must route its clock from the nearest leaf buffer of its domain. The spares are off the scan chains and carry ``dont_touch`` in the database.
 
-Every logic cell has a complete cluster within 200 um (Manhattan, to the cluster's centre). Each lane tile and the register port's region hold clusters of their own, in the lane's or reg_clk's domain. No spare lies over an SRAM, in a macro halo or across the capture channel.
+As placed in release 1.3, every logic cell has a complete cluster within 200 um (Manhattan, to the cluster's centre). Each lane tile and the register port's region hold clusters of their own, in the lane's or reg_clk's domain. No spare lies over an SRAM, in a macro halo or across the capture channel.
 
-``iqi_spares.tsv`` in the hand-off lists every spare and tie cell (instance, cell, centre in um, cluster, region, clock domain). It is written by the project's spare check from the final layout. A metal-only change starts from that list: the change picks spares of its domain near the logic it mends, cuts their inputs from the tie net and connects them in metal and via layers only. The list also tells a chip-level ECO which instances are spares, so that no chip step removes them.
+``iqi_spares.tsv`` in the hand-off lists every spare and tie cell (instance, cell, centre in um, cluster, region, clock domain). It is written by the project's spare check from the final layout. A metal-only change starts from that list: the change picks spares of its domain near the logic it mends, cuts their inputs from the tie net and connects them in metal and via layers only. The list also tells a chip-level ECO which instances are spares, so that no chip step removes them. From release 1.4 on, its ``use`` column marks each used spare with the nets of its pins, and ``iqi_spares_far.tsv`` lists the logic cells that no complete cluster reaches within 200 um once those spares are used (633 cells in release 1.4, up to 268.4 um, all near cluster c07).
+
+Release 1.4 uses ``spare_c07_o21ai_0_0`` and ``spare_c07_inv_1_0``. The procedure for a later metal-only fix, written from that change, is in ``eco/id_revision/README.rst``: the fix as an RTL patch with a failing test, its logic found by query in the released netlist, the spares, the change as two tables of pins and nets, the estimate before the first run, the script on the rebuilt release, its own sign-off configuration with base layers frozen and a fault without the new connection, the own checks with the change's spare list, and the mask list against the released GDS.
 
 Power
 -----

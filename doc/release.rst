@@ -1,6 +1,100 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of Carvel-IQI is the block ``iqi`` built from commit a803b56. It is release 1.3 (commit 9544cf5) with the ID register's revision field set, made by the block's first metal-only change: two spares of cluster c07 connected in metal and via layers alone. The chip keeps the block's outline, pins, abstract and base layers, and makes the eight masks from mcon to met4 again.
+
+Changes from 1.3
+~~~~~~~~~~~~~~~~
+
+- ID bits 7:4 are a revision field. It reads 8 on release 1.4, so ID reads ``0x49510183`` where releases 1.0 to 1.3 read ``0x49510103`` (the interface document, Register map). Nothing else changes at the ports. This closes CR9 of the design review.
+- ``spare_c07_o21ai_0_0`` and ``spare_c07_inv_1_0`` add the ID select to read data bit 7 in the register block's read multiplexer. Their inputs are taken off the cluster's tie net and connected to ``net1967``, ``_00963_`` and ``net4180``, and ``load_slew3126`` takes its input from the new inverter (specification, Metal-only change of release 1.4).
+- Every cell of release 1.3, filler included, keeps its master, place and orientation. 307 nets are routed again, within the bound of 400, and the abstract is unchanged (runs/17).
+- The hand-off gains ``iqi_masks.tsv``, the masks to make (mcon, met1, via, met2, via2, met3, via3 and met4), and ``iqi_spares_far.tsv``. ``iqi_spares.tsv`` marks the two used spares.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - run
+     - verdict line
+   * - run 36: ``make signoff`` in a clean clone at a803b56, with an empty build folder
+     - ``SIGNOFF PASS iqi-1.4: 32 passed; not applicable: rebuilt, levels`` (runs/excerpts/run36_signoff.txt), in 73 minutes with the rebuild of releases 1.1, 1.2 and 1.3 and the change, with every own check, the mask list and the property check passing
+   * - ``signoff run signoff/iqi_1_4.toml --release`` on the build of run 36
+     - ``SIGNOFF PASS iqi-1.4: 32 passed; not applicable: rebuilt, levels``, the report marked as a release (runs/excerpts/run36_release.txt), in 49 minutes
+
+The sign-off configuration of release 1.4 is ``signoff/iqi_1_4.toml`` (name ``iqi-1.4``). It includes the same locked limits. Its design and ``files.synth`` come from the 1.4 patched copy, so ``rtl`` and ``equiv`` compare the final netlist with the changed RTL. Its ``[frozen]`` table is against release 1.3's final DEF, keeping ports, pins, pin order, outline, placement, clock tree and base layers, with met5 and via4 untouched and no exception. ``logic`` is left out because the function changes. It has five faults: release 1.1's status logic for the property check, the change's connection taken out of the final DEF for the gate-level bench, and a removed cluster, a floating spare input and a connected spare missing from the change's list for the spare check. Its record rows were copied from release 1.3's, so that the record check held release 1.4's figures to release 1.3's. Release 1.3 stays buildable on its own configuration: run 33, ``make signoff-release-1.3`` in a clean clone at 0b2204e, and run 37, the same at a803b56, gave ``SIGNOFF PASS iqi-spares: 32 passed; not applicable: rebuilt, levels`` with every own check and the property check passing and the same DEF as run 30 (runs/excerpts/run33_signoff.txt, run37_signoff.txt). Releases 1.2 and 1.1 were not signed off again on their own configurations for release 1.4; runs 35 to 37 rebuilt their layouts and matched the signed-off DEFs by their digests.
+
+=================  ========  ========
+frozen figure      goal      run 36
+=================  ========  ========
+cells_added        0         0
+cells_removed      0         0
+cells_resized      0         0
+cells_moved        0         0
+nets_rerouted      400       307
+=================  ========  ========
+
+The bound of ``nets_rerouted`` was first 30, and was raised to 400 after the trials of the change rerouted 307 nets (runs/17, design review CR11).
+
+Against release 1.3 the figures moved as follows.
+
+==========================================  ===============  ===============
+figure                                      1.3 (run 30)     1.4 (run 36)
+==========================================  ===============  ===============
+setup slack (shift, reset bound)            +0.346 ns        +0.345 ns
+setup slack, func                           +1.616 ns        +1.617 ns
+hold slack (func, ff_n40C_1v95)             +0.087 ns        +0.087 ns
+read path to ``read_data[7]``, setup, ss    +3.512 ns        +2.417 ns
+read path to ``read_data[7]``, hold         +0.355 ns        +0.355 ns
+power, sustained workload                   122.7 mW         122.7 mW
+wire length                                 2,874,330 um     2,874,920 um
+sign-off cell count                         45,452           45,452
+core_clk insertion and skew, ss             2.84, 0.420 ns   2.84, 0.420 ns
+==========================================  ===============  ===============
+
+The project's own checks on the layout of run 36:
+
+====================  ======  =====================================================================================
+check                 result  figures
+====================  ======  =====================================================================================
+``check-floorplan``   pass    utilization 45.0% at sizing, 47.3% routed, outline 1.2500, scan chains, 118 spare flops off them
+``check-gray``        pass    bit delay at most 2.01 ns against 6.5 ns, skew at most 0.56 ns against 1.0 ns, at ss
+``check-clock-tree``  pass    core_clk 2.84 ns and 0.420 ns, lane clocks at most 1.77 ns and 0.168 ns, at ss with OCV
+``check-scan``        pass    8 chains of 886 to 896 flip-flops, no mismatch
+``check-reset-x``     pass    no unknown control output after reset, patched RTL and routed netlist
+``check-spares``      pass    767 placed, 2 used as listed, 765 left; reach 198.8 um as placed, 268.4 um for the clusters left complete (633 logic cells beyond 200 um, listed)
+``check-masks``       pass    8 masks differ, mcon to met4, all on the specification's list
+``make proof``        pass    k-induction of 16 steps on the patched copy
+====================  ======  =====================================================================================
+
+Hand-off
+~~~~~~~~
+
+``make revision-handoff`` builds the release 1.4 package into ``build/eco/id_revision/handoff``, with the same files as release 1.3's and the mask list. A chip team that holds release 1.3 keeps its LEF and pin plan, which are the same files, and takes a new GDS, netlist, SPEF, timing views, the spare list and the mask list. ``make revision-handoff-read`` read every view pair in an empty top beside flat timing with the sign-off parasitics: every data port group agreed within 0.004 ns in setup and hold at all five sets, and the resets are again beyond what a view can hold, as listed in the integration notes (runs/excerpts/run36_handoff_read.txt).
+
+==============================================  ==================================================================================
+file                                            contents
+==============================================  ==================================================================================
+``iqi_masks.tsv``                               every GDS layer that differs from release 1.3's GDS, with its shapes, area and extent; generated by ``scripts/check_masks.py``
+``iqi_spares.tsv``                              as in release 1.3, with a ``use`` column that names the nets of each used spare's pins
+``iqi_spares_far.tsv``                          logic cells beyond 200 um of every cluster left complete, with the distance; generated by ``scripts/check_spares.py``
+==============================================  ==================================================================================
+
+Open and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- With c07 used, 633 logic cells near the read multiplexer lie up to 268.4 um from a complete cluster. c07 still holds eleven unused spares.
+- The estimate of nets rerouted was missed by a factor of ten before it was raised (CR11).
+- The new inverter drives about 130 um back to ``load_slew3126``, and the read path lost 1.1 ns of setup slack, leaving 2.4 ns.
+- No spare flip-flop has been used, so a change that routes a spare's clock from a tree leaf is still untried.
+- The weaknesses of release 1.3 below stand, except that the metal-only flow has now been used once.
+
 Release 1.3
 -----------
 

@@ -315,7 +315,7 @@ The revision field
 
 ID bits 7:4 are the revision field. It reads 0 on releases 1.0 to 1.3, and each metal-only change gives it a value that no earlier release read. Bits 31:8 (``0x495101``) and 3:0 (S, the number of noise stages) keep their meaning. Release 1.4 sets bit 7, so the field reads 8 and ID reads ``0x49510183``.
 
-Bit 7 is taken in place of bit 4 (value 1) because it is the cheapest bit of the field in spares. The select of the ID read exists in release 1.3's netlist only in the register block's read multiplexer, near x 847 um, y 691 um. Bits 6 and 7 carry their read data through that place in inverted form, where one spare gate can add the select. Bits 4 and 5 merge their read data about 500 um further north, so the select would have to be carried there by a repeater from a second cluster. Bit 7 leaves the shorter new route of the two.
+Bit 7 is taken in place of bit 4 (value 1) because it is the cheapest bit of the field in spares. The select of the ID read exists in release 1.3's netlist only in the register block's read multiplexer, near x 847 um, y 691 um. Bits 6 and 7 carry their read data through that place in inverted form, where one spare gate can add the select. Bits 4 and 5 merge their read data about 500 um further north-east, so the select would have to be carried there by a repeater from a second cluster. Bit 7 leaves the shorter new route of the two.
 
 Logic of the change
 ~~~~~~~~~~~~~~~~~~~
