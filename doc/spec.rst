@@ -347,9 +347,9 @@ spare                      cell         pin    taken from           connected to
 
 ``load_slew3126`` pin A moves from ``net4180`` to ``id_revision_read_n``. These two tables are ``eco/id_revision/spares_used.tsv`` and ``loads.tsv``, which the ECO script reads.
 
-The select is taken from the inputs of ``_33106_`` and not from ``_01141_`` itself. Cluster c07 is the nearest to the read multiplexer, 129 um from ``_33106_``, and the or2_1 could not drive the extra wire: with a 2:1 mux of c07 on ``_01141_``, a trial run gave ``_01141_`` a slew of 0.86 ns at ss_100C_1v60 against the limit of 0.75 ns. ``net1967`` is driven by a buf_4, and the nand2_1 of ``_00963_`` had 0.012 pF of load. The o21ai_0 drives only the inverter beside it, and the inverter drives the route back to ``load_slew3126``.
+The select is taken from the inputs of ``_33106_`` and not from ``_01141_`` itself. Cluster c07 is the nearest to the read multiplexer, its centre 131 um from ``_33106_``, and the or2_1 could not drive the extra wire: with a 2:1 mux of c07 on ``_01141_``, a trial run gave ``_01141_`` a slew of 0.86 ns at ss_100C_1v60 against the limit of 0.75 ns. ``net1967`` is driven by a buf_4, and the nand2_1 of ``_00963_`` had 0.012 pF of load. The o21ai_0 drives only the inverter beside it, and the inverter drives the route back to ``load_slew3126``.
 
-The clusters nearest to the select are c07 (129 um), c58 (227 um), c19 (247 um) and c28 (311 um). Any of them becomes incomplete once a spare is used. With c07 taken, the largest distance from a logic cell to a complete cluster is 268.4 um, and 633 logic cells lie more than 200 um from one (c58 would have left 249.4 um and 51 cells, c28 229.8 um and 21 cells). c07 is used for the shortest new routes, about 150 um for each of ``net1967``, ``_00963_`` and ``net4180`` and 130 um back to ``load_slew3126``. The spare check lists the cells that are left beyond 200 um.
+The clusters nearest to the select, by the distance of their centres from ``_33106_``, are c07 (131 um), c58 (239 um), c19 (242 um) and c28 (317 um) (``make revision-query``, which runs ``query.py`` on the rebuilt release 1.3). Any of them becomes incomplete once a spare is used. With c07 taken, the largest distance from a logic cell to a complete cluster is 268.4 um, and 633 logic cells lie more than 200 um from one (c58 would have left 249.4 um and 51 cells, c19 350.3 um and 277 cells, c28 229.8 um and 21 cells). c07 is used for the shortest new routes, about 150 um for each of ``net1967``, ``_00963_`` and ``net4180`` and 130 um back to ``load_slew3126``. The spare check lists the cells that are left beyond 200 um.
 
 Routes and masks
 ~~~~~~~~~~~~~~~~

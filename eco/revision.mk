@@ -7,7 +7,7 @@ REVISION_PATCHES = $(sort $(wildcard $(REVISION_DIR)/*.patch))
 REVISION_SPARES := $(REVISION_DIR)/spares_used.tsv
 REVISION_LOADS := $(REVISION_DIR)/loads.tsv
 
-.PHONY: revision-source revision-synth revision-start revision-layout revision-check revision-masks revision-handoff revision-pictures revision-read-path \
+.PHONY: revision-source revision-query revision-synth revision-start revision-layout revision-check revision-masks revision-handoff revision-pictures revision-read-path \
   revision-handoff-read revision-own-checks revision-signoff-run revision-pictures revision-lef
 
 revision-source: $(REVISION_DESIGN_JSON)
@@ -28,6 +28,14 @@ $(REVISION_DESIGN_JSON): $(REVISION_BUILD)/source.sha256 $(ECO_DESIGN_JSON)
 	  design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]; \
 	  design["model"] = moved(design["model"]); \
 	  json.dump(design, open(sys.argv[4], "w"), indent=2)' $(ECO_DESIGN_JSON) $(ECO_SOURCE) $(REVISION_SOURCE) $@
+
+# the logic of the change in release 1.3's final netlist, and the clusters near it
+REVISION_QUERY_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+revision-query: revision-start
+	@mkdir -p $(REVISION_BUILD)
+	$(call flow_run,revision query,$(REVISION_BUILD)/query.log,python3 $(REVISION_DIR)/query.py $(REVISION_START)/$(FLOW_DESIGN).v \
+	  $(REVISION_START)/$(FLOW_DESIGN).def $(REVISION_QUERY_LIB) $(REVISION_BUILD)/query.txt $(filter %.lef,$(SPARE_KIT_FILES)))
 
 REVISION_SYNTH = $(REVISION_BUILD)/synth/$(FLOW_DESIGN).v
 REVISION_FINAL = $(REVISION_BUILD)/final

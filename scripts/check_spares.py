@@ -697,7 +697,8 @@ def run(arguments):
     say()
     for short in sorted(by_type):
         say(f"spare {short:<12} {by_type[short]:>6}")
-    say(f"spare total        {spare_total:>6} in {len(clusters)} clusters, {len(complete)} complete, "
+    placed = " as placed" if used is not None else ""
+    say(f"spare total        {spare_total:>6} in {len(clusters)} clusters, {len(complete)} complete{placed}, "
         f"{layout.classes['spare tie']} ties")
     if used is not None:
         used_count = sum(len(cluster.used) for cluster in clusters)

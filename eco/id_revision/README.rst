@@ -13,7 +13,8 @@ file                   content
 =====================  ===========================================================================
 ``rtl.patch``          the revision field in the register block
 ``tb.patch``           the bench's ID value, and ID reads as a core reset and as a register reset end
-``query.py``           finds the ID select and the read data of the field's bits in a netlist
+``query.py``           finds the ID select and the read data of the field's bits in a netlist, and ranks
+                       the clusters near the select with the reach left without each (``make revision-query``)
 ``spares_used.tsv``    spare pins that the change connects, and their nets
 ``loads.tsv``          start pins that the change moves to the change's nets
 ``start.sha256``       digest of release 1.3's final DEF, run 30's (``sha256sum`` of the file)

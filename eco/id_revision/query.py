@@ -1,15 +1,20 @@
 #!/usr/bin/env python3
-"""usage: query.py NETLIST DEF LIBERTY SPARES REPORT
+"""usage: query.py NETLIST DEF LIBERTY REPORT [MACRO_LEF ...]
 
 Finds in release 1.3's final netlist the nets that carry the ID read into the read-data
 registers: every net of their fan-in cones is simulated on random register states, and a net
 that equals a function of the access address and the executing flag is named. The cones of the
-revision field's bits are printed with cell places, and the spare clusters are ranked by their
-distance to the select net."""
+revision field's bits are printed with cell places, and the spare clusters are ranked by the
+distance of their centres to the select net's driver, each with the reach that the clusters
+left complete would have if it were used."""
 
+import os
 import random
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+import check_spares  # noqa: E402
 
 OUTPUTS = {"X", "Y", "Q", "Q_N", "HI", "LO", "SUM", "COUT", "GCLK", "Z"}
 SUPPLIES = {"VPWR", "VGND", "VPB", "VNB"}
@@ -120,7 +125,8 @@ def cone(cells, drivers, net):
 
 
 def main():
-    netlist, def_path, liberty, spares_path, report_path = sys.argv[1:6]
+    netlist, def_path, liberty, report_path = sys.argv[1:5]
+    macro_lefs = sys.argv[5:]
     random.seed(1)
     sys.setrecursionlimit(100000)
     cells, drivers, loads = read_netlist(netlist)
@@ -180,23 +186,30 @@ def main():
                           if pin not in OUTPUTS | SUPPLIES]
 
     say()
-    say("clusters by distance of their mux2 to the select net's driver")
+    say("clusters by distance of their centres to the select net's driver, and the reach left without each")
     select = [net for net in sorted(nets) if simulator.value(net) == wanted["!(executing && address == ID)"]]
     if not select:
         say("  no select net found")
         return 1
     origin = places[drivers[select[0]][0]]
-    rows = []
-    for line in open(spares_path):
-        fields = line.rstrip("\n").split("\t")
-        if line.startswith("#") or fields[0] == "instance" or "mux2" not in fields[1]:
-            continue
-        x, y = float(fields[2]), float(fields[3])
-        rows.append((abs(x - origin[0]) + abs(y - origin[1]), fields[5], fields[0], x, y))
-    for distance, cluster, name, x, y in sorted(rows)[:6]:
-        say(f"  {cluster}  {name}  ({x:.1f}, {y:.1f})  {distance:.1f} um")
+    library = {}
+    check_spares.read_lef(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                       "platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"), library)
+    for path in macro_lefs:
+        check_spares.read_lef(path, library)
+    layout = check_spares.read_def(def_path)
+    clusters = [cluster for cluster in check_spares.build_clusters(layout, library, [], set()) if cluster.complete]
+    centres = check_spares.logic_centres(layout, library)
+    ranked = sorted(clusters, key=lambda cluster: abs(cluster.centre[0] - origin[0]) + abs(cluster.centre[1] - origin[1]))
+    for cluster in ranked[:4]:
+        distance = abs(cluster.centre[0] - origin[0]) + abs(cluster.centre[1] - origin[1])
+        left = [other for other in clusters if other is not cluster]
+        reached = check_spares.distances(centres, left, layout.dbu)
+        worst = max(reached, key=lambda item: item[0])
+        beyond = sum(1 for item in reached if item[0] > check_spares.REACH_UM)
+        say(f"  {cluster.name}  centre ({cluster.centre[0]:.1f}, {cluster.centre[1]:.1f})  {distance:.1f} um;"
+            f" without it {worst[0]:.1f} um at most, {beyond} logic cells beyond {check_spares.REACH_UM:.0f} um")
     return 0
-
 
 if __name__ == "__main__":
     sys.exit(main())

@@ -75,24 +75,31 @@ if {$scan_enable eq "NULL"} {
   error "stitch: SCE of [$next getName] is unconnected"
 }
 
+# Spares and their tie nets are dont_touch, which bars these edits, so the flag is lifted for each
+# edit and set back after it.
+proc move {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  set objects [lsort -unique [concat [list $inst $net] [expr {$old eq "NULL" ? {} : [list $old]}]]]
+  set held [lmap object $objects { list $object [$object isDoNotTouch] }]
+  foreach item $held {
+    [lindex $item 0] setDoNotTouch 0
+  }
+  if {$old ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  foreach item $held {
+    [lindex $item 0] setDoNotTouch [lindex $item 1]
+  }
+}
+
 # previous Q, spare, next SCD
-# The spares and their tie nets are dont_touch, so the flag is lifted for the stitch and set back after it.
-set touched [list $spare $next [pin_net $spare SCD] [pin_net $spare SCE] $link $scan_enable]
-set held [lmap object [lsort -unique $touched] { list $object [$object isDoNotTouch] }]
-foreach item $held {
-  [lindex $item 0] setDoNotTouch 0
-}
-[$spare findITerm SCD] disconnect
-[$spare findITerm SCD] connect $link
 set spare_out [odb::dbNet_create $block "[$spare getName]_Q"]
-[$spare findITerm Q] connect $spare_out
-[$next findITerm SCD] disconnect
-[$next findITerm SCD] connect $spare_out
-[$spare findITerm SCE] disconnect
-[$spare findITerm SCE] connect $scan_enable
-foreach item $held {
-  [lindex $item 0] setDoNotTouch [lindex $item 1]
-}
+move $spare SCD $link
+move $spare Q $spare_out
+move $next SCD $spare_out
+move $spare SCE $scan_enable
 
 puts "stitch: [$spare getName] between [$previous getName] and [$next getName]"
 puts "stitch: SCD on [$link getName], Q on [$spare_out getName], SCE on [$scan_enable getName]"
@@ -108,18 +115,8 @@ if {[info exists env(STITCH_SWAP)] && $env(STITCH_SWAP)} {
   if {$after eq "NULL"} {
     error "stitch: [$next getName] drives no scan input"
   }
-  set tie [pin_net $spare D]
-  set held [lmap object [list $after $tie] { list $object [$object isDoNotTouch] }]
-  foreach item $held {
-    [lindex $item 0] setDoNotTouch 0
-  }
-  [$next findITerm SCD] disconnect
-  [$next findITerm SCD] connect $tie
-  [$after findITerm SCD] disconnect
-  [$after findITerm SCD] connect $spare_out
-  foreach item $held {
-    [lindex $item 0] setDoNotTouch [lindex $item 1]
-  }
+  move $next SCD [pin_net $spare D]
+  move $after SCD $spare_out
   puts "stitch: [$next getName] off the chain, [$after getName] takes SCD from [$spare_out getName]"
 }
 
