@@ -19,7 +19,7 @@ The trials ran ``make revision-layout`` in the working build, from the rebuilt r
 - R4: the change as specified, an o21ai_0 and an inverter of c07 fed by ``net1967``, ``_00963_`` and ``net4180``. No slew, load or fanout violation, setup slack of the read path 2.41 ns in the flow's own timing.
 - R5: the wires of ``net1967`` and ``_00963_`` kept, since these nets only gain a pin. A ``--only frozen,goals`` run of the configuration on that layout gave ``nets_rerouted`` 307, against the bound of 30 then in the configuration.
 
-The 307 nets lie mostly within 50 um of the read multiplexer, between x 750 and 900 um and y 600 and 700 um. Four runs of the same script in scratch folders with other router settings rerouted more: global guides of the new nets held to met2 to met4 (415) or met3 to met4 (450), the touched nets routed first (307), routing without timing (418). Three partial runs that made only part of the change showed where the nets come from:
+The 307 nets lie mostly within 50 um of the read multiplexer, between x 750 and 900 um and y 600 and 700 um. Four runs of a scratch copy of the script in scratch folders with other router settings rerouted as many or more (R6 to R9): global guides of the new nets held to met2 to met4 (415) or met3 to met4 (450), the touched nets routed first (307), routing without timing (418). These counts, and those of P1 to P3, are nets whose wiring differs from run 33's DEF, read from the DEFs. Three partial runs that made only part of the change (P1 to P3) showed where the nets come from:
 
 ==============================================================  ===============
 partial change                                                  nets rerouted
