@@ -4,7 +4,7 @@ Releases
 Release 1.4
 -----------
 
-Release 1.4 of Carvel-IQI is the block ``iqi`` built from commit a803b56. It is release 1.3 (commit 9544cf5) with the ID register's revision field set, made by the block's first metal-only change: two spares of cluster c07 connected in metal and via layers alone. The chip keeps the block's outline, pins, abstract and base layers, and makes the eight masks from mcon to met4 again.
+Release 1.4 of Carvel-IQI is the block ``iqi`` built from commit a803b56. Later commits renew the record rows (8b7e06a), change documents, and at 1d667e9 mend three things found in the review of the change: the query ranks clusters by their centres and states the reach left without each, the floorplan case moves pins with one step, and the spare check's summary says that its count of complete clusters is as placed. None of them changes the layout. The sign-off run calls only the spare check among them, in three faults, and that changed only in its summary line. The sign-off run was not repeated after the mend, and ``make revision-query``, ``make floorplan-spare-case``, ``make spare-cases`` and the spare check on the 1.4 layout were run after the mend. It is release 1.3 (commit 9544cf5) with the ID register's revision field set, made by the block's first metal-only change: two spares of cluster c07 connected in metal and via layers alone. The chip keeps the block's outline, pins, abstract and base layers, and makes the eight masks from mcon to met4 again.
 
 Changes from 1.3
 ~~~~~~~~~~~~~~~~

@@ -42,7 +42,7 @@ Every figure comes from run 36 in runs/runs.rst (commit `a803b56`, release 1.4, 
 
 ## Status
 
-This is **release 1.4**, commit `a803b56`, and it is **signed off**. The whole sign-off run of run 36 in runs/runs.rst (`make signoff` in a clean clone at `a803b56` with an empty build folder, 73 minutes) rebuilt release 1.1 with the frozen flow, release 1.2 with its ECO and release 1.3 with its spares, matched the three final DEFs to the signed-off ones, made the metal-only change, and gave SIGNOFF PASS on release 1.4's configuration, with 32 checks passing, among them `frozen` (base layers kept), `goals`, `faults`, `rtl`, `equiv`, `gatesim`, DRC, LVS, timing in func and shift at three corners and the record check against release 1.3's figures, and `rebuilt` and `levels` with nothing to judge. Every project check passed on the same layout (floorplan, Gray buses, clock trees, scan shift, four-state reset, spares with the change's list, the mask list), the abstract equals release 1.3's, and the property check passed. The release bars (`signoff run --release`) were then applied to the same build: SIGNOFF PASS with 32 checks passing, its report marked as a release, in 49 minutes. Nothing is open in signoff/pending. doc/release.rst gives the verdict lines, the frozen figures, what changed from release 1.3 and the hand-off package.
+This is **release 1.4**, commit `a803b56`, and it is **signed off**. The whole sign-off run of run 36 in runs/runs.rst (`make signoff` in a clean clone at `a803b56` with an empty build folder, 73 minutes) rebuilt release 1.1 with the frozen flow, release 1.2 with its ECO and release 1.3 with its spares, matched the three final DEFs to the signed-off ones, made the metal-only change, and gave SIGNOFF PASS on release 1.4's configuration, with 32 checks passing, among them `frozen` (base layers kept), `goals`, `faults`, `rtl`, `equiv`, `gatesim`, DRC, LVS, timing in func and shift at three corners and the record check against release 1.3's figures, and `rebuilt` and `levels` with nothing to judge. Every project check passed on the same layout (floorplan, Gray buses, clock trees, scan shift, four-state reset, spares with the change's list, the mask list), the abstract equals release 1.3's, and the property check passed. The release bars (`signoff run --release`) were then applied to the same build: SIGNOFF PASS with 32 checks passing, its report marked as a release, in 49 minutes. Nothing is open in signoff/pending. Later commits renew the record rows, change documents and mend the change's query, a test script and a summary line of the spare check, none of which changes the layout (doc/release.rst). doc/release.rst gives the verdict lines, the frozen figures, what changed from release 1.3 and the hand-off package.
 
 Release 1.4 sets the revision field of the ID register, so that ID reads `0x49510183` where releases 1.0 to 1.3 read `0x49510103` (design review CR9, now closed). It is the block's first metal-only change: two spares of cluster c07 are taken off their tie net and connected to the register block's ID select and read data bit 7, and only the touched nets are routed again. No cell of release 1.3 is added, removed, moved or resized, and the mask list names the eight layers that differ, mcon to met4. The change and its estimate are in the specification (section Metal-only change of release 1.4), and `eco/id_revision/README.rst` gives the procedure for a later metal-only fix, written from this one.
 
