@@ -2,7 +2,7 @@ source flow/settings.tcl
 
 # one mode and the slow corner, with the constraints' derates and the hand-off parasitics
 set mode $env(REPORT_MODE)
-set sdc_file constraints/${design}_$mode.sdc
+set sdc_file [expr {[info exists env(REPORT_SDC)] ? $env(REPORT_SDC) : "constraints/${design}_$mode.sdc"}]
 set spef_file $handoff_dir/${design}_$slow_corner.spef
 set report_file $handoff_dir/clocks_${mode}_$slow_corner.rpt
 foreach path [list $sdc_file $spef_file $final_dir/$design.odb] {

@@ -65,11 +65,20 @@ set site_width [microns [$row_site getWidth]]
 set row_height [microns [$row_site getHeight]]
 set tap_master [$db findMaster $tap_cell]
 set tap_density [expr {[microns [$tap_master getWidth]] / (2.0 * $tap_distance)}]
-set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_density)) / ($utilization - $tap_density)}]
-set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+# A part that keeps an earlier release's slot gives that core as a setting (core_size, width and
+# height in um), and the floorplan check judges the netlist's utilization in it.
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+  puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um as set, utilization at sizing %.2f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area * (1.0 - $tap_density) + $tap_density * $core_width * $core_height) / ($core_width * $core_height)}]]
+} else {
+  set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_density)) / ($utilization - $tap_density)}]
+  set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
+  set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
+  puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height]
+}
 
 set core_left $die_margin_x
 set core_bottom $die_margin_y

@@ -2,6 +2,40 @@ set die_box [$block getDieArea]
 set die_right [microns [$die_box xMax]]
 set die_top [microns [$die_box yMax]]
 
+# A part that keeps an earlier release's slot places its signal pins from that release's pin
+# table (pin_table, written by scripts/pin_table.py), shape for shape, whatever the macro places.
+# The supply pins come from the power grid.
+if {[info exists pin_table]} {
+  set channel [open $pin_table r]
+  set placed 0
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#" || [string match "pin\t*" $line]} continue
+    lassign [split $line "\t"] name use layer_name x_min y_min x_max y_max status
+    if {$use ne "SIGNAL"} continue
+    set bterm [$block findBTerm $name]
+    set layer [[$db getTech] findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL"} {
+      error "pins: table $pin_table names $name on $layer_name, which the design or the kit lacks"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x_min $y_min $x_max $y_max
+    # DEF's FIXED is the database's FIRM
+    $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+    incr placed
+  }
+  close $channel
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+      error "pins: $pin_table has no place for [$bterm getName]"
+    }
+  }
+  puts "pins: $placed signal pins placed from $pin_table"
+  return
+}
+
 proc port_bits {name} {
   set bits {}
   foreach bterm [$::block getBTerms] {

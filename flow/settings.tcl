@@ -139,3 +139,8 @@ set eco_rounds 3
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set cell_gds $platform_dir/gds/sky130_fd_sc_hd.gds
 set sram_gds [lmap master $sram_masters { file join $sram_dir gds $master.gds }]
+
+# a later part's settings, read last, override these (FLOW_SETTINGS names the file)
+if {[info exists env(FLOW_SETTINGS)] && $env(FLOW_SETTINGS) ne ""} {
+  source $env(FLOW_SETTINGS)
+}

@@ -2,7 +2,8 @@
 # test_mode and scan_en free, so shift's internal paths are timed there too, and the shift
 # constraints add the ports' budgets against test_clk.
 set timing_corners [list $slow_corner $fast_corner]
-set timing_modes [dict create func $env(SDC_FILE) shift constraints/${design}_shift.sdc]
+set shift_sdc [expr {[info exists env(SHIFT_SDC_FILE)] && $env(SHIFT_SDC_FILE) ne "" ? $env(SHIFT_SDC_FILE) : "constraints/${design}_shift.sdc"}]
+set timing_modes [dict create func $env(SDC_FILE) shift $shift_sdc]
 
 proc read_libraries {} {
   foreach corner $::timing_corners {

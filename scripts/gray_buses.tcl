@@ -2,8 +2,8 @@ source flow/settings.tcl
 source scripts/layout.tcl
 
 set design_file [expr {[info exists env(CHECK_DEF)] ? $env(CHECK_DEF) : "$place_dir/$design.def"}]
-set sdc_file constraints/iqi_func.sdc
-set limits_file signoff/iqi.limits.toml
+set sdc_file [expr {[info exists env(GRAY_SDC)] ? $env(GRAY_SDC) : "constraints/iqi_func.sdc"}]
+set limits_file [expr {[info exists env(GRAY_LIMITS)] ? $env(GRAY_LIMITS) : "signoff/iqi.limits.toml"}]
 set spef_pattern [expr {[info exists env(CHECK_SPEF)] ? $env(CHECK_SPEF) : ""}]
 set delay_limit 6.5
 set skew_limit 1.0

@@ -145,7 +145,8 @@ if {$read_as eq "top"} {
 
   # The block's own constraints give the mode, derates and exceptions. Their port delays, port
   # environment and uncertainty give way to the reading's.
-  set channel [open constraints/${design}_$mode.sdc r]
+  set sdc_dir [expr {[info exists ::env(READ_SDC_DIR)] ? $::env(READ_SDC_DIR) : "constraints"}]
+  set channel [open $sdc_dir/${design}_$mode.sdc r]
   set constraints [read $channel]
   close $channel
   regsub -all -line {^\s*(set_input_delay|set_output_delay|set_driving_cell|set_load|set_clock_uncertainty)\s.*$} \
