@@ -40,7 +40,12 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # gatesyn's layout estimate ran about 2 ns short of the placed design on the long sums,
 # so synthesis alone times against a larger setup uncertainty
-set synthesis_margin [expr {[info exists env(SYNTH_MARGIN)] ? $env(SYNTH_MARGIN) : 2.5}]
+# (2.5 ns, unless the settings or SYNTH_MARGIN give another)
+if {[info exists env(SYNTH_MARGIN)]} {
+  set synthesis_margin $env(SYNTH_MARGIN)
+} elseif {![info exists synthesis_margin]} {
+  set synthesis_margin 2.5
+}
 foreach clock [all_clocks] {
   set_clock_uncertainty -setup [expr {0.4 + $synthesis_margin}] $clock
 }
