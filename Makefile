@@ -12,6 +12,7 @@ include tools/equivalence.mk
 include eco/eco.mk
 include eco/spares.mk
 include eco/revision.mk
+include grade_92m/grade.mk
 include formal/formal.mk
 include tests/cases/cases.mk
 

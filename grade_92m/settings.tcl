@@ -1,0 +1,11 @@
+# Settings of the 92.16 MHz grade (release 2.0), read after flow/settings.tcl.
+
+# A drop-in for release 1.4's slot: release 1.4's core (and with the same margins its die), and its
+# pin shapes from the table that scripts/pin_table.py wrote from release 1.4's final layout.
+set core_size {2430.64 1944.80}
+set pin_table grade_92m/pins.tsv
+
+# Synthesis times against the grade's constraints with a smaller margin than release 1.1's 2.5 ns:
+# at 2.5 ns the netlist's cells took 389,206 um2 and the core 45.53% at sizing, over the floorplan
+# check's band of 45% +- 0.5; at 2.0 ns they take 377,795 um2. The placed design is the judge.
+set synthesis_margin 2.0
