@@ -372,3 +372,83 @@ figure              bound     basis
 ==================  ========  ========================================================================================
 
 The first bound for ``nets_rerouted`` was 30, for 4 touched nets and a few neighbours, written into the sign-off configuration before the first trial of the ECO script. The trials then rerouted 307 nets for the change above, and 415 to 450 with other router settings. Partial trials showed where they come from: the connections inside c07 alone rerouted 2 nets, the two taps of the select 119, and the cut of the read data between ``net4180`` and ``load_slew3126`` 251. The router rips up and reroutes the neighbours of every new pin access and branch in the read multiplexer, whose met1 and met2 are among the densest of the block. No place for these connections lies outside that region, because the select and the read data exist only there. The bound was raised to 400 after those trials, and the change was not altered to meet it.
+
+92.16 MHz grade (release 2.0)
+-----------------------------
+
+Release 2.0 is release 1.4's function at a faster clock, laid out again in release 1.4's slot. ``core_clk`` and the four lane clocks run at 92.16 MHz (10.85 ns), and each lane still carries two complex samples per core cycle, so the DAC sees 184.32 MS/s. Registers, ID (``0x49510183``), latencies and the register port are release 1.4's, and release 1.4's testbench judges the grade. Every layer may change, but the outline, the die and every signal and supply pin keep release 1.4's shapes.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+=====================================  ============  ============  =========================================================
+item                                   release 1.4   grade         note
+=====================================  ============  ============  =========================================================
+``core_clk``, ``lane_clk0`` to 3       13.02 ns      10.85 ns      uncertainty 0.4 ns setup, 0.05 ns hold
+``reg_clk``                            20 ns         20 ns
+``test_clk`` (shift)                   50 ns         50 ns         every clock in shift mode
+lane inputs                            5.2 ns        5.2 ns        input delay from the lane clock
+``sample_*``                           5.9 ns        5.9 ns        output delay
+register port, each way                10 ns         10 ns
+capture bus, each way                  6.5 ns        6.5 ns
+``release_strobe``, scan ports (func)  6.51 ns       6.51 ns       half of release 1.4's period, kept in ns
+crossings (``set_max_delay``)          6.5 ns        6.5 ns        Gray bit skew 1.0 ns
+SRAM power for IR                      5 mW each     6.0 mW each   scaled with the clock
+=====================================  ============  ============  =========================================================
+
+The logic around the block keeps its delays, so every port budget stays in ns. The release strobe's input delay and the test ports' delays in the functional mode, which release 1.4 set as half the core period, stay at 6.51 ns (``constraints/grade_92m/iqi_func.sdc``). The grade's constraints lie in their own folder, outside the names that collect release 1.1's hand-off modes.
+
+A register-to-register path at the slow corner has 10.85 ns less 0.4 ns of uncertainty, the capturing flop's setup time (about 0.15 to 0.3 ns for sdfxtp at ss_100C_1v60) and the 5% late derate on cells and nets. With the trees within 0.6 ns of skew that leaves about 9.5 ns of logic and wire in the worst case, against about 11.5 ns in release 1.4.
+
+First look
+~~~~~~~~~~
+
+Release 1.4's final layout was timed with the grade's constraints and release 1.4's sign-off parasitics (``make grade-look``), setup at ss_100C_1v60 in both modes and hold at ff_n40C_1v95. 56 functional endpoints fail at the slow corner, all register-to-register paths on ``core_clk``, and shift mode and hold are unchanged, since the test clock and the hold checks do not depend on the core period.
+
+=======================  =======  =============  ===========  =========================================================================
+path class               failing  within 0.5 ns  worst slack  worst path
+=======================  =======  =============  ===========  =========================================================================
+matrix multipliers       17       64             -0.554 ns    ``u_registers.gain_qq[2]`` to ``u_matrix.partial_high[0][3][20]``
+rotator multipliers      29       100            -0.532 ns    ``u_matrix.pair_out[18]`` to ``g_sample[0].g_product[1].partial_low[23]``
+noise-stage multipliers  8        16             -0.352 ns    ``g_stage[2]`` ``u_coefficients.read_data1[11]`` to ``partial_high[21]``
+noise cascade            2        41             -0.236 ns    ``g_stage[0]`` ``stage_sum[1]`` to ``comb_output[16]``
+phase accumulator        0        3              +0.053 ns    ``u_registers.noise_shift[2]`` to ``u_phase.first_increment[30]``
+matrix sums and offsets  0        8              +0.143 ns    ``u_matrix.product[1][0][1]`` to ``u_matrix.pair_out[46]``
+register read path       0        1              +0.247 ns    ``u_registers.access_address[11]`` to ``read_data[7]``
+CORDIC                   0        4              +0.375 ns    ``u_cordic0`` ``g_residual[3]`` to ``g_residual[4]``
+noise source             0        1              +0.432 ns    ``u_noise_source.partial_low[10]`` to ``sample_sum[16]``
+rotator sums             0        0              +0.602 ns
+other classes            0        0              over 1.0 ns  capture bus, sample outputs, lane inputs, crossings, clock gating
+=======================  =======  =============  ===========  =========================================================================
+
+The failing paths are the multiply stages. Each product is split into low and high partial sums, which are registered and added in the next stage. In the worst path the gain register (sdfrtp_4, fanout 9) launches at 2.74 ns of clock latency, takes 1.16 ns to its output, and 22 cells follow (full adders, OAI and XNOR gates and repair buffers) for 9.41 ns to the partial-sum register. Release 1.4's netlist was synthesized for 13.02 ns, so these adder trees were built for a longer cycle. The noise-stage paths start at the coefficient register behind the SRAM (``read_data1``), not at the SRAM pin, so they are multiplier paths too. The capture bus, the sample outputs and the lane inputs keep their budgets in ns and pass with over 1 ns to spare on release 1.4's layout.
+
+Fixes by class:
+
+* Multipliers (matrix, rotator, noise stage) and the noise cascade: synthesis against the grade's 10.85 ns clocks, so that the partial sums are built as faster adder trees with larger drives, and repair at placement and after the clock tree against 10.85 ns. No RTL change is planned, because the fix from synthesis is about 5% of the period, and the split of each product already gives the next stage its own cycle.
+* Synthesis margin: release 1.1's margin of 2.5 ns added to the uncertainty would make synthesis grow the netlist past the floorplan band (see Floorplan below), so the grade uses 2.0 ns, and the placed design is the judge.
+* Register read path, phase accumulator, CORDIC: under 0.5 ns of slack on release 1.4's layout, met by the same synthesis and repair.
+* Clock tree: the core tree's skew of up to 0.42 ns in release 1.4 is spent on every multiplier path. The tree keeps release 1.4's settings (leaves of 16 registers, 0.3 ns skew bound), and the clock tree check holds it to 0.6 ns of skew and 3.5 ns of insertion at the slow corner with OCV.
+* Floorplan: no macro or channel moves, because no failing class starts or ends at an SRAM pin or crosses the SRAM field.
+
+Floorplan
+~~~~~~~~~
+
+The grade takes release 1.4's core (2,430.64 x 1,944.80 um, from 13.8, 10.88 um) and die (2,458.24 x 1,966.56 um) as settings, so the macros, channels, bands, regions and power grid come out where release 1.4 had them. The pins are placed from ``grade_92m/pins.tsv``, a table of release 1.4's pin shapes that ``scripts/pin_table.py`` writes from release 1.4's final DEF. ``make grade-pins`` writes the table again from the rebuilt release 1.4 and compares it, and the floorplan check compares every pin shape of the grade's layout with it.
+
+The floorplan check keeps its band, 45% +- 0.5% utilization at sizing in that core. Release 1.1's netlist had 363,914 um2 of cells at 45.0%, so the grade's synthesized cells may take up to about 387,500 um2, 6.5% more. With a synthesis margin of 2.5 ns the grade's netlist took 389,206 um2 (45.53%), with 2.0 ns 377,795 um2 (45.28%). The rest of the closure comes from repair in the layout, which the check reports as placed utilization.
+
+Clock trees, hold and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees are built as in release 1.4: the core tree aims at 0.18 ns slew, the lane and register trees at 0.16 ns, with leaves of at most 16 registers and a skew bound of 0.3 ns. The limits are 0.6 ns of skew and 3.5 ns of insertion delay for ``core_clk``, and 0.5 ns and 3.0 ns for each lane clock, at ss_100C_1v60 with OCV (the constraints' 5% derates). Hold is repaired at ff_n40C_1v95 with a 0.1 ns margin in both modes. Scan keeps eight chains stitched by location, with lockup latches where a chain passes between trees, and shift at 20 MHz (50 ns) with port budgets of 40% of the test period.
+
+Spares
+~~~~~~
+
+Spares are designed in by release 1.3's rules: 1.5% to 3% of the logic cells in complete clusters, every logic cell within 200 um of a complete cluster, a cluster in each lane tile and at the register port, inputs and clocks tied, spare flops off the chains, none in a halo or across the capture channel. Release 1.3's planner and ECO step place them on the grade's final layout (``make grade-layout``), and the spare check judges the result.
+
+Power and IR
+~~~~~~~~~~~~
+
+Power is taken from the workload test at 10.85 ns, which the sign-off command runs at the first clock's period. The IR check counts each SRAM at 6.0 mW, release 1.4's 5 mW scaled with the clock, against 3% drop on each rail. The power grid is release 1.4's.
