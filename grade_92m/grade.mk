@@ -76,9 +76,7 @@ grade_environment = BUILD_DIR=$(GRADE_SPARES) THREADS=$(THREADS) FLOW_SETTINGS=$
 
 .PHONY: grade-spare-plan grade-layout
 
-$(GRADE_FINAL)/$(FLOW_DESIGN).def $(GRADE_FINAL)/$(FLOW_DESIGN).odb: grade-final
-
-$(GRADE_SPARES)/plan/inputs.sha256: $(GRADE_FINAL)/$(FLOW_DESIGN).def flow-inputs
+$(GRADE_SPARES)/plan/inputs.sha256: grade-final flow-inputs
 	$(call flow_inputs,$(GRADE_FINAL)/$(FLOW_DESIGN).def flow/settings.tcl $(SPARE_DIR)/plan.py $(SPARE_LEFS),python3 $(SPARE_DIR)/plan.py,python3 --version)
 
 $(GRADE_PLAN): $(GRADE_SPARES)/plan/inputs.sha256
@@ -147,3 +145,44 @@ grade-lef: grade-layout revision-layout
 grade-picture: grade-layout
 	$(call flow_run,grade picture,$(GRADE_BUILD)/picture.log,BUILD_DIR=$(GRADE_SPARES) PICTURE_DEF=$(GRADE_LAYOUT)/$(FLOW_DESIGN).def \
 	  PICTURE_PNG=$(GRADE_BUILD)/layout.png $(call picture_recipe,flow/picture.tcl))
+
+# CI: the grade's function checks on its copy, and its flow through placement with the floorplan
+# check against release 1.4's pin table and the early sign-off run on the placed layout
+.PHONY: ci-grade ci-grade-function ci-grade-flow
+
+ci-grade: ci-grade-function ci-grade-flow
+
+ci-grade-function: grade-source
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/grade_function
+	$(SIGNOFF) validate $(GRADE_SIGNOFF_CONFIG)
+
+ci-grade-flow: grade-place
+	$(grade_make) check-floorplan PIN_TABLE=$(GRADE_PINS)
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j 4 --early $(GRADE_BUILD)/place/$(FLOW_DESIGN).def --out $(CI_OUT)/grade_early
+
+# The frozen start is release 1.4's final layout, rebuilt by make. Its DEF must be the one that
+# the release was signed off on, since the grade keeps its outline and pins.
+.PHONY: grade-start signoff-92m
+
+grade-start: revision-layout
+	@sha256sum --check --strict $(GRADE_DIR)/start.sha256 || \
+	  { echo "grade: the rebuilt release 1.4 layout differs from the signed-off one"; exit 1; }
+
+# Release 2.0 from a clean build: releases 1.1 to 1.4 rebuilt to their digests, the pin table
+# compared with release 1.4, the grade's flow, spares and hand-off, the sign-off command, the
+# view reading, the own checks on the grade's layout and the property check. Each runs even when
+# an earlier one fails, and make fails if any did.
+signoff-92m:
+	$(MAKE) flow-clean
+	rm -rf $(ECO_BUILD) $(SPARE_BUILD) $(REVISION_BUILD) $(GRADE_BUILD)
+	$(MAKE) spare-plan
+	$(MAKE) grade-start grade-pins
+	$(MAKE) grade-layout grade-synth grade-picture
+	status=0; \
+	$(MAKE) grade-handoff || status=1; \
+	$(MAKE) grade-lef || status=1; \
+	$(MAKE) grade-signoff-run || status=1; \
+	$(MAKE) grade-handoff-read || status=1; \
+	$(MAKE) grade-own-checks || status=1; \
+	$(MAKE) proof || status=1; \
+	exit $$status
