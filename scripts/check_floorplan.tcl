@@ -187,6 +187,34 @@ if {[dict exists $lane_y 0] && [dict exists $lane_y 3]} {
   report_row "lane 0 pins south of lane 3 pins" "pins missing" "" 0
 }
 
+# pin shapes of a part that keeps an earlier release's slot
+if {[info exists env(PIN_TABLE)]} {
+  set pin_table $env(PIN_TABLE)
+  set check_dir [expr {[info exists env(CHECK_DIR)] ? $env(CHECK_DIR) : "$build_dir/checks"}]
+  file mkdir $check_dir
+  set pin_def $check_dir/floorplan_pins.def
+  write_def $pin_def
+
+  # The comparison passes only on a clean exit with its PASS line, so a crash, a missing
+  # table or an answer in another form fails the row.
+  set status [catch {exec python3 scripts/pin_table.py compare $pin_def $pin_table 2>@1} answer]
+  set answer_lines [lsearch -all -inline -not -exact [split [string trimright $answer] \n] "child process exited abnormally"]
+  set verdict [lindex $answer_lines end]
+  if {$status == 0 && [regexp {^pin table: PASS, (\d+) pins and (\d+) shapes } $verdict -> pin_count shape_count]} {
+    report_row "pin shapes as in the table" "$pin_count pins, $shape_count shapes" $pin_table 1
+  } else {
+    if {[regexp {^pin table: FAIL, (\d+) of (\d+) pins differ} $verdict -> differing pin_count]} {
+      set figure "$differing of $pin_count pins differ"
+    } else {
+      set figure "no verdict"
+    }
+    report_row "pin shapes as in the table" $figure $pin_table 0
+    foreach line [lrange $answer_lines end-5 end] {
+      puts "floorplan check: $line"
+    }
+  }
+}
+
 # macros by column
 set macros {}
 foreach inst [$block getInsts] {

@@ -28,9 +28,10 @@ endef
 
 .PHONY: check-floorplan check-gray check-scan check-reset-x check-spares check-masks
 
+# PIN_TABLE, if given, names the table of pin shapes (scripts/pin_table.py) that the layout must keep
 check-floorplan:
 	$(call check_run,floorplan check,$(CHECKS)/floorplan.log, \
-	  $(check_environment) CHECK_DB=$(CHECK_DB) $(call layout_recipe,scripts/check_floorplan.tcl))
+	  $(check_environment) CHECK_DB=$(CHECK_DB) CHECK_DIR=$(CHECKS) $(call layout_recipe,scripts/check_floorplan.tcl))
 
 check-gray:
 	$(call check_run,gray buses,$(CHECKS)/gray_buses.log, \
