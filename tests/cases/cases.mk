@@ -1,10 +1,13 @@
-.PHONY: spare-cases mask-cases
+.PHONY: spare-cases mask-cases pin-cases
 
 spare-cases:
 	tests/cases/spares/run.sh
 
 mask-cases:
 	tests/cases/masks/run.sh
+
+pin-cases:
+	tests/cases/pins/run.sh
 
 # release 1.3 with one spare flop stitched into a scan chain, and with one in place of a chain flop,
 # against the floorplan check as the spares' own checks run it
