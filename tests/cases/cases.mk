@@ -1,4 +1,4 @@
-.PHONY: spare-cases mask-cases pin-cases
+.PHONY: spare-cases mask-cases pin-cases lef-cases
 
 spare-cases:
 	tests/cases/spares/run.sh
@@ -8,6 +8,9 @@ mask-cases:
 
 pin-cases:
 	tests/cases/pins/run.sh
+
+lef-cases:
+	tests/cases/lef/run.sh
 
 # release 1.3 with one spare flop stitched into a scan chain, and with one in place of a chain flop,
 # against the floorplan check as the spares' own checks run it
