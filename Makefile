@@ -31,8 +31,8 @@ help:
 
 test: ci
 
-# the function checks of releases 1.1, 1.2 and 1.4, the property check, the spare and mask cases and the
-# layout run side by side
+# the function checks of releases 1.1, 1.2 and 1.4, the property check, the spare, mask, pin table and
+# abstract cases and the layout run side by side
 ci:
 	$(MAKE) -j4 ci-function ci-eco ci-revision ci-flow
 
@@ -49,6 +49,8 @@ ci-revision: revision-source
 	$(SIGNOFF) run $(REVISION_SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/revision_function
 	$(SIGNOFF) validate $(REVISION_SIGNOFF_CONFIG)
 	$(MAKE) mask-cases
+	$(MAKE) pin-cases
+	$(MAKE) lef-cases
 
 ci-flow: place
 	$(MAKE) check-floorplan
