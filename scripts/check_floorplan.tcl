@@ -205,6 +205,8 @@ if {[info exists env(PIN_TABLE)]} {
   } else {
     if {[regexp {^pin table: FAIL, (\d+) of (\d+) pins differ} $verdict -> differing pin_count]} {
       set figure "$differing of $pin_count pins differ"
+    } elseif {[string match "pin table: FAIL, *" $verdict]} {
+      set figure "not compared"
     } else {
       set figure "no verdict"
     }
