@@ -32,8 +32,8 @@ help:
 
 test: ci
 
-# the function checks of releases 1.1, 1.2, 1.4 and the 92.16 MHz grade, the property check, the spare and
-# mask cases and the layout runs of release 1.1 and the grade side by side
+# the function checks of releases 1.1, 1.2, 1.4 and the 92.16 MHz grade, the property check, the spare,
+# mask, pin table and abstract cases and the layout runs of release 1.1 and the grade side by side
 ci:
 	$(MAKE) -j4 ci-function ci-eco ci-revision ci-flow ci-grade
 
@@ -50,6 +50,8 @@ ci-revision: revision-source
 	$(SIGNOFF) run $(REVISION_SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/revision_function
 	$(SIGNOFF) validate $(REVISION_SIGNOFF_CONFIG)
 	$(MAKE) mask-cases
+	$(MAKE) pin-cases
+	$(MAKE) lef-cases
 
 ci-flow: place
 	$(MAKE) check-floorplan
