@@ -110,6 +110,8 @@ proc worst_clock_slew {clock} {
 set channel [open $report_file w]
 puts $channel "clock report, mode $mode, $slow_corner with the derates of $sdc_file"
 puts $channel "layout $final_dir/$design.odb, parasitics $spef_file"
+puts $channel "periods: [join [lmap clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+  format "%s %.2f ns" $clock [get_property [get_clocks $clock] period] }] {, }]"
 puts $channel ""
 puts $channel [format "%-10s %6s %6s %6s %8s %8s %8s  %s" clock sinks depth cells latest earliest skew "worst clock pin slew"]
 puts $channel [format "%-10s %6s %6s %6s %8s %8s %8s  %s" "" "" "" "" (ns) (ns) (ns) (ns)]
@@ -152,3 +154,6 @@ foreach {clock kinds latency} $details {
 }
 close $channel
 puts "clock report: $report_file"
+
+# the mode's constraints as the timer holds them, every period, delay and reference resolved
+write_sdc -no_timestamp $handoff_dir/${design}_${mode}_resolved.sdc

@@ -207,7 +207,7 @@ $(HANDOFF)/$(FLOW_DESIGN)_%_late.lib $(HANDOFF)/$(FLOW_DESIGN)_%_early.lib &: $(
 	  SDC_FILE=$(SDC_DIR)/$(FLOW_DESIGN)_$(call set_mode,$*).sdc HANDOFF_MODE=$(call set_mode,$*) \
 	  HANDOFF_CORNER=$(call set_corner,$*) $(call layout_recipe,flow/handoff.tcl))
 	$(call flow_run,views $*,$(HANDOFF)/$*_split.log,python3 flow/view_split.py --mode $(call set_mode,$*) \
-	  --corner $(call set_corner,$*) --parasitics $(FLOW_DESIGN)_$(call set_corner,$*).spef \
+	  --corner $(call set_corner,$*) --parasitics $(FLOW_DESIGN)_$(call set_corner,$*).spef --clocks $(HANDOFF)/model/$*.clocks \
 	  $(HANDOFF)/model/$*.lib $(HANDOFF)/model/$*.sdc $(HANDOFF)/$(FLOW_DESIGN)_$*_late.lib $(HANDOFF)/$(FLOW_DESIGN)_$*_early.lib)
 
 $(HANDOFF)/clocks.sha256: $(HANDOFF)/$(FLOW_DESIGN)_$(SLOW_CORNER).spef flow-inputs
@@ -244,9 +244,16 @@ $(HANDOFF_READ)/%_flat.txt:
 	  READ_MODE=$(call set_mode,$*) READ_CORNER=$(call set_corner,$*) READ_DIR=$(HANDOFF_READ)/$*_flat \
 	  READ_SPEF=$(READ_PARASITICS)/$(call set_corner,$*).spef READ_OUT=$@ $(call check_recipe,scripts/handoff_read.tcl))
 
+# A part that names HANDOFF_SDC_RESOLVED = 1 hands off each mode's constraints as the timer wrote
+# them in the slow-corner clock report's session, with every period and delay resolved.
+ifeq ($(HANDOFF_SDC_RESOLVED),1)
+$(HANDOFF)/$(FLOW_DESIGN)_%.sdc: $(HANDOFF)/clocks_%_$(SLOW_CORNER).rpt
+	cp $(HANDOFF)/$(FLOW_DESIGN)_$*_resolved.sdc $@
+else
 $(HANDOFF)/%.sdc: $(SDC_DIR)/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+endif
 
 $(HANDOFF)/$(FLOW_DESIGN).%: $(FINAL)/$(FLOW_DESIGN).%
 	@mkdir -p $(@D)

@@ -24,6 +24,11 @@ puts -nonewline $channel $constraints
 close $channel
 set ::clock_tree_built 1
 read_sdc $model_sdc
+set channel [open $model_dir/${mode}_$corner.clocks w]
+foreach clock [all_clocks] {
+  puts $channel [format "%s %.2f" [get_name $clock] [get_property $clock period]]
+}
+close $channel
 
 read_spef -corner $corner $handoff_dir/${design}_$corner.spef
 report_worst_slack -max

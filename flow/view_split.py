@@ -41,10 +41,24 @@ def scale_values(line, factor):
                                                     text.group(1)) + '"', line)
 
 
-def header(args, side, factor):
+def read_clocks(path):
+    clocks = []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 2:
+                raise SystemExit(f"view split: can't read the clock line '{line.rstrip()}' in {path}")
+            clocks.append(f"{fields[0]} {float(fields[1]):.2f} ns")
+    if not clocks:
+        raise SystemExit(f"view split: {path} names no clocks")
+    return clocks
+
+
+def header(args, side, factor, clocks):
     use = "-max, for setup" if side == "late" else "-min, for hold"
     other = "early" if side == "late" else "late"
     return [
+        "  /* Clock periods of the mode's constraints: %s. */\n" % ", ".join(sorted(clocks)),
         "  /* Timing view of block iqi in mode %s at %s, %s side: read it with read_liberty %s,\n" % (args.mode, args.corner, side, use),
         "     beside the %s view. Parasitics: %s, extracted from the final layout with the kit's\n" % (other, args.parasitics),
         "     rules and via resistances. Arcs: setup and hold at the inputs, clock tree paths, minimum\n",
@@ -122,14 +136,16 @@ def main():
     parser.add_argument("--mode", required=True)
     parser.add_argument("--corner", required=True)
     parser.add_argument("--parasitics", required=True)
+    parser.add_argument("--clocks", required=True)
     parser.add_argument("view")
     parser.add_argument("sdc")
     parser.add_argument("late")
     parser.add_argument("early")
     args = parser.parse_args()
     derates = block_derates(args.sdc)
+    clocks = read_clocks(args.clocks)
     for side, path in (("late", args.late), ("early", args.early)):
-        lines, arcs = split(args.view, derates[side], side, header(args, side, derates[side]))
+        lines, arcs = split(args.view, derates[side], side, header(args, side, derates[side], clocks))
         with open(path + ".new", "w") as out:
             out.writelines(lines)
         os.replace(path + ".new", path)
