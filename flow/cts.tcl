@@ -4,6 +4,9 @@ source flow/timing.tcl
 read_libraries
 read_db $place_dir/$design.odb
 set_dont_use $dont_use
+if {[info exists clock_dont_use]} {
+  set_dont_use $clock_dont_use
+}
 read_constraints
 define_scenes
 source $platform_dir/setRC.tcl

@@ -18,13 +18,35 @@ if {[info exists env(ECO_PARASITICS)] && $env(ECO_PARASITICS) ne ""} {
   extract_corners $timing_corners $eco_dir
 }
 
-# what fails: setup, hold and limits, each 1 or 0
+# Clock pins slower than eco_clock_pin_slew (ns, at the slow corner), where a part's settings
+# give that aim, with the buffers or inverters that drive them.
+proc slow_clock_drivers {} {
+  set drivers [dict create]
+  if {![info exists ::eco_clock_pin_slew]} {
+    return $drivers
+  }
+  foreach pin [all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $::eco_clock_pin_slew} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
+    }
+  }
+  return $drivers
+}
+
+# what fails: setup, hold, limits and clock pin slew, each 1 or 0
 proc misses {} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
   set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew and capacitance violations" $setup $hold $limits]
-  return [list [expr {$setup < 0}] [expr {$hold < 0}] [expr {$limits > 0}]]
+  set clock_pins [dict size [slow_clock_drivers]]
+  if {$clock_pins > 0} {
+    puts "eco: $clock_pins clock drivers with a pin over $::eco_clock_pin_slew ns"
+  }
+  return [list [expr {$setup < 0}] [expr {$hold < 0}] [expr {$limits > 0}] [expr {$clock_pins > 0}]]
 }
 
 # A design that meets timing and its limits is passed on as it stands.
@@ -47,8 +69,23 @@ proc eco_round {failing} {
   }
 
   # edits, each only for what fails
-  lassign $failing setup hold limits
+  lassign $failing setup hold limits clock_pins
   global_route -start_incremental
+  if {$clock_pins} {
+    # a clock buffer or inverter with a pin over the aim takes the next size of its kind
+    dict for {name pin} [slow_clock_drivers] {
+      set master [[[$block findInst $name] getMaster] getName]
+      if {[regexp {^(.*_)(\d+)$} $master -> stem size]} {
+        foreach bigger {2 4 8 16} {
+          if {$bigger > $size && [llength [get_lib_cells -quiet */$stem$bigger]] > 0} {
+            replace_cell $name $stem$bigger
+            puts "eco: $name from $master to $stem$bigger for $pin"
+            break
+          }
+        }
+      }
+    }
+  }
   if {$limits} {
     repair_design -slew_margin $::slew_margin
   }

@@ -1,7 +1,7 @@
 # release 2.0: the 92.16 MHz grade of release 1.4, a new layout in release 1.4's outline and pins,
 # included after eco/revision.mk
 GRADE_DIR := grade_92m
-GRADE_BUILD := build/grade_92m
+GRADE_BUILD ?= build/grade_92m
 GRADE_SOURCE := $(GRADE_BUILD)/source
 GRADE_DESIGN_JSON := $(GRADE_BUILD)/design.json
 GRADE_PATCHES = $(sort $(wildcard $(GRADE_DIR)/*.patch))

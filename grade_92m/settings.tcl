@@ -9,3 +9,15 @@ set pin_table grade_92m/pins.tsv
 # at 2.5 ns the netlist's cells took 389,206 um2 and the core 45.53% at sizing, over the floorplan
 # check's band of 45% +- 0.5; at 2.0 ns they take 377,795 um2. The placed design is the judge.
 set synthesis_margin 2.0
+
+# clock trees
+# The core tree of the first grade run had 0.66 ns of skew against 0.6 at the slow corner, its
+# latest branch through a low-power inverter (clkinvlp_4, 0.36 ns at a fanout of one). Release
+# 1.4's tree has one such cell, the first grade tree eight.
+set clock_dont_use {sky130_fd_sc_hd__clkinvlp_*}
+
+# eco
+# A lockup latch's clock pin read 0.40 ns of slew at the slow corner and 0.24 ns at the typical
+# one, against sign-off's 0.15 ns there: its leaf clkbuf_2 drove it from 240 um away. The slow
+# corner reads about 1.65 times the typical one, so the aim is 0.22 ns.
+set eco_clock_pin_slew 0.22
