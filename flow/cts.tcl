@@ -38,8 +38,9 @@ foreach pin [get_pins *clock_mux*/X] {
 # Every level but the leaves takes a non-default rule, not only the upper half. The long
 # mid-level nets were up to 0.06 ns slower once routed beside data wires than the builder
 # had estimated, which set the core tree's skew.
+set clock_options [expr {[info exists clock_tree_options] ? $clock_tree_options : {}}]
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_core_max_slew -sink_clustering_size $clock_leaf_size \
-  -apply_ndr full
+  -apply_ndr full {*}$clock_options
 
 # lane and register trees, behind the muxes
 set mux_nets {}
@@ -47,7 +48,7 @@ foreach pin [get_pins *clock_mux*/X] {
   lappend mux_nets [get_name [get_nets -of_objects $pin]]
 }
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_leaf_size \
-  -apply_ndr full -clk_nets $mux_nets
+  -apply_ndr full -clk_nets $mux_nets {*}$clock_options
 
 # mux taps
 # Each test input joins the core tree where core_clk arrives before the mean of the core flops
