@@ -36,7 +36,37 @@ proc slow_clock_drivers {} {
   return $drivers
 }
 
-# what fails: setup, hold, limits and clock pin slew, each 1 or 0
+# A clock whose registers lie further apart than eco_clock_skew (clock and aim in ns, where a
+# part's settings give them) at the slow corner: the leaf buffers of its earliest registers. The
+# session's early arrivals are the fast corner's, so the slow corner's early side is taken as the
+# late arrival times the constraints' derates, 0.95 / 1.05. Larger leaves only came later, since
+# the late branches are slow above the leaves, and a slower leaf cell broke the clock pins' slew,
+# so the early side is mended by a buffer ahead of the leaf.
+proc skewed_leaves {} {
+  set early_leaves {}
+  if {![info exists ::eco_clock_skew]} {
+    return $early_leaves
+  }
+  lassign $::eco_clock_skew clock aim
+  set ratio [expr {0.95 / 1.05}]
+  set leaves [dict create]
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set leaf [get_full_name [get_cells -of_objects $driver]]
+    if {![string match clkbuf_leaf_*_$clock $leaf]} continue
+    dict lappend leaves $leaf [get_property $pin arrival_max_rise]
+  }
+  set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
+  dict for {leaf arrivals} $leaves {
+    if {$latest - $ratio * [tcl::mathfunc::min {*}$arrivals] > $aim} {
+      lappend early_leaves $leaf
+    }
+  }
+  return $early_leaves
+}
+
+# what fails: setup, hold, limits, clock pin slew and clock skew, each 1 or 0
 proc misses {} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
@@ -46,7 +76,11 @@ proc misses {} {
   if {$clock_pins > 0} {
     puts "eco: $clock_pins clock drivers with a pin over $::eco_clock_pin_slew ns"
   }
-  return [list [expr {$setup < 0}] [expr {$hold < 0}] [expr {$limits > 0}] [expr {$clock_pins > 0}]]
+  set leaves [llength [skewed_leaves]]
+  if {$leaves > 0} {
+    puts "eco: $leaves leaf drivers of [lindex $::eco_clock_skew 0] too early for its skew aim of [lindex $::eco_clock_skew 1] ns"
+  }
+  return [list [expr {$setup < 0}] [expr {$hold < 0}] [expr {$limits > 0}] [expr {$clock_pins > 0}] [expr {$leaves > 0}]]
 }
 
 # A design that meets timing and its limits is passed on as it stands.
@@ -57,6 +91,8 @@ if {1 ni $failing} {
   file copy -force $route_dir/$design.def $eco_dir/$design.def
   exit
 }
+
+set clock_delays 0
 
 # One round: edits on the global routes, legalization of the cells that changed, and a
 # detailed route of the nets that they touched.
@@ -69,8 +105,19 @@ proc eco_round {failing} {
   }
 
   # edits, each only for what fails
-  lassign $failing setup hold limits clock_pins
+  lassign $failing setup hold limits clock_pins skew
   global_route -start_incremental
+  if {$skew} {
+    # each early leaf gets one buffer ahead of it, which leaves the leaf's own drive as it was
+    foreach name [skewed_leaves] {
+      set input [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+      set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+      if {[string match eco_clock_delay_* [get_full_name [get_cells -of_objects $driver]]]} continue
+      set buffer_name eco_clock_delay_[incr ::clock_delays]
+      insert_buffer -buffer_cell $::eco_clock_delay_cell -load_pins $input -buffer_name $buffer_name -net_name $buffer_name
+      puts "eco: $buffer_name ahead of $name for skew"
+    }
+  }
   if {$clock_pins} {
     # a clock buffer or inverter with a pin over the aim takes the next size of its kind
     dict for {name pin} [slow_clock_drivers] {

@@ -21,3 +21,12 @@ set clock_dont_use {sky130_fd_sc_hd__clkinvlp_*}
 # one, against sign-off's 0.15 ns there: its leaf clkbuf_2 drove it from 240 um away. The slow
 # corner reads about 1.65 times the typical one, so the aim is 0.22 ns.
 set eco_clock_pin_slew 0.22
+
+# The core tree of the second grade run had 0.632 ns of skew against 0.6 with OCV at the slow
+# corner, 0.695 ns before the common-path credit. Its latest leaves sit behind slow upper branches,
+# and larger leaf buffers there only came later, while about 35 leaves of registers came early, up
+# to 0.26 ns before the rest. Each leaf whose registers come more than 0.62 ns (before the credit)
+# ahead of the latest gets a clkbuf_2 ahead of it, about 0.16 ns at the slow corner. A clock delay
+# buffer in the leaf's place broke the clock pins' slew, 37 leaves over 0.22 ns.
+set eco_clock_skew {core_clk 0.62}
+set eco_clock_delay_cell sky130_fd_sc_hd__clkbuf_2
