@@ -156,4 +156,6 @@ close $channel
 puts "clock report: $report_file"
 
 # the mode's constraints as the timer holds them, every period, delay and reference resolved
-write_sdc -no_timestamp $handoff_dir/${design}_${mode}_resolved.sdc
+if {[info exists env(REPORT_RESOLVED_SDC)]} {
+  write_sdc -no_timestamp $env(REPORT_RESOLVED_SDC)
+}

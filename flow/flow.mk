@@ -215,6 +215,7 @@ $(HANDOFF)/clocks.sha256: $(HANDOFF)/$(FLOW_DESIGN)_$(SLOW_CORNER).spef flow-inp
 
 $(HANDOFF)/clocks_%_$(SLOW_CORNER).rpt: $(HANDOFF)/clocks.sha256
 	$(call flow_run,clock report $*,$(HANDOFF)/clocks_$*.log,BUILD_DIR=$(FLOW_BUILD) THREADS=$(THREADS) REPORT_MODE=$* REPORT_SDC=$(SDC_DIR)/$(FLOW_DESIGN)_$*.sdc \
+	  $(if $(filter 1,$(HANDOFF_SDC_RESOLVED)),REPORT_RESOLVED_SDC=$(HANDOFF)/$(FLOW_DESIGN)_$*_resolved.sdc) \
 	  $(call layout_recipe,flow/clock_report.tcl))
 
 # The views read in an empty top beside flat timing of the final layout with the sign-off
