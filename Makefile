@@ -139,7 +139,7 @@ own-checks:
 clean:
 	rm -rf build/*
 
-# the README's picture, a smaller copy of the release 1.4 layout with the used spares highlighted
+# the README's picture, a smaller copy of the release 2.0 layout
 .PHONY: layout-picture
-layout-picture: revision-pictures
-	convert $(REVISION_BUILD)/revision.png -resize 800x doc/layout.png
+layout-picture: grade-picture
+	convert $(GRADE_BUILD)/layout.png -resize 800x doc/layout.png
