@@ -39,8 +39,23 @@ set groups {
   scan_en scan_en core_clk input
   scan_out scan_out* core_clk output
 }
-set periods {core_clk 13.02 lane_clk0 13.02 lane_clk1 13.02 lane_clk2 13.02 lane_clk3 13.02 reg_clk 20.0}
-set test_period 50.0
+# the clocks' periods as the mode's late view states them in its header
+set view_file $handoff_dir/${design}_${mode}_${corner}_late.lib
+set channel [open $view_file r]
+set header [read $channel 2000]
+close $channel
+if {![regexp {Clock periods of the mode's constraints: (.*?)\. \*/} $header -> listed]} {
+  error "handoff read: $view_file states no clock periods"
+}
+set periods [dict create]
+foreach entry [split $listed ","] {
+  if {![regexp {^\s*(\S+) ([0-9.]+) ns\s*$} $entry -> name period]} {
+    error "handoff read: can't read the clock period '$entry' in $view_file"
+  }
+  dict set periods $name $period
+}
+set test_period [expr {[dict exists $periods test_clk] ? [dict get $periods test_clk] : 50.0}]
+dict unset periods test_clk
 
 # clocks of the mode, on their ports and propagated, so that the views' clock tree paths count
 proc reading_clocks {} {
