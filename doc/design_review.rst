@@ -250,3 +250,103 @@ Faults found while closing the layout and the hand-off, and after releases 1.1 t
      - The check counts spares found on the chains apart, fails its spare row and names each such spare. Release 1.3's own database gives the same log as before.
      - ``make floorplan-spare-case``: both copies, built by query from release 1.3's database, must fail the spare row.
      - passes: both copies fail, release 1.3 passes
+
+Speed-grade review
+------------------
+
+The work order for the 92.16 MHz grade (release 2.0) and its limits were reviewed before the grade's first layout run. The findings SG1 to SG5 held for the plan as first written, and their fixes are in the specification (section 92.16 MHz grade). GR1 to GR9 are faults and weaknesses found while closing the grade. Runs are those of runs/runs.rst and the record runs/18_release_2_0_grade.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - SG1
+     - The floorplan sized the core from the synthesized netlist at 45%, so a netlist grown by synthesis at 10.85 ns would widen the core and move every pin, and a core held at release 1.4's size fails the floorplan check's band of 45% +- 0.5% at sizing once synthesized cell area grows by more than about 6%.
+     - serious
+     - The grade takes release 1.4's core and die as settings (``core_size``), and synthesis must keep the netlist inside the band; the rest of the closure comes from repair in the layout. Synthesis at release 1.1's margin of 2.5 ns gave 45.53% (GR1), so the grade synthesizes with 2.0 ns.
+     - Floorplan check on the grade (utilization at sizing, outline); sign-off ``frozen`` outline against release 1.4's DEF.
+     - passes: 45.3% at sizing in release 1.4's core, outline unchanged (runs 41 and 42)
+   * - SG2
+     - The patched copies took release 1.1's design description, with 13.02 ns clocks and SDC, and the sign-off command adds the first clock's period to every bench run, so the grade's bench, gate-level, coverage, mutant and power runs would have run at 13.02 ns, and the power check would have failed against the SDC's period.
+     - serious
+     - The grade's design description (written by ``grade_92m/design.py``) gives core and lane clocks at 10.85 ns and the grade's SDC; ``[power]`` workload stays ``test=workload``.
+     - The sign-off run's bench and power items at 10.85 ns, and the workload period quoted in the run record.
+     - passes: every bench run at 10.85 ns (``+period_ns=10.85``), power 150.5 mW from the workload at 10.85 ns (runs 41 and 42)
+   * - SG3
+     - The Liberty views, clock reports, view reading and Gray-bus check read ``constraints/iqi_<mode>.sdc`` by name, so the grade's views and checks would have carried 13.02 ns and the view reading would still have passed, and grade SDC files of that pattern would have entered release 1.1's hand-off.
+     - serious
+     - Each step takes its SDC from a variable (``SDC_DIR``, ``SHIFT_SDC_FILE``, ``REPORT_SDC``, ``READ_SDC_DIR``, ``GRAY_SDC``) whose default is release 1.1's file, and the grade's SDC lies in ``constraints/grade_92m``. Every view and clock report now states its clock periods (GR6).
+     - Every grade view and clock report states 10.85 ns; release 1.4's hand-off at the head compared with the one at d2578e7, file by file.
+     - passes: views and clock reports state 10.85 ns (runs 41 and 42); release 1.4's hand-off differs from d2578e7's only in dates and in the stated periods (runs H1 and 44)
+   * - SG4
+     - The pin script derived the capture, clock, reset, scan, lane, strobe and sample pins from the macro columns and gaps, so a macro or channel move for timing would have moved pins, and only the end of the sign-off run would have shown it.
+     - serious
+     - The grade's pins come from ``grade_92m/pins.tsv``, written from release 1.4's final DEF by ``scripts/pin_table.py`` and compared with that DEF by ``make grade-pins``; the floorplan check compares every pin shape with the table.
+     - CI floorplan check of the grade's pins (``ci-grade-flow``); sign-off ``frozen`` pins and pin order against release 1.4's DEF.
+     - passes: 537 pins and 676 shapes equal the table; ``frozen`` pins and pin order 0 changes (runs 41 and 42)
+   * - SG5
+     - The release strobe's input delay was half the core period, so at 10.85 ns it would have fallen from 6.51 to 5.43 ns while the chip logic that drives it keeps its delay, a miss of up to 1.1 ns at the chip that the block's sign-off would not show.
+     - serious
+     - The grade's SDC keeps 6.51 ns for the release strobe and for the test ports' delays in func, and the integration notes give them in ns.
+     - The grade's SDC as read by the sign-off run (input delay of ``release_strobe``); integration notes.
+     - passes: ``set_input_delay 6.5100`` on ``release_strobe`` in the grade's resolved SDC (run 41)
+   * - GR1
+     - Synthesis with release 1.1's margin of 2.5 ns added to the grade's uncertainty gave 389,206 um2 of cells, 45.53% at sizing, over the floorplan band.
+     - serious
+     - Synthesis margin 2.0 ns for the grade (``synthesis_margin`` in its settings): 377,795 um2, 45.28%, and the placed design still met timing (+0.22 ns before the tree, from the flow's timing).
+     - Floorplan check, utilization at sizing.
+     - mended: 45.3% at sizing (runs 41 and 42)
+   * - GR2
+     - The pin table's comparison passed a layout with an extra polygon on a pin, dropped shapes with a mask from the comparison, and printed no verdict line on an error.
+     - serious
+     - The comparison refuses shapes it can't hold, lists every shape found only on one side and ends with PASS or FAIL; the floorplan check fails its pin row on a missing table or an answer without a verdict.
+     - ``make pin-cases`` (20 cases, each seen to fail on its bad input) in CI.
+     - mended, the cases pass
+   * - GR3
+     - In the first grade run a lockup latch's clock pin had 238 ps of slew at tt_025C_1v80 against sign-off's 150 ps: its leaf ``clkbuf_2`` drove it from 240 um away. Sign-off ``clocks`` failed (run 39).
+     - serious
+     - The ECO stage upsizes a clock driver whose pin is over 0.22 ns at the slow corner (``eco_clock_pin_slew``).
+     - Sign-off ``clocks`` (slew at typical).
+     - mended: 131 ps at tt_025C_1v80, sign-off ``clocks`` passes (runs 41 and 42)
+   * - GR4
+     - The grade's core tree had 0.660 ns of skew with OCV at ss_100C_1v60 against 0.6 ns, where release 1.4's had 0.420 ns. The tree builder spends skew on the data paths at 10.85 ns, and a tighter skew bound (0.15 or 0.2 ns) met the skew (0.590 ns) but took insertion to 3.553 ns against 3.5. A lower slew aim and a tree built without the data paths took insertion over 3.6 ns at the tree step.
+     - serious
+     - No low-power clock inverters in the tree (0.632 ns), then a clock buffer ahead of each leaf whose registers come more than 0.62 ns ahead of the latest, before the common-path credit, in the ECO stage (``eco_clock_skew``). Larger buffers on the late leaves made them later, and delay cells in the leaves' place broke the clock pins' slew.
+     - ``check-clock-tree`` on the grade's layout.
+     - mended: 3.134 ns and 0.540 ns (runs 41 and 42)
+   * - GR5
+     - The views and clock reports did not state the clock periods, so SG3's test, that every grade view states 10.85 ns, could not be read from them.
+     - minor
+     - Each view's header and each clock report give the periods of the mode's clocks, and the grade's hand-off gives its SDC as the timer wrote it, with every period and delay a number. Release 1.4's views and clock reports now state 13.02 ns as well, a listed difference of its hand-off.
+     - The grade's hand-off files; release 1.4's hand-off compared with the one at d2578e7.
+     - mended (runs 41, 42 and 44)
+   * - GR6
+     - A rule that made the grade's final layout depend on the phony grade-final target matched the same file inside the grade's own make call, which then called itself without end. Found on the first grade run, before any result used it.
+     - minor
+     - The spare plan depends on the phony target directly.
+     - ``make grade-layout`` from an empty folder (run 42).
+     - mended (run 42)
+   * - GR7
+     - The first look ran before the grade's first layout run, as the work order asked, but its write-up in the specification was committed after that run had started.
+     - minor
+     - None to the design; the record says so.
+     - runs/18.
+     - stated
+   * - GR8
+     - The view reading's empty top created its clocks with release 1.1's periods written into the script. On the grade's views every core and lane port group read 2.17 ns kinder than flat timing, the difference of the two periods, while the flat side read the grade's SDC.
+     - serious
+     - The reading takes each clock's period from the header of the view that it reads, and fails on a view that states none (seen on release 1.4's views built at d2578e7).
+     - ``make grade-handoff-read``; the same on release 1.4's views.
+     - mended: data port groups within 0.005 ns (runs 41 and 42)
+   * - GR9
+     - Mutant 108, lane 1's RESTART detection stuck at 0 (``lane_receiver.sv``, ``restart_seen``), is caught by release 1.4's bench at 13.02 ns and survives it at 10.85 ns. By reasoning from the RTL, a restart still happens through the other lanes' detection, so samples and latencies do not change; this was not simulated.
+     - minor
+     - None: the grade is judged by release 1.4's bench, which is locked, so no test was added. A test that reads each lane's LOST bit at a restart would catch it.
+     - Sign-off ``mutants`` (control mutants 85%, at least 70%).
+     - open, listed

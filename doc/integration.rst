@@ -7,6 +7,8 @@ Release 1.4 replaces release 1.3 in place. It is release 1.3's layout changed in
 
 Release 1.3 replaces release 1.2 in place. It adds 59 clusters of spare cells to release 1.2's layout and changes no function, so the ports behave exactly as in release 1.2. Its abstract and pin plan are the same files, and its GDS, netlist, parasitics and timing views are new, together with the spare list. From release 1.3 on, the block's base layers (diffusion, poly and the cells' own layers) are the ones the chip tapes out with, and a later change to the block is planned as a change of metal and via layers on the spares.
 
+Release 2.0 is the 92.16 MHz grade of release 1.4, a new tape-out of the block for a chip whose DAC runs at 184.32 MS/s. It drops into release 1.4's slot: the outline, the die and every signal and supply pin have release 1.4's shapes and places, and its abstract equals release 1.4's in outline and pins. Its function, registers, ID value and latencies in cycles are release 1.4's. The chip changes the block's clocks, its power and its timing views, as given in Release 2.0 below, and every other layer of the block is new.
+
 Release 1.2 replaced release 1.1 in place. Its abstract and pin plan are the same files, so a floorplan built on release 1.1 stands, and its GDS, netlist, parasitics and timing views are new. At the ports it differs only in the STATUS event bits LOST, OVERFLOW and UNDERFLOW, which appear one core cycle later (the interface document, STATUS), and in a lane reset while the link runs, which now always sets LOST and never UNDERFLOW for that lane. Software that waits for the event bits after seeing LINK_STATE leave RUNNING must allow one more core cycle.
 
 Hand-off views
@@ -46,6 +48,28 @@ reset            func, ss_100C_1v60   func, tt_025C_1v80   func, ff_n40C_1v95   
 ===============  ===================  ===================  ===================  ====================  ====================
 
 These are the late delays from each pin with the constraints' derates and the sign-off parasitics. In shift ``core_rst_n`` leaves only 0.44 ns at ss, so the tester must change the resets only while the test clock is stopped, as the shift constraints assume.
+
+Release 2.0
+-----------
+
+``core_clk`` and ``lane_clk0`` to ``lane_clk3`` run at 10.85 ns (92.16 MHz), and ``reg_clk`` stays at 20 ns. The test clock stays at 50 ns. Every port budget stays in ns: lane inputs 5.2 ns, sample outputs 5.9 ns, register port 10 ns each way, capture bus 6.5 ns each way. The release strobe's input delay and the test ports' delays in func stay at 6.51 ns, the value that release 1.4 set as half its period, because the chip logic that drives them keeps its delays. In shift the test ports keep 40% of 50 ns.
+
+``make grade-handoff`` builds the package into ``build/grade_92m/spares/handoff``, with the same views as release 1.4's (Hand-off views) at the grade's clocks:
+
+============  ============================================  ===========================================================================================
+view          file                                          contents
+============  ============================================  ===========================================================================================
+layout        ``iqi.gds``                                   the grade's layout, SRAM layouts merged
+abstract      ``iqi.lef``                                   release 1.4's outline, signal pins and supply pins
+netlist       ``iqi.v``                                     routed netlist with scan, without fill and taps
+timing views  ``iqi_MODE_CORNER_late.lib``, ``_early.lib``  as release 1.4's, each stating the clock periods of its mode
+parasitics    ``iqi_CORNER.spef``                           extraction of the grade's final layout, as at sign-off
+constraints   ``iqi_func.sdc``, ``iqi_shift.sdc``           the grade's constraints as the timer wrote them, every period and delay a number
+clocks        ``clocks_MODE_ss_100C_1v60.rpt``              slow-corner clock reports, stating the periods
+spares        ``iqi_spares.tsv``                            the grade's own spare cells
+============  ============================================  ===========================================================================================
+
+The power of the sustained workload at 10.85 ns is 150.5 mW at tt_025C_1v80, against 122.7 mW for release 1.4 at 13.02 ns; it is an estimate, since the SRAMs are counted by their typical-only views and 6.0 mW each for IR. The block's static IR drop with ideal sources at its met5 pins is 0.054% (0.98 mV) per rail, so the chip's grid must keep its own drop to those pins within 3% less that. The clock reports of the grade give ``core_clk`` 3.133 ns latest and 2.415 ns earliest latency at ss_100C_1v60 and the lane clocks 1.46 to 2.02 ns, and the clock-tree check, with the common-path credit, 3.134 ns of insertion and 0.540 ns of skew for ``core_clk``. The views must be used with propagated clocks at the top, as release 1.4's. Read in an empty top beside flat timing with the sign-off parasitics, every data port group of the grade's views was within 0.005 ns (``make grade-handoff-read``); the resets are the same exception as below.
 
 Pins and floorplan
 ------------------

@@ -5,6 +5,8 @@ Carvel-IQI takes baseband samples from the waveform engine over four lanes, appl
 
 It describes release 1.4, whose RTL is the frozen release 1.1 RTL with the lane-reset status change of release 1.2 and the ID revision of release 1.4 applied. The lane-reset status change makes the STATUS event bits LOST, OVERFLOW and UNDERFLOW appear one core cycle later than in release 1.1, and a lane reset while the link runs always sets LOST, never UNDERFLOW, for the reset lane. The ID revision sets the revision field of the ID register, so that software can tell the releases apart.
 
+Release 2.0 is the same function at 92.16 MHz, for a DAC at 184.32 MS/s. Its registers, ID value (``0x49510183``), latencies in core cycles, register port and pins are release 1.4's, and only the clock periods differ (Clocks). Each lane still carries two complex samples per core cycle.
+
 Numbers are decimal unless written as hexadecimal (``0x``). A core edge is a rising edge of ``core_clk``. Signed values are two's complement. ``sat16(x)`` limits ``x`` to the range -32768 to 32767. ``>>>`` is an arithmetic shift right, which rounds towards minus infinity.
 
 Ports
@@ -13,9 +15,9 @@ Ports
 ==================  ===  =====  =====  =========  ================================================
 port                dir  width  edge   clock      use
 ==================  ===  =====  =====  =========  ================================================
-``core_clk``        in   1      south  -          core clock, 76.8 MHz
+``core_clk``        in   1      south  -          core clock, 76.8 MHz (92.16 MHz in release 2.0)
 ``core_rst_n``      in   1      south  -          core reset, active low, asynchronous assertion
-``lane_clkN``       in   1      west   -          recovered clock of lane N (N = 0 to 3), 76.8 MHz
+``lane_clkN``       in   1      west   -          recovered clock of lane N (N = 0 to 3), 76.8 MHz (92.16 MHz in release 2.0)
 ``lane_rst_nN``     in   1      west   -          reset of lane N, active low
 ``lane_dataN``      in   16     west   lane_clkN  decoded word of lane N
 ``lane_ctrlN``      in   2      west   lane_clkN  control-character flags of lane N
@@ -39,6 +41,20 @@ port                dir  width  edge   clock      use
 ==================  ===  =====  =====  =========  ================================================
 
 ``lane_clk0`` to ``lane_clk3`` and ``core_clk`` are derived from one reference, so they have exactly the same frequency and an arbitrary, fixed phase. A lane clock whose frequency differs from the core clock empties or fills its buffer and sets the underflow or overflow status bit.
+
+Clocks
+------
+
+==================  ==============  ==============  =====================================================
+clock               release 1.4     release 2.0     relation
+==================  ==============  ==============  =====================================================
+``core_clk``        13.02 ns        10.85 ns        sample clock, two complex samples per cycle
+``lane_clkN``       13.02 ns        10.85 ns        same frequency as ``core_clk``, fixed arbitrary phase
+``reg_clk``         20 ns           20 ns           asynchronous to every other clock
+test clock (shift)  50 ns           50 ns           on ``core_clk`` while ``test_mode`` is 1
+==================  ==============  ==============  =====================================================
+
+Every latency in this document is counted in cycles of these clocks and is the same in both releases. The port timing budgets are the same in ns in both releases (the integration notes, Timing budgets at the ports).
 
 Sample output
 -------------

@@ -1,6 +1,65 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 of Carvel-IQI is the block ``iqi`` built from commit 5760f66, the 92.16 MHz grade of release 1.4. Later commits add the grade's steps to the tools' table (7eeb71e) and the documents of the release, and change nothing that the build reads. It is a new layout of release 1.4's function with ``core_clk`` and the lane clocks at 10.85 ns, in release 1.4's outline, die and pins. Its sign-off configuration is ``signoff/iqi_92m.toml`` (name ``iqi-92m``), which includes the grade's locked limits, and its flow settings are ``grade_92m/settings.tcl``, read after the flow's own.
+
+Changes from 1.4
+~~~~~~~~~~~~~~~~
+
+- ``core_clk`` and ``lane_clk0`` to ``lane_clk3`` at 10.85 ns in place of 13.02 ns. ``reg_clk``, the test clock, every port budget and the delays of the release strobe and the test ports (6.51 ns) are the same in ns.
+- Registers, ID (``0x49510183``), latencies in cycles and the register port are release 1.4's. The RTL is release 1.4's patched copy, without a change of its own, and release 1.4's bench judges it at 10.85 ns.
+- Every layer is new. Outline, ports, pin shapes, pin order and supply pins equal release 1.4's (sign-off ``frozen``, the pin table), and the abstract equals release 1.4's in outline, pins and obstructions.
+- The grade has spares of its own, 741 in 57 clusters, placed by release 1.3's planner and ECO step on the grade's layout. No spare is used.
+- The hand-off states the clock periods in every view and clock report and gives the constraints as the timer wrote them.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - run
+     - verdict line
+   * - run 42: ``make signoff-92m`` in a clean clone at 5760f66, with an empty build folder
+     - ``SIGNOFF PASS iqi-92m: 32 passed; not applicable: rebuilt, levels`` (runs/excerpts/run42_signoff.txt), in 75 minutes with the rebuild of releases 1.1 to 1.4 and the grade, with every own check, the view reading, the abstract comparison and the property check passing
+   * - ``signoff run signoff/iqi_92m.toml --release`` on the build of run 42
+     - ``SIGNOFF PASS iqi-92m: 32 passed; not applicable: rebuilt, levels``, the report marked as a release (runs/excerpts/run43_release.txt), in 45 minutes
+   * - run 44: ``make signoff`` in a clean clone at c0f6c57, release 1.4 after the grade's last flow change
+     - ``SIGNOFF PASS iqi-1.4: 32 passed; not applicable: rebuilt, levels`` (runs/excerpts/run44_signoff.txt), releases 1.1 to 1.4 at their digests, in 71 minutes
+
+The configuration freezes ports, pins, pin order and outline against release 1.4's final DEF, rebuilt by make (a3e3f9f5), because release 2.0 must drop into release 1.4's slot; every cell, route and layer may change. Its faults are the lane-reset property fault and release 1.4's three spare faults on the grade's DEF. The rows of ``iqi-92m`` in ``runs/signoff.csv`` come from run 41, the working build of the same DEF.
+
+The figures against release 1.4's:
+
+==========================================  ===============  ===============
+figure                                      1.4 (run 36)     2.0 (run 42)
+==========================================  ===============  ===============
+core and lane clock period                  13.02 ns         10.85 ns
+setup slack, worst (shift)                  +0.345 ns        +0.783 ns
+setup slack, func at ss_100C_1v60           +1.617 ns        +0.942 ns
+hold slack, worst                           +0.087 ns        +0.058 ns
+power, sustained workload                   122.7 mW         150.5 mW
+static IR drop per rail                     0.045%           0.054%
+wire length                                 2,874,920 um     2,930,900 um
+sign-off cell count                         45,452           47,618
+core_clk insertion and skew, ss             2.84, 0.420 ns   3.134, 0.540 ns
+utilization at sizing                       45.0%            45.3%
+spares                                      767 (2 used)     741 (none used)
+==========================================  ===============  ===============
+
+Release 2.0's own checks on its layout, with the sign-off parasitics, all pass: floorplan (45.3% at sizing in release 1.4's core, every pin shape equal to the table), Gray buses (2.05 ns and 0.584 ns at most against 6.5 and 1.0 ns), clock trees (``core_clk`` 3.134 and 0.540 ns against 3.5 and 0.6 ns, lane clocks at most 2.02 and 0.168 ns against 3.0 and 0.5 ns), scan shift through eight chains of 888 to 889 flops, the four-state reset of the RTL and the routed netlist, and the spare check (741 spares, 1.83% of 40,430 logic cells, 199.4 um). The abstract equals release 1.4's in outline, pins and obstructions (``make grade-lef``).
+
+Hand-off
+~~~~~~~~
+
+``make grade-handoff`` builds the package in ``build/grade_92m/spares/handoff``: GDS, abstract, routed netlist, parasitics of three corners, late and early views of func at three corners and shift at two, the resolved constraints of both modes, the slow-corner clock reports and the spare list. Every view and clock report states the periods of its mode (10.85 ns for ``core_clk`` and the lane clocks). The integration notes (Release 2.0) give what the chip changes.
+
+Release 1.4's hand-off built at c0f6c57 equals the one built at d2578e7 file by file, apart from dates in the GDS and parasitics and the one line of clock periods that each view and clock report now carries (runs/excerpts/run44_handoff_compare.txt).
+
 Release 1.4
 -----------
 

@@ -428,7 +428,7 @@ Fixes by class:
 * Multipliers (matrix, rotator, noise stage) and the noise cascade: synthesis against the grade's 10.85 ns clocks, so that the partial sums are built as faster adder trees with larger drives, and repair at placement and after the clock tree against 10.85 ns. No RTL change is planned, because the fix from synthesis is about 5% of the period, and the split of each product already gives the next stage its own cycle.
 * Synthesis margin: release 1.1's margin of 2.5 ns added to the uncertainty would make synthesis grow the netlist past the floorplan band (see Floorplan below), so the grade uses 2.0 ns, and the placed design is the judge.
 * Register read path, phase accumulator, CORDIC: under 0.5 ns of slack on release 1.4's layout, met by the same synthesis and repair.
-* Clock tree: the core tree's skew of up to 0.42 ns in release 1.4 is spent on every multiplier path. The tree keeps release 1.4's settings (leaves of 16 registers, 0.3 ns skew bound), and the clock tree check holds it to 0.6 ns of skew and 3.5 ns of insertion at the slow corner with OCV.
+* Clock tree: the core tree's skew of up to 0.42 ns in release 1.4 is spent on every multiplier path. The tree keeps release 1.4's settings (leaves of 16 registers, 0.3 ns skew bound), and the clock tree check holds it to 0.6 ns of skew and 3.5 ns of insertion at the slow corner with OCV. (The closure later needed balancing in the ECO stage, see Clock trees, hold and scan.)
 * Floorplan: no macro or channel moves, because no failing class starts or ends at an SRAM pin or crosses the SRAM field.
 
 Floorplan
@@ -441,7 +441,9 @@ The floorplan check keeps its band, 45% +- 0.5% utilization at sizing in that co
 Clock trees, hold and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The trees are built as in release 1.4: the core tree aims at 0.18 ns slew, the lane and register trees at 0.16 ns, with leaves of at most 16 registers and a skew bound of 0.3 ns. The limits are 0.6 ns of skew and 3.5 ns of insertion delay for ``core_clk``, and 0.5 ns and 3.0 ns for each lane clock, at ss_100C_1v60 with OCV (the constraints' 5% derates). Hold is repaired at ff_n40C_1v95 with a 0.1 ns margin in both modes. Scan keeps eight chains stitched by location, with lockup latches where a chain passes between trees, and shift at 20 MHz (50 ns) with port budgets of 40% of the test period.
+The trees are built as in release 1.4: the core tree aims at 0.18 ns slew, the lane and register trees at 0.16 ns, with leaves of at most 16 registers and a skew bound of 0.3 ns. The limits are 0.6 ns of skew and 3.5 ns of insertion delay for ``core_clk``, and 0.5 ns and 3.0 ns for each lane clock, at ss_100C_1v60 with OCV (the constraints' 5% derates).
+
+At 10.85 ns the tree builder spends skew on the data paths, and the first grade tree had 0.660 ns of skew at 3.143 ns of insertion. A tighter skew bound met the skew but took insertion to 3.55 ns, so the grade keeps the bound and balances the core tree in the ECO stage. The tree may not use low-power clock inverters (``clkinvlp``), a clock driver whose pin reads over 0.22 ns of slew at the slow corner (about 0.13 ns at the typical one, against the 0.15 ns limit there) takes the next size, and every core-tree leaf whose registers come more than 0.62 ns, before the common-path credit, ahead of the latest register gets a ``clkbuf_2`` ahead of it (about 0.16 ns). The released tree has 37 such buffers, 3.134 ns of insertion and 0.540 ns of skew. Hold is repaired at ff_n40C_1v95 with a 0.1 ns margin in both modes. Scan keeps eight chains stitched by location, with lockup latches where a chain passes between trees, and shift at 20 MHz (50 ns) with port budgets of 40% of the test period.
 
 Spares
 ~~~~~~

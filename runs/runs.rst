@@ -61,6 +61,25 @@ P3   part: select taps alone                detailed route          not timed   
 36   release 1.4 at a803b56, clean clone    sign-off                +0.35 (s)  0         +0.087 (s)  not recorded  0, deck 0 (s)    45,452 cells, 47.3%  17
 37   release 1.3 target at a803b56, clone   sign-off                +0.35 (s)  0         +0.087 (s)  not recorded  0, deck 0 (s)    45,452 cells, 47.3%  17
 38   --record on run 34's build, --only     sign-off (partial)      +0.35 (s)  0         +0.087 (s)  not recorded  not run          45,452 cells, 47.3%  17
+H1   release 1.4 hand-off at d2578e7        hand-off                not timed                        not recorded  not recorded     45,452 cells         18
+39   grade 1: synthesis at 10.85 ns         sign-off                +0.49 (s)  0         +0.063 (s)  3 gcells      0, deck 0 (s)    49,102 cells         18
+40   grade 2: tree cells, clock-pin slew    GDS                     +0.78      0         +0.058      3 gcells      0                47,571 cells         18
+G3a  grade 3: tree skew bound 0.15 ns       GDS, spare plan failed  +0.38      0         +0.080      not recorded  0                43,784 placed        18
+G3b  grade 3: tree slew aim 0.15 ns         clock tree (stopped)    not timed                        not routed    not routed       43,784 placed        18
+G3c  grade 3: tree without data paths       route (stopped)         not timed                        not recorded  not recorded     43,784 placed        18
+G3d  as G3c, skew bound 0.2 ns              route (stopped)         not timed                        not recorded  not recorded     43,784 placed        18
+G3e  grade 3: tree skew bound 0.2 ns        ECO (stopped)           not timed                        not recorded  not recorded     43,784 placed        18
+G3f  grade 3: tree skew bound 0.25 ns       route (stopped)         not timed                        not recorded  not recorded     43,784 placed        18
+G4a  grade 4: leaf sizes for skew           ECO (stopped)           +0.78      0         +0.051      3 gcells      0                43,784 placed        18
+G4b  grade 4: delay cells as early leaves   ECO (stopped)           +0.79      0         +0.038      3 gcells      0                43,784 placed        18
+K1   release 1.4 at ba92e07, clone          sign-off (stopped)      not timed                        not recorded  not recorded     45,452 cells         18
+41   grade 4: buffer ahead of early leaves  sign-off                +0.78 (s)  0         +0.058 (s)  3 gcells      0, deck 0 (s)    47,618 cells, 48.0%  18
+K2   release 2.0 at c0f6c57, clone          sign-off (stopped)      not timed                        not recorded  not recorded     47,618 cells         18
+42   release 2.0 at 5760f66, clean clone    sign-off                +0.78 (s)  0         +0.058 (s)  3 gcells      0, deck 0 (s)    47,618 cells, 48.0%  18
+43   --release on run 42's build            sign-off                +0.78 (s)  0         +0.058 (s)  3 gcells      0, deck 0 (s)    47,618 cells, 48.0%  18
+44   release 1.4 at c0f6c57, clean clone    sign-off                +0.35 (s)  0         +0.087 (s)  not recorded  0, deck 0 (s)    45,452 cells, 47.3%  18
 ===  =====================================  ======================  =========  ========  ==========  ============  ===============  ===================  ======
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it with ``--record``. It holds the main figures of run 16's layout, recorded by a run of the design, bench, size, layout, timing, power and constraint checks on that layout, and the sign-off check ``record`` holds later runs to it within 2%. Runs 17, 18 and 19 rebuilt the same layout in clean clones. The release bars (``signoff run --release``) were applied to the builds of runs 17 and 19 and passed (runs/excerpts/run17_release.txt, run19_release.txt). Runs 20 to 22 have a new layout, since the ECO stage acted on the new parasitics, and the record checks of runs 21 and 22 still held all 22 figures within 2%, so the file was not renewed. The release bars were applied to the builds of runs 21 and 22 (runs/excerpts/run21_release.txt, run22_release.txt). Runs E1 to E3 are trials of the ECO script on run 22's layout, from the flow's own timing (E1 and E2 routed clean but missed the slew limit by up to 2.76 ns, E3 failed legalization), and runs 23 to 26 are release 1.2, the ECO on run 22's layout, judged by the ECO configuration (name ``iqi-eco``). Its figures were recorded by run 24 (runs/excerpts/run24_record.txt) as rows of their own in ``runs/signoff.csv``, beside release 1.1's, which stay as they were. The release bars were applied to the build of run 25 and passed (runs/excerpts/run25_release.txt). Runs S1 to S3 and 27 to 30 are release 1.3, the spare cells on run 25's layout, judged by the spare configuration (name ``iqi-spares``). S1 to S3 are trials of the plan and the ECO script, from the flow's own timing, with the count of spare and tie cells in the area column. The rows of ``iqi-spares`` in ``runs/signoff.csv`` were first copied from ``iqi-eco``'s, so that the record checks of runs 28 to 30 held release 1.3 to release 1.2's figures, and were then renewed with ``--record`` by run 31 on run 28's build, the same DEF as run 30 (runs/excerpts/run31_record.txt). Run 32 is ``make signoff-release-1.2`` in a clean clone at 2c75ea1, on release 1.2's own configuration: SIGNOFF PASS with 32 checks, every own check and the property check passing, in 51 minutes, with the ECO DEF 2fc415f4 (runs/excerpts/run32_signoff.txt). Run 33 is ``make signoff-release-1.3`` in a clean clone at 0b2204e, on release 1.3's own configuration, with the same DEF as run 30 (runs/excerpts/run33_signoff.txt). Runs R1 to R5 and 34 to 37 are release 1.4, the metal-only ID revision on run 33's layout, judged by the configuration ``signoff/iqi_1_4.toml`` (name ``iqi-1.4``). R1 to R5 are trials of the change's script, from the flow's own timing, with the cells that the change altered in the area column. R6 to R9 (router settings) and P1 to P3 (part of the change) ran a scratch copy of the script in scratch folders, without timing, and give the nets rerouted against run 33's DEF in the area column, counted by a scratch comparison of the DEFs' wiring, which gave 307 for R5 as the sign-off ``frozen`` check did. Their logs were not kept. The rows of ``iqi-1.4`` in ``runs/signoff.csv`` were first copied from ``iqi-spares``'s, so that the record checks of runs 34 to 36 held release 1.4 to release 1.3's figures, and were renewed with ``--record`` by run 38 on run 34's build, the same DEF as run 36, with the checks that give the recorded figures alone (runs/excerpts/run38_record.txt); the rows of the other names stayed as they were. Run 37 is ``make signoff-release-1.3`` again at the commit of run 36.
+
+Runs 39 to 43, the trials G3a to G4b and the stopped runs K1 and K2 are release 2.0, the 92.16 MHz grade of release 1.4, judged by its own configuration (name ``iqi-92m``, record 18). The WNS of the grade's trials is the ECO stage's own setup slack, and their area column gives the placed cells where the trial did not reach the final layout. The rows of ``iqi-92m`` in ``runs/signoff.csv`` were written with ``--record`` by run 41, the first grade build that passed every other check. Run 44 is ``make signoff`` for release 1.4 at the head after the grade's last flow change, and run H1 release 1.4's hand-off built at d2578e7, which run 44's hand-off was compared with.
