@@ -54,7 +54,12 @@ foreach entry [split $listed ","] {
   }
   dict set periods $name $period
 }
-set test_period [expr {[dict exists $periods test_clk] ? [dict get $periods test_clk] : 50.0}]
+if {$mode eq "shift"} {
+  if {![dict exists $periods test_clk]} {
+    error "handoff read: $view_file states no period for test_clk"
+  }
+  set test_period [dict get $periods test_clk]
+}
 dict unset periods test_clk
 
 # clocks of the mode, on their ports and propagated, so that the views' clock tree paths count
