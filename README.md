@@ -8,36 +8,36 @@ Routed layout of release 2.0, run 42 in runs/runs.rst (commit `5760f66`): the SR
 
 ## Targets and results
 
-Release 1.4's figures come from run 36 in runs/runs.rst (commit `a803b56`, `make signoff` in a clean clone), release 2.0's from run 42 (commit `5760f66`, `make signoff-92m` in a clean clone), each from the sign-off run of its own configuration and the project's own checks on its layout. Timing figures that pass through an SRAM rest on the macros' typical-only Liberty view and are estimates. Clock-tree and Gray-bus figures are taken with the constraints' 5% derates at ss_100C_1v60, skew as the latest late arrival less the earliest early one, less the common clock path of the pair. Logic cells are the cells that synthesis and scan put in, routed cells every cell of the final layout other than fill and taps, and spares are counted apart.
+Release 1.4's figures come from run 36 in runs/runs.rst (commit `a803b56`, `make signoff` in a clean clone), release 2.0's from run 42 (commit `5760f66`, `make signoff-92m` in a clean clone), each from the sign-off run of its own configuration and the project's own checks on its layout. Timing figures that pass through an SRAM rest on the macros' typical-only Liberty view and are estimates. Clock-tree and Gray-bus figures are taken with the constraints' 5% derates at ss_100C_1v60, skew as the latest late arrival less the earliest early one, less the common clock path of the pair. Logic cells are the cells that synthesis and scan put in, routed cells every cell of the final layout other than fill and taps, and spares are counted apart. Every target is met in both releases and nothing is in signoff/pending. What stays open is the mutant survivor of release 2.0 noted in the table and the weaknesses listed under Status.
 
-| figure | target | release 1.4, 76.8 MHz: run 36 (`a803b56`) | release 2.0, 92.16 MHz: run 42 (`5760f66`) | check |
-|---|---|---|---|---|
-| core and lane clock period | 13.02 ns; 10.85 ns | 13.02 ns | 10.85 ns | sign-off `sdc` |
-| setup slack, func and shift, ss, tt and ff, 5% OCV | at least 0 | +0.345 ns (shift, reset bound); func +1.617 ns | +0.783 ns (shift); func +0.942 ns | sign-off `slack` |
-| hold slack, func and shift, every corner | at least 0 | +0.087 ns (ff_n40C_1v95) | +0.058 ns (shift, ff_n40C_1v95) | sign-off `slack` |
-| core_clk insertion delay and skew at ss with OCV | 3.5 ns, 0.6 ns | 2.84 ns, 0.420 ns | 3.134 ns, 0.540 ns (0.617 ns before the common-path credit) | `check-clock-tree` |
-| lane clock insertion delay and skew at ss with OCV | 3.0 ns, 0.5 ns | 1.49 to 1.77 ns, at most 0.168 ns | 1.46 to 2.02 ns, at most 0.168 ns | `check-clock-tree` |
-| clock-pin slew at tt_025C_1v80 | at most 150 ps | 117 ps | 131 ps | sign-off `clocks` |
-| Gray buses: bit delay to the first synchronizer flop, bit skew with OCV | 6.5 ns, 1.0 ns | 2.01 ns, at most 0.56 ns | 2.05 ns, at most 0.584 ns (lane 1 read pointer) | `check-gray` |
-| samples per cycle, sustained | at least 2.0 | 2.0 | 2.0 | sign-off bench, testbench `workload` |
-| elastic-buffer read to output | at most 12 (specified 9) | 9 in every run | 9 in every run | sign-off bench |
-| restart latency spread over link restarts | 0 over at least 20 | 0 over 27 | 0 over 27 | sign-off bench, testbench `restart` |
-| static IR drop per rail | at most 3% | 0.045% (0.82 mV) at 5 mW per SRAM | 0.054% (0.98 mV) at 6.0 mW per SRAM | sign-off `ir` |
-| power, sustained workload | none | 122.7 mW at 13.02 ns | 150.5 mW at 10.85 ns | sign-off `power` (estimate, SRAMs by their views) |
-| utilization at sizing (cells, taps, macros over the core) | 45% +- 0.5% | 45.0% (47.3% routed) | 45.3% in release 1.4's core (48.0% placed) | `check-floorplan` |
-| outline, pins and supply pins | release 1.4's for release 2.0 | 2,431 x 1,945 um core, 537 pins | equal to release 1.4's: outline, ports, pin shapes and order, 537 pins and 676 shapes; abstract equal in outline and pins | sign-off `frozen`, `check-floorplan`, `make grade-lef` |
-| die area | 4.74 to 4.93 mm2 | 4.834 mm2 | 4.834 mm2 | sign-off `goals` |
-| cells | about 36,000; 40,400 placed, corrected | 36,636 synthesized; routed 44,626 without spares (37,084 logic), 826 spare cells; 45,452 in the sign-off count | 40,030 synthesized; routed 46,820 without spares (40,430 logic), 798 spare cells; 47,618 in the sign-off count | sign-off `size`, `check-spares` |
-| spare cells | 1.5% to 3% of the logic cells, a complete cluster within 200 um of every logic cell, one in each lane tile and the register port | 767 spares (2.07%), 198.8 um as placed; 2 used by the metal-only change | 741 spares in 57 clusters (1.83%), 199.4 um; every lane tile and the register port hold one; 2,508 of 2,508 inputs tied | `check-spares`, sign-off `faults` |
-| DRC, LVS, antennas, router violations | none | none | none | sign-off |
-| RTL comparison and equivalence of the final netlist | pass | pass | pass, 7 of 7 and 6 of 6 | sign-off `rtl`, `equiv` |
-| lines, branches covered | 90% | 99.4%, 97.7% | 99.4%, 97.7% | sign-off `coverage` |
-| mutants caught | 85% of 30, 70% of 20 | 97% (29), 90% (18) | 97% (29), 85% (17); one more survivor than release 1.4, listed below | sign-off `mutants` |
-| scan shift through eight chains | every bit | 8 chains of 886 to 896 flops | 8 chains of 888 to 889 flops, no mismatch | `check-scan` |
-| control outputs known after reset (four-state) | no X | none | none, RTL and routed netlist | `check-reset-x` |
-| lane reset while RUNNING records LOST (property check) | proof | pass | pass | `make proof`, sign-off `faults` |
-| ID register at gate level | `0x49510183` | `0x49510183` | `0x49510183` (release 1.4's bench at 10.85 ns) | sign-off `gatesim` |
-| hand-off views against flat timing with the sign-off parasitics | no data port group kinder by over 0.02 ns | within 0.004 ns | within 0.005 ns | `make revision-handoff-read`, `make grade-handoff-read` |
+| figure | target | release 1.4, 76.8 MHz: run 36 (`a803b56`) | release 2.0, 92.16 MHz: run 42 (`5760f66`) | status, both releases | check |
+|---|---|---|---|---|---|
+| core and lane clock period | 13.02 ns; 10.85 ns | 13.02 ns | 10.85 ns | met | sign-off `sdc` |
+| setup slack, func and shift, ss, tt and ff, 5% OCV | at least 0 | +0.345 ns (shift, reset bound); func +1.617 ns | +0.783 ns (shift); func +0.942 ns | met | sign-off `slack` |
+| hold slack, func and shift, every corner | at least 0 | +0.087 ns (ff_n40C_1v95) | +0.058 ns (shift, ff_n40C_1v95) | met | sign-off `slack` |
+| core_clk insertion delay and skew at ss with OCV | 3.5 ns, 0.6 ns | 2.84 ns, 0.420 ns | 3.134 ns, 0.540 ns (0.617 ns before the common-path credit) | met | `check-clock-tree` |
+| lane clock insertion delay and skew at ss with OCV | 3.0 ns, 0.5 ns | 1.49 to 1.77 ns, at most 0.168 ns | 1.46 to 2.02 ns, at most 0.168 ns | met | `check-clock-tree` |
+| clock-pin slew at tt_025C_1v80 | at most 150 ps | 117 ps | 131 ps | met | sign-off `clocks` |
+| Gray buses: bit delay to the first synchronizer flop, bit skew with OCV | 6.5 ns, 1.0 ns | 2.01 ns, at most 0.56 ns | 2.05 ns, at most 0.584 ns (lane 1 read pointer) | met | `check-gray` |
+| samples per cycle, sustained | at least 2.0 | 2.0 | 2.0 | met | sign-off bench, testbench `workload` |
+| elastic-buffer read to output | at most 12 (specified 9) | 9 in every run | 9 in every run | met | sign-off bench |
+| restart latency spread over link restarts | 0 over at least 20 | 0 over 27 | 0 over 27 | met | sign-off bench, testbench `restart` |
+| static IR drop per rail | at most 3% | 0.045% (0.82 mV) at 5 mW per SRAM | 0.054% (0.98 mV) at 6.0 mW per SRAM | met | sign-off `ir` |
+| power, sustained workload | none | 122.7 mW at 13.02 ns | 150.5 mW at 10.85 ns | recorded, no target | sign-off `power` (estimate, SRAMs by their views) |
+| utilization at sizing (cells, taps, macros over the core) | 45% +- 0.5% | 45.0% (47.3% routed) | 45.3% in release 1.4's core (48.0% placed) | met | `check-floorplan` |
+| outline, pins and supply pins | release 1.4's for release 2.0 | 2,431 x 1,945 um core, 537 pins | equal to release 1.4's: outline, ports, pin shapes and order, 537 pins and 676 shapes; abstract equal in outline and pins | met | sign-off `frozen`, `check-floorplan`, `make grade-lef` |
+| die area | 4.74 to 4.93 mm2 | 4.834 mm2 | 4.834 mm2 | met | sign-off `goals` |
+| cells | about 36,000; 40,400 placed, corrected | 36,636 synthesized; routed 44,626 without spares (37,084 logic), 826 spare cells; 45,452 in the sign-off count | 40,030 synthesized; routed 46,820 without spares (40,430 logic), 798 spare cells; 47,618 in the sign-off count | met | sign-off `size`, `check-spares` |
+| spare cells | 1.5% to 3% of the logic cells, a complete cluster within 200 um of every logic cell, one in each lane tile and the register port | 767 spares (2.07%), 198.8 um as placed; 2 used by the metal-only change | 741 spares in 57 clusters (1.83%), 199.4 um; every lane tile and the register port hold one; 2,508 of 2,508 inputs tied | met (release 1.4 as placed) | `check-spares`, sign-off `faults` |
+| DRC, LVS, antennas, router violations | none | none | none | met | sign-off |
+| RTL comparison and equivalence of the final netlist | pass | pass | pass, 7 of 7 and 6 of 6 | met | sign-off `rtl`, `equiv` |
+| lines, branches covered | 90% | 99.4%, 97.7% | 99.4%, 97.7% | met | sign-off `coverage` |
+| mutants caught | 85% of 30, 70% of 20 | 97% (29), 90% (18) | 97% (29), 85% (17); one more survivor than release 1.4, listed below | met; release 2.0 has one more survivor, open (design review GR9) | sign-off `mutants` |
+| scan shift through eight chains | every bit | 8 chains of 886 to 896 flops | 8 chains of 888 to 889 flops, no mismatch | met | `check-scan` |
+| control outputs known after reset (four-state) | no X | none | none, RTL and routed netlist | met | `check-reset-x` |
+| lane reset while RUNNING records LOST (property check) | proof | pass | pass | met | `make proof`, sign-off `faults` |
+| ID register at gate level | `0x49510183` | `0x49510183` | `0x49510183` (release 1.4's bench at 10.85 ns) | met | sign-off `gatesim` |
+| hand-off views against flat timing with the sign-off parasitics | no data port group kinder by over 0.02 ns | within 0.004 ns | within 0.005 ns | met | `make revision-handoff-read`, `make grade-handoff-read` |
 
 ## Status
 
