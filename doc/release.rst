@@ -4,7 +4,7 @@ Releases
 Release 2.0
 -----------
 
-Release 2.0 of Carvel-IQI is the block ``iqi`` built from commit 5760f66, the 92.16 MHz grade of release 1.4. Later commits add the grade's steps to the tools' table (7eeb71e) and the documents of the release, and change nothing that the build reads. It is a new layout of release 1.4's function with ``core_clk`` and the lane clocks at 10.85 ns, in release 1.4's outline, die and pins. Its sign-off configuration is ``signoff/iqi_92m.toml`` (name ``iqi-92m``), which includes the grade's locked limits, and its flow settings are ``grade_92m/settings.tcl``, read after the flow's own.
+Release 2.0 of Carvel-IQI is the block ``iqi`` built from commit 5760f66, the 92.16 MHz grade of release 1.4. Later commits add the grade's steps to the tools' table (7eeb71e), the documents of the release, and a stricter view reading at bc5b127, which fails on a shift view that states no test clock period (the grade's reading repeated unchanged); none changes what the build reads. It is a new layout of release 1.4's function with ``core_clk`` and the lane clocks at 10.85 ns, in release 1.4's outline, die and pins. Its sign-off configuration is ``signoff/iqi_92m.toml`` (name ``iqi-92m``), which includes the grade's locked limits, and its flow settings are ``grade_92m/settings.tcl``, read after the flow's own.
 
 Changes from 1.4
 ~~~~~~~~~~~~~~~~

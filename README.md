@@ -41,7 +41,7 @@ Release 1.4's figures come from run 36 in runs/runs.rst (commit `a803b56`, `make
 
 ## Status
 
-**Release 2.0** is commit `5760f66`, and it is **signed off**. Run 42, `make signoff-92m` in a clean clone at `5760f66` with an empty build folder (75 minutes), rebuilt releases 1.1 to 1.4 to their digests, compared the pin table with release 1.4's rebuilt layout, built the grade with release 1.4's core and pins, its spares and its hand-off, and gave SIGNOFF PASS on `signoff/iqi_92m.toml` (name `iqi-92m`) with 32 checks passing, among them `frozen` (ports, pins, pin order and outline equal to release 1.4's), `goals`, `faults`, `rtl`, `equiv`, `gatesim`, DRC, LVS, timing in func and shift at three corners and `record` against the rows of run 41, with `rebuilt` and `levels` having nothing to judge. Every own check passed on the same layout, the views read within 0.005 ns of flat timing, the abstract equals release 1.4's in outline, pins and obstructions, and the property check passed. The release bars (`signoff run --release`, run 43) then passed on the same build, in 45 minutes. Nothing is open in signoff/pending. Later commits change documents and the tools' table only (doc/release.rst). The grade's closure took four attempts, the last of which balances the core clock tree in the ECO stage (runs/18_release_2_0_grade.rst).
+**Release 2.0** is commit `5760f66`, and it is **signed off**. Run 42, `make signoff-92m` in a clean clone at `5760f66` with an empty build folder (75 minutes), rebuilt releases 1.1 to 1.4 to their digests, compared the pin table with release 1.4's rebuilt layout, built the grade with release 1.4's core and pins, its spares and its hand-off, and gave SIGNOFF PASS on `signoff/iqi_92m.toml` (name `iqi-92m`) with 32 checks passing, among them `frozen` (ports, pins, pin order and outline equal to release 1.4's), `goals`, `faults`, `rtl`, `equiv`, `gatesim`, DRC, LVS, timing in func and shift at three corners and `record` against the rows of run 41, with `rebuilt` and `levels` having nothing to judge. Every own check passed on the same layout, the views read within 0.005 ns of flat timing, the abstract equals release 1.4's in outline, pins and obstructions, and the property check passed. The release bars (`signoff run --release`, run 43) then passed on the same build, in 45 minutes. Nothing is open in signoff/pending. Later commits change documents, the tools' table and, at bc5b127, the view reading, which now fails on a shift view without a test clock period; none changes what the build reads (doc/release.rst). The grade's closure took four attempts, the last of which balances the core clock tree in the ECO stage (runs/18_release_2_0_grade.rst).
 
 **Release 1.4** is commit `a803b56`, and it is **signed off**: run 36, `make signoff` in a clean clone with an empty build folder, gave SIGNOFF PASS with 32 checks, and the release bars (`signoff run --release`) passed on the same build. Run 44, `make signoff` in a clean clone at `c0f6c57` after release 2.0's last flow change, rebuilt releases 1.1 to 1.4 to their digests (683474c8, 2fc415f4, 77593c0b, a3e3f9f5) and gave SIGNOFF PASS with 32 checks again, with every own check passing. It sets the revision field of the ID register (`0x49510183`), made as the block's first metal-only change on two spares of cluster c07 (specification, section Metal-only change of release 1.4). Release 1.3 (commit `9544cf5`) added the spare cells, release 1.2 (commit `fd7e690`) mended the lane-reset status (runs/14_lane_reset_proof.rst), and every release is rebuilt by make from committed files: `make signoff-release-1.3`, `signoff-release-1.2` and `signoff-release-1.1` sign the older ones off on their own configurations.
 
