@@ -13,6 +13,7 @@ include eco/eco.mk
 include eco/spares.mk
 include eco/revision.mk
 include grade_92m/grade.mk
+include four_stage/four_stage.mk
 include formal/formal.mk
 include tests/cases/cases.mk
 
