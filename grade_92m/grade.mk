@@ -162,22 +162,29 @@ ci-grade-flow: grade-place
 
 # The frozen start is release 1.4's final layout, rebuilt by make. Its DEF must be the one that
 # the release was signed off on, since the grade keeps its outline and pins.
-.PHONY: grade-start signoff-92m
+.PHONY: grade-start grade-digest signoff-92m
 
 grade-start: revision-layout
 	@sha256sum --check --strict $(GRADE_DIR)/start.sha256 || \
 	  { echo "grade: the rebuilt release 1.4 layout differs from the signed-off one"; exit 1; }
 
+# Release 2.0's own final layout, rebuilt by make, must be the one it was signed off on, since
+# later parts build through the same floorplan, pin and clock-tree scripts.
+grade-digest: grade-layout
+	@sha256sum --check --strict $(GRADE_DIR)/final.sha256 || \
+	  { echo "grade: the rebuilt release 2.0 layout differs from the signed-off one"; exit 1; }
+
 # Release 2.0 from a clean build: releases 1.1 to 1.4 rebuilt to their digests, the pin table
-# compared with release 1.4, the grade's flow, spares and hand-off, the sign-off command, the
-# view reading, the own checks on the grade's layout and the property check. Each runs even when
-# an earlier one fails, and make fails if any did.
+# compared with release 1.4, the grade's flow and spares to their own digest, the hand-off, the
+# sign-off command, the view reading, the own checks on the grade's layout and the property check.
+# Each runs even when an earlier one fails, and make fails if any did.
 signoff-92m:
 	$(MAKE) flow-clean
 	rm -rf $(ECO_BUILD) $(SPARE_BUILD) $(REVISION_BUILD) $(GRADE_BUILD)
 	$(MAKE) spare-plan
 	$(MAKE) grade-start grade-pins
 	$(MAKE) grade-layout grade-synth grade-picture
+	$(MAKE) grade-digest
 	status=0; \
 	$(MAKE) grade-handoff || status=1; \
 	$(MAKE) grade-lef || status=1; \
