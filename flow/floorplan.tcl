@@ -102,8 +102,8 @@ foreach inst [$block getInsts] {
   dict set stages $stage $role $inst
 }
 set stage_count [dict size $stages]
-if {$stage_count < 2 || $stage_count > 3} {
-  error "the floorplan holds two or three noise stages, the netlist has $stage_count"
+if {$stage_count < 2 || $stage_count > 4} {
+  error "the floorplan holds two to four noise stages, the netlist has $stage_count"
 }
 for {set stage 0} {$stage < $stage_count} {incr stage} {
   if {![dict exists $stages $stage u_history] || ![dict exists $stages $stage u_coefficients]} {
@@ -114,28 +114,7 @@ for {set stage 0} {$stage < $stage_count} {incr stage} {
 set table_width [microns [[$table_low getMaster] getWidth]]
 set table_height [microns [[$table_low getMaster] getHeight]]
 set stage_width [microns [[$db findMaster $sram_stage] getWidth]]
-
-# the gaps give way first, down to their minimum, then the capture channel
-set gap_count [expr {$stage_count - 1}]
-set row_width [expr {$table_width + $stage_count * $stage_width}]
-set spare [expr {$core_width - 2 * $edge_margin - $row_width - $channel_width - $gap_count * $gap_width}]
-set gap $gap_width
-set channel $channel_width
-if {$spare < 0} {
-  set gap [expr {max($gap_minimum, $gap_width + $spare / $gap_count)}]
-  set spare [expr {$core_width - 2 * $edge_margin - $row_width - $channel - $gap_count * $gap}]
-}
-if {$spare < 0} {
-  set channel [expr {$channel + $spare}]
-  set spare 0
-}
-if {$channel < 0.8 * $channel_width} {
-  error [format "SRAM field does not fit: capture channel %.1f um" $channel]
-}
-puts [format "floorplan: %d noise stages, gaps %.1f um, capture channel %.1f um" $stage_count $gap $channel]
-
-set field_top [expr {$core_top - $edge_margin - $north_band}]
-set field_bottom [expr {$field_top - 2 * $table_height - $logic_channel}]
+set stage_height [microns [[$db findMaster $sram_stage] getHeight]]
 
 # Each SRAM top edge sits 0.8 um above a multiple of 6.9 um. Upper tops are
 # snapped down from the field top, lower tops to the nearest such line.
@@ -162,18 +141,88 @@ proc place_column {upper lower x} {
   place_sram $lower $x $snapped R0
 }
 
-set x [expr {$core_left + $edge_margin + $spare / 2.0}]
-place_column $table_high $table_low $x
-set channel_left [expr {$x + $table_width}]
+# The tables either head the field as its west column, with the capture channel east of them,
+# or stand side by side in the north band (table_place north), each with a gap east of it for
+# its second port. The channel then runs from the lane tiles' east edge.
+set table_place [expr {[info exists table_place] ? $table_place : "field"}]
+set gap_count [expr {$stage_count - 1}]
+if {$table_place eq "north"} {
+  set row_width [expr {$stage_count * $stage_width}]
+  set field_left [expr {$core_left + $lane_tile_width}]
+  set room [expr {$core_right - $edge_margin - $field_left}]
+} else {
+  set row_width [expr {$table_width + $stage_count * $stage_width}]
+  set room [expr {$core_width - 2 * $edge_margin}]
+}
+
+# the gaps give way first, down to their minimum, then the capture channel
+set spare [expr {$room - $row_width - $channel_width - $gap_count * $gap_width}]
+set gap $gap_width
+set channel $channel_width
+if {$spare < 0} {
+  set gap [expr {max($gap_minimum, $gap_width + $spare / $gap_count)}]
+  set spare [expr {$room - $row_width - $channel - $gap_count * $gap}]
+}
+if {$spare < 0} {
+  set channel [expr {$channel + $spare}]
+  set spare 0
+}
+if {$channel < 0.8 * $channel_width} {
+  error [format "SRAM field does not fit: capture channel %.1f um" $channel]
+}
+puts [format "floorplan: %d noise stages, gaps %.1f um, capture channel %.1f um" $stage_count $gap $channel]
+
+if {$table_place eq "north"} {
+  set table_top [sram_top [expr {$core_top - $edge_margin - $table_clearance}]]
+  set field_top [expr {$table_top - $table_height - $north_strip}]
+  set field_bottom [expr {$field_top - 2 * $stage_height - $logic_channel}]
+  puts [format "floorplan: tables %.1f to %.1f um, field %.1f to %.1f um, south band %.1f um" \
+    [expr {$table_top - $table_height}] $table_top $field_bottom $field_top [expr {$field_bottom - $soft_halo - $core_bottom}]]
+  set channel_left $field_left
+  set x [expr {$channel_left + $channel}]
+} else {
+  set field_top [expr {$core_top - $edge_margin - $north_band}]
+  set field_bottom [expr {$field_top - 2 * $table_height - $logic_channel}]
+  set x [expr {$core_left + $edge_margin + $spare / 2.0}]
+  place_column $table_high $table_low $x
+  set channel_left [expr {$x + $table_width}]
+  set x [expr {$channel_left + $channel}]
+}
 set channel_right [expr {$channel_left + $channel}]
-set x $channel_right
-set gap_centres {}
+
+# stage columns from the highest stage in the west to stage 0 in the east
+set gap_boxes {}
+set gap_west_of [dict create]
 for {set stage [expr {$stage_count - 1}]} {$stage >= 0} {incr stage -1} {
   place_column [dict get $stages $stage u_history] [dict get $stages $stage u_coefficients] $x
   set x [expr {$x + $stage_width}]
   if {$stage > 0} {
-    lappend gap_centres [expr {$x + $gap / 2.0}]
+    set centre [expr {$x + $gap / 2.0}]
+    dict set gap_west_of $stage $centre
+    lappend gap_boxes [list [expr {$centre - $gap / 2.0}] $field_bottom [expr {$centre + $gap / 2.0}] $field_top]
     set x [expr {$x + $gap}]
+  }
+}
+
+# the tables' row in the north band, at the end named by table_end
+set register_port_left $channel_right
+if {$table_place eq "north"} {
+  set pair_width [expr {2 * ($table_width + $table_gap)}]
+  if {$table_end eq "east"} {
+    set x [expr {$core_right - $edge_margin - $pair_width}]
+  } else {
+    set x $channel_right
+    set register_port_left [expr {$channel_right + $pair_width}]
+  }
+  if {$x < $channel_right || $x + $pair_width > $core_right - $edge_margin + 0.01} {
+    error [format "the tables do not fit in the north band between %.1f and %.1f um" $channel_right \
+      [expr {$core_right - $edge_margin}]]
+  }
+  foreach table [list $table_low $table_high] {
+    place_sram $table $x $table_top R0
+    set x [expr {$x + $table_width}]
+    lappend gap_boxes [list $x [expr {$table_top - $table_height}] [expr {$x + $table_gap}] $table_top]
+    set x [expr {$x + $table_gap}]
   }
 }
 
@@ -187,8 +236,8 @@ foreach inst [$block getInsts] {
     [expr {min($core_right, [microns [$box xMax]] + $soft_halo)}] \
     [expr {min($core_top, [microns [$box yMax]] + $soft_halo)}]]
 }
-foreach centre $gap_centres {
-  create_blockage -soft -region [list [expr {$centre - $gap / 2.0}] $field_bottom [expr {$centre + $gap / 2.0}] $field_top]
+foreach box $gap_boxes {
+  create_blockage -soft -region $box
 }
 
 # the capture channel keeps most of its room for the capture repeaters
@@ -313,8 +362,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
   hold_in_region lane_tile$lane u_lane$lane. $core_left $bottom \
     [expr {$core_left + $lane_tile_width}] [expr {$bottom + $lane_pitch}]
 }
-hold_in_region register_port u_registers.u_port. $channel_right [expr {$field_top + $soft_halo}] \
-  [expr {$channel_right + $register_port_width}] $core_top
+hold_in_region register_port u_registers.u_port. $register_port_left [expr {$field_top + $soft_halo}] \
+  [expr {$register_port_left + $register_port_width}] $core_top
 hold_in_region capture_south u_capture_south. $channel_left $core_bottom $channel_right \
   [expr {$core_bottom + $capture_reach}]
 hold_in_region capture_north u_capture_north. $channel_left [expr {$core_top - $capture_reach}] \

@@ -94,11 +94,11 @@ set register_pins {}
 foreach port {reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata} {
   set register_pins [concat $register_pins [port_bits $port]]
 }
-place_pin_row $register_pins north [expr {$end + 20.0}] [expr {2 * $pin_pitch}]
+place_pin_row $register_pins north [expr {max($end + 20.0, $register_port_left)}] [expr {2 * $pin_pitch}]
 
 # south: capture in under the channel, the core clock under the gap between stages 2 and 1
 centred_row [port_bits capture_in] south $channel_centre $pin_pitch
-set clock_x [lindex $gap_centres 0]
+set clock_x [dict get $gap_west_of [expr {min(2, $stage_count - 1)}]]
 centred_row [concat [port_bits core_clk] [port_bits core_rst_n]] south $clock_x [expr {4 * $pin_pitch}]
 set scan_pins [concat [port_bits test_mode] [port_bits scan_en] [port_bits scan_in] [port_bits scan_out]]
 place_pin_row $scan_pins south [expr {$clock_x + $gap / 2.0 + 20.0}] [expr {2 * $pin_pitch}]

@@ -239,13 +239,14 @@ foreach inst $macros {
   dict set columns $column $row $inst
 }
 set stage_count [expr {[dict size $columns] - 1}]
-set planned_order [list tables]
+set table_place [expr {[info exists table_place] ? $table_place : "field"}]
+set planned_order [expr {$table_place eq "north" ? {} : [list tables]}]
 for {set stage [expr {$stage_count - 1}]} {$stage >= 0} {incr stage -1} {
   lappend planned_order "stage $stage"
 }
 
 set complete 1
-foreach column $planned_order {
+foreach column [concat [expr {$table_place eq "north" ? "tables" : ""}] $planned_order] {
   foreach row {upper lower} {
     if {![dict exists $columns $column $row]} {
       puts "floorplan check: $column has no $row macro"
@@ -262,6 +263,7 @@ if {!$complete} {
 # orientation
 set wrong {}
 dict for {column pair} $columns {
+  if {$column eq "tables" && $table_place eq "north"} continue
   set upper [dict get $pair upper]
   set lower [dict get $pair lower]
   if {[$upper getOrient] ne "MX" || [$lower getOrient] ne "R0"} {
@@ -277,6 +279,7 @@ report_row "macro orientation" [expr {[llength $wrong] ? [join $wrong {, }] : "a
 # column order and spacing
 set column_box [dict create]
 dict for {column pair} $columns {
+  if {$column eq "tables" && $table_place eq "north"} continue
   set boxes [lmap row {upper lower} { box_microns [[dict get $pair $row] getBBox] }]
   dict set column_box $column [list \
     [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]] \
@@ -306,8 +309,43 @@ set spaces {}
 for {set index 1} {$index < [llength $planned_order]} {incr index} {
   set west [lindex $planned_order $index-1]
   set east [lindex $planned_order $index]
-  lappend spaces [list $west $east [list [lindex [dict get $column_box $west] 2] $field_bottom \
+  set name [expr {$west eq "tables" ? "capture channel" : "gap [lindex $west 1] / [lindex $east 1]"}]
+  lappend spaces [list $name [list [lindex [dict get $column_box $west] 2] $field_bottom \
     [lindex [dict get $column_box $east] 0] $field_top]]
+}
+
+# With the tables in the north band, the capture channel runs from the lane tiles' east edge to
+# the first stage column, and each table has a gap east of it for its second port.
+if {$table_place eq "north"} {
+  set channel_west [expr {[lindex $core 0] + $lane_tile_width}]
+  set spaces [linsert $spaces 0 [list "capture channel" [list $channel_west $field_bottom \
+    [lindex [dict get $column_box [lindex $planned_order 0]] 0] $field_top]]]
+  set wrong {}
+  set table_boxes {}
+  foreach row {lower upper} {
+    set inst [dict get $columns tables $row]
+    set box [box_microns [$inst getBBox]]
+    lappend table_boxes $box
+    if {[$inst getOrient] ne "R0"} {
+      lappend wrong "[$inst getName] [$inst getOrient]"
+    }
+    if {[lindex $box 1] < $field_top + $north_strip - 0.01} {
+      lappend wrong [format "[$inst getName] %.1f um over the field" [expr {[lindex $box 1] - $field_top}]]
+    }
+  }
+  report_row "tables in the north band" [expr {[llength $wrong] ? [join $wrong {, }] : "as planned"}] \
+    "R0, $north_strip um or more over the field" [expr {[llength $wrong] == 0}]
+  lassign $table_boxes low high
+  set table_gaps [list [list [lindex $low 2] [lindex $low 1] [lindex $high 0] [lindex $low 3]] \
+    [list [lindex $high 2] [lindex $high 1] [expr {[lindex $high 2] + $table_gap}] [lindex $high 3]]]
+  set between [expr {[lindex $high 0] - [lindex $low 2]}]
+  set east_room [expr {[lindex $core 2] - [lindex $high 2]}]
+  # macros stand on the site grid, so a gap may come out one site short
+  set site_step [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+  report_row "table gaps east of low / high" [format "%.1f / %.1f um" $between $east_room] \
+    [format ">= %.1f um less a site" $table_gap] \
+    [expr {$between >= $table_gap - $site_step - 0.01 && $east_room >= $table_gap - $site_step - 0.01}]
+  lappend spaces [list "gap east of table low" [lindex $table_gaps 0]] [list "gap east of table high" [lindex $table_gaps 1]]
 }
 
 # keep-outs
@@ -318,8 +356,7 @@ foreach blockage [$block getBlockages] {
   }
 }
 foreach space $spaces {
-  lassign $space west east box
-  set name [expr {$west eq "tables" ? "capture channel" : "gap $west / [lindex $east 1]"}]
+  lassign $space name box
   set best 0.0
   foreach blockage $soft_boxes {
     set best [expr {max($best, [overlap_area $box $blockage] / [box_area $box])}]
@@ -365,7 +402,7 @@ report_row "cells within $macro_halo um of a macro" $intruders 0 [expr {$intrude
 
 # capture registers
 set capture_width [llength [lsearch -all -glob [dict keys $pin_side] {capture_in*}]]
-set channel_box [lindex [lindex $spaces 0] 2]
+set channel_box [lindex [lsearch -inline -index 0 $spaces "capture channel"] 1]
 foreach {unit edge} {u_capture_south south u_capture_north north} {
   set count 0
   set farthest 0.0
@@ -386,8 +423,10 @@ foreach {unit edge} {u_capture_south south u_capture_north north} {
 }
 
 # core clock pin
-lassign [lindex $spaces 1] west east gap_box
-set clock_label "core_clk under gap $west / [lindex $east 1]"
+# under the gap between stages 2 and 1, or 1 and 0 with two stages
+set clock_gap "gap [expr {min(2, $stage_count - 1)}] / [expr {min(1, $stage_count - 2)}]"
+set gap_box [lindex [lsearch -inline -index 0 $spaces $clock_gap] 1]
+set clock_label "core_clk under $clock_gap"
 if {[dict exists $pin_x core_clk]} {
   set x [dict get $pin_x core_clk]
   report_row $clock_label [format "x %.1f um" $x] [format "%.1f to %.1f um" [lindex $gap_box 0] [lindex $gap_box 2]] \

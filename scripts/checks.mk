@@ -62,10 +62,12 @@ SPARE_MACRO_LEFS ?= $(wildcard $(KIT)/*.lef)
 
 # SPARE_USED names the change's list of connected spare pins, if a change uses spares
 SPARE_USED ?=
+# SPARE_CHECK_OPTIONS, the layout's own rules for the check, such as a cluster in a stage's column
+SPARE_CHECK_OPTIONS ?=
 
 check-spares:
 	$(call check_run,spares,$(CHECKS)/spares.log,python3 scripts/check_spares.py $(CHECK_DEF) --list $(SPARE_LIST) \
-	  $(if $(SPARE_USED),--used $(SPARE_USED)) $(addprefix --macro-lef=,$(SPARE_MACRO_LEFS)))
+	  $(if $(SPARE_USED),--used $(SPARE_USED)) $(addprefix --macro-lef=,$(SPARE_MACRO_LEFS)) $(SPARE_CHECK_OPTIONS))
 
 # the mask layers that differ between two GDS files of the block; both files must be named
 MASK_BEFORE ?=
