@@ -49,3 +49,117 @@ four-final: four-source
 ci-four-function: four-source
 	$(SIGNOFF) run $(FOUR_SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/four_function
 	$(SIGNOFF) validate $(FOUR_SIGNOFF_CONFIG)
+
+# Spares by release 1.3's method on the derivative's final layout, with one cluster more in the
+# logic channel of stage 3's column.
+FOUR_SPARES = $(FOUR_BUILD)/spares
+FOUR_LAYOUT = $(FOUR_SPARES)/final
+FOUR_PLAN = $(FOUR_SPARES)/plan/spares.tsv
+FOUR_KIT_FILES = $(patsubst $(KIT)/%,$(FOUR_SPARES)/kit/%,$(KIT_FILES))
+FOUR_FINAL = $(FOUR_BUILD)/final
+FOUR_SPARE_OPTIONS = --stage-column 3
+four_environment = BUILD_DIR=$(FOUR_SPARES) THREADS=$(THREADS) FLOW_SETTINGS=$(FOUR_SETTINGS) \
+  SDC_FILE=constraints/iqi_func.sdc SHIFT_SDC_FILE=constraints/iqi_shift.sdc TEST_INPUTS_FREE=1 \
+  EXTRACT_COMMAND='$(extract_command)'
+
+.PHONY: four-spare-plan four-layout
+
+$(FOUR_SPARES)/plan/inputs.sha256: four-final flow-inputs
+	$(call flow_inputs,$(FOUR_FINAL)/$(FLOW_DESIGN).def flow/settings.tcl $(SPARE_DIR)/plan.py $(SPARE_LEFS),python3 $(SPARE_DIR)/plan.py $(FOUR_SPARE_OPTIONS),python3 --version)
+
+$(FOUR_PLAN): $(FOUR_SPARES)/plan/inputs.sha256
+	$(call flow_run,four-stage spare plan,$(FOUR_SPARES)/plan/plan.log,python3 $(SPARE_DIR)/plan.py $(FOUR_FINAL)/$(FLOW_DESIGN).def \
+	  flow/settings.tcl $(FOUR_PLAN) $(FOUR_SPARES)/plan/report.txt $(SPARE_LEFS) $(FOUR_SPARE_OPTIONS))
+
+four-spare-plan: $(FOUR_PLAN)
+
+$(FOUR_KIT_FILES) &: flow/kit.tcl flow/settings.tcl
+	@mkdir -p $(FOUR_SPARES)/kit
+	$(call flow_run,four-stage kit,$(FOUR_SPARES)/kit/kit.log,BUILD_DIR=$(FOUR_SPARES) tclsh flow/kit.tcl)
+
+$(FOUR_LAYOUT)/inputs.sha256: $(FOUR_PLAN) $(FOUR_KIT_FILES) flow-inputs
+	$(call flow_inputs,$(FOUR_FINAL)/$(FLOW_DESIGN).odb $(FOUR_PLAN) $(FOUR_KIT_FILES) constraints/iqi_func.sdc \
+	  constraints/iqi_shift.sdc flow/settings.tcl $(FOUR_SETTINGS) flow/timing.tcl flow/parasitics.tcl flow/extract.tcl \
+	  $(SPARE_DIR)/layout.tcl,$(call layout_recipe,$(SPARE_DIR)/layout.tcl),$(layout_extract_version))
+
+$(FOUR_LAYOUT)/$(FLOW_DESIGN).odb $(FOUR_LAYOUT)/$(FLOW_DESIGN).def $(FOUR_LAYOUT)/$(FLOW_DESIGN).v $(FOUR_LAYOUT)/$(FLOW_DESIGN).lef &: $(FOUR_LAYOUT)/inputs.sha256
+	$(call flow_run,four-stage spare layout,$(FOUR_LAYOUT)/layout.log,$(four_environment) \
+	  SPARE_START_DB=$(FOUR_FINAL)/$(FLOW_DESIGN).odb SPARE_PLAN=$(FOUR_PLAN) $(call layout_recipe,$(SPARE_DIR)/layout.tcl))
+
+$(FOUR_LAYOUT)/gds.sha256: $(FOUR_LAYOUT)/$(FLOW_DESIGN).def flow-inputs
+	$(call flow_inputs,$(FOUR_LAYOUT)/$(FLOW_DESIGN).def $(FOUR_KIT_FILES) flow/settings.tcl flow/gds.py,$(call gds_recipe,flow/gds.py),$(gds_version))
+
+$(FOUR_LAYOUT)/$(FLOW_DESIGN).gds: $(FOUR_LAYOUT)/gds.sha256
+	$(call flow_run,four-stage gds,$(FOUR_LAYOUT)/gds.log,BUILD_DIR=$(FOUR_SPARES) $(call gds_recipe,flow/gds.py))
+
+four-layout: $(FOUR_LAYOUT)/$(FLOW_DESIGN).gds
+
+# later steps reuse the flow's rules on the spares' folder, with its final files given as made
+FOUR_MADE = $(foreach type,odb def v lef gds,-o $(FOUR_LAYOUT)/$(FLOW_DESIGN).$(type))
+four_layout_make = $(MAKE) FLOW_BUILD=$(FOUR_SPARES) DESIGN_JSON=$(FOUR_DESIGN_JSON) FLOW_SETTINGS=$(FOUR_SETTINGS) \
+  HANDOFF_SDC_RESOLVED=1 $(FOUR_MADE)
+FOUR_SYNTH = $(FOUR_BUILD)/synth/$(FLOW_DESIGN).v
+FOUR_CHECKS = CHECK_DB=$(FOUR_LAYOUT)/$(FLOW_DESIGN).odb CHECK_DEF=$(FOUR_LAYOUT)/$(FLOW_DESIGN).def \
+  CHECK_SPEF=build/signoff/$(FOUR_SIGNOFF_NAME)/parasitics/CORNER.spef RESET_X_NETLIST=$(FOUR_LAYOUT)/$(FLOW_DESIGN).v \
+  CHECK_NETLIST=$(FOUR_SYNTH) GRAY_LIMITS=signoff/iqi_4stage.limits.toml \
+  SPARE_LIST=$(FOUR_SPARES)/handoff/$(FLOW_DESIGN)_spares.tsv SPARE_CHECK_OPTIONS='$(FOUR_SPARE_OPTIONS)'
+
+.PHONY: four-check four-handoff four-handoff-read four-own-checks four-signoff-run four-picture four-nets
+
+# the spare list goes into the hand-off beside the views
+four-check: four-layout
+	$(four_layout_make) check-spares CHECK_DEF=$(FOUR_LAYOUT)/$(FLOW_DESIGN).def SPARE_LIST=$(FOUR_SPARES)/handoff/$(FLOW_DESIGN)_spares.tsv \
+	  SPARE_CHECK_OPTIONS='$(FOUR_SPARE_OPTIONS)'
+
+four-handoff: four-check
+	$(four_layout_make) handoff
+
+four-handoff-read: four-handoff
+	$(four_layout_make) handoff-read READ_PARASITICS=build/signoff/$(FOUR_SIGNOFF_NAME)/parasitics
+
+# every own check on the derivative's layout, the floorplan check with the netlist that sized it
+four-own-checks: four-layout
+	$(four_layout_make) -k check-floorplan check-gray check-clock-tree check-scan check-reset-x check-spares $(FOUR_CHECKS)
+
+four-signoff-run: four-layout four-synth
+	$(SIGNOFF) run $(FOUR_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+four-picture: four-layout
+	$(call flow_run,four-stage picture,$(FOUR_BUILD)/picture.log,BUILD_DIR=$(FOUR_SPARES) PICTURE_DEF=$(FOUR_LAYOUT)/$(FLOW_DESIGN).def \
+	  PICTURE_PNG=$(FOUR_BUILD)/layout.png $(call picture_recipe,flow/picture.tcl))
+
+# the floorplan trials' longest nets (NET_STAGE names the stage's folder)
+NET_STAGE ?= cts
+four-nets: four-source
+	$(call flow_run,four-stage nets,$(FOUR_BUILD)/nets.log,NET_DB=$(FOUR_BUILD)/$(NET_STAGE)/$(FLOW_DESIGN).odb \
+	  $(call layout_recipe,$(FOUR_DIR)/net_lengths.tcl))
+
+# CI: the derivative's flow through placement with its floorplan check and the early sign-off run
+.PHONY: ci-four ci-four-flow
+
+ci-four: ci-four-function ci-four-flow
+
+ci-four-flow: four-place
+	$(four_make) check-floorplan CHECK_NETLIST=$(FOUR_SYNTH)
+	$(SIGNOFF) run $(FOUR_SIGNOFF_CONFIG) -j 4 --early $(FOUR_BUILD)/place/$(FLOW_DESIGN).def --out $(CI_OUT)/four_early
+
+# The frozen start is release 1.4's final layout, rebuilt by make to its signed-off digest.
+.PHONY: signoff-4stage
+
+# Release 3.0 from a clean build: releases 1.1 to 1.4 rebuilt to their digests, the derivative's
+# synthesis, flow, spares and hand-off, the sign-off command, the view reading, the own checks on
+# its layout and the property check. Each runs even when an earlier one fails, and make fails if
+# any did.
+signoff-4stage:
+	$(MAKE) flow-clean
+	rm -rf $(ECO_BUILD) $(SPARE_BUILD) $(REVISION_BUILD) $(FOUR_BUILD)
+	$(MAKE) spare-plan
+	$(MAKE) grade-start
+	$(MAKE) four-layout four-synth four-picture
+	status=0; \
+	$(MAKE) four-handoff || status=1; \
+	$(MAKE) four-signoff-run || status=1; \
+	$(MAKE) four-handoff-read || status=1; \
+	$(MAKE) four-own-checks || status=1; \
+	$(MAKE) proof || status=1; \
+	exit $$status
