@@ -148,6 +148,15 @@ set table_place [expr {[info exists table_place] ? $table_place : "field"}]
 set gap_count [expr {$stage_count - 1}]
 if {$table_place eq "north"} {
   set row_width [expr {$stage_count * $stage_width}]
+  set table_top [sram_top [expr {$core_top - $edge_margin - $table_clearance}]]
+  set field_top [expr {$table_top - $table_height - $north_strip}]
+  set field_bottom [expr {$field_top - 2 * $stage_height - $logic_channel}]
+  # lane tiles of a given area (lane_tile_area) take their width from the south band's height
+  if {[info exists lane_tile_area]} {
+    set south_band [expr {$field_bottom - $soft_halo - $core_bottom}]
+    set lane_tile_width [expr {ceil($lane_tile_area / ($south_band / 4.0) / $site_width) * $site_width}]
+    puts [format "floorplan: lane tiles %.2f x %.2f um" $lane_tile_width [expr {$south_band / 4.0}]]
+  }
   set field_left [expr {$core_left + $lane_tile_width}]
   set room [expr {$core_right - $edge_margin - $field_left}]
 } else {
@@ -167,15 +176,18 @@ if {$spare < 0} {
   set channel [expr {$channel + $spare}]
   set spare 0
 }
+
+# beside a north-band table row, the stage gaps take what the field leaves over
+if {$table_place eq "north" && $spare > 0} {
+  set gap [expr {$gap + $spare / $gap_count}]
+  set spare 0
+}
 if {$channel < 0.8 * $channel_width} {
   error [format "SRAM field does not fit: capture channel %.1f um" $channel]
 }
 puts [format "floorplan: %d noise stages, gaps %.1f um, capture channel %.1f um" $stage_count $gap $channel]
 
 if {$table_place eq "north"} {
-  set table_top [sram_top [expr {$core_top - $edge_margin - $table_clearance}]]
-  set field_top [expr {$table_top - $table_height - $north_strip}]
-  set field_bottom [expr {$field_top - 2 * $stage_height - $logic_channel}]
   puts [format "floorplan: tables %.1f to %.1f um, field %.1f to %.1f um, south band %.1f um" \
     [expr {$table_top - $table_height}] $table_top $field_bottom $field_top [expr {$field_bottom - $soft_halo - $core_bottom}]]
   set channel_left $field_left
@@ -208,8 +220,10 @@ for {set stage [expr {$stage_count - 1}]} {$stage >= 0} {incr stage -1} {
 set register_port_left $channel_right
 if {$table_place eq "north"} {
   set pair_width [expr {2 * ($table_width + $table_gap)}]
+  # the register port stands beside the tables' first ports, at the west end of the row
   if {$table_end eq "east"} {
     set x [expr {$core_right - $edge_margin - $pair_width}]
+    set register_port_left [expr {$x - $register_port_width}]
   } else {
     set x $channel_right
     set register_port_left [expr {$channel_right + $pair_width}]

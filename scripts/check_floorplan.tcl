@@ -317,7 +317,11 @@ for {set index 1} {$index < [llength $planned_order]} {incr index} {
 # With the tables in the north band, the capture channel runs from the lane tiles' east edge to
 # the first stage column, and each table has a gap east of it for its second port.
 if {$table_place eq "north"} {
-  set channel_west [expr {[lindex $core 0] + $lane_tile_width}]
+  set lane_region [$block findRegion lane_tile0]
+  if {$lane_region eq "NULL"} {
+    error "floorplan check: no lane_tile0 region, so the capture channel cannot be found"
+  }
+  set channel_west [microns [[lindex [$lane_region getBoundaries] 0] xMax]]
   set spaces [linsert $spaces 0 [list "capture channel" [list $channel_west $field_bottom \
     [lindex [dict get $column_box [lindex $planned_order 0]] 0] $field_top]]]
   set wrong {}
