@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """usage: check_spares.py DEF [--list TSV] [--used TSV] [--far TSV] [--macro-lef LEF ...] [--cell-lef LEF]
-  [--settings TCL]"""
+  [--settings TCL] [--stage-column N ...]"""
 
 import argparse
 import os
@@ -378,6 +378,26 @@ def overlaps(box, other):
 
 def bounds(boxes):
     return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+
+# The logic channel of a stage's column lies between the top of its lower SRAM and the bottom of its
+# upper one, within both in x. Returns the channel, or None with the reason.
+def stage_channel(layout, cells, stage):
+    found = {}
+    for part in ("u_coefficients", "u_history"):
+        pattern = re.compile(rf"(^|[./])g_stage\[{stage}\][./](.*[./])?{part}[./]u_macro$")
+        boxes = [cell_box(cells, layout.dbu, master, x, y, orient) for name, master, x, y, orient in layout.macros
+                 if pattern.search(plain(name))]
+        if not boxes:
+            return None, f"no SRAM g_stage[{stage}]...{part}.u_macro"
+        if len(boxes) > 1:
+            return None, f"{len(boxes)} SRAMs match g_stage[{stage}]...{part}.u_macro"
+        found[part] = boxes[0]
+    lower, upper = found["u_coefficients"], found["u_history"]
+    channel = (max(lower[0], upper[0]), lower[3], min(lower[2], upper[2]), upper[1])
+    if channel[0] >= channel[2] or channel[1] >= channel[3]:
+        return None, "no channel between its SRAMs"
+    return channel, None
 
 
 class Cluster:
@@ -765,6 +785,23 @@ def run(arguments):
                                               if cluster.region == region):
                 say(f"note  the change leaves no complete cluster in {region}")
 
+    # stage columns
+    for stage in arguments.stage_column:
+        label = f"complete cluster in stage {stage} column"
+        channel, problem = stage_channel(layout, cells, stage)
+        if channel is None:
+            figure(False, label, problem, "at least 1")
+            misses.append(f"stage {stage} column, {problem}")
+            continue
+        held = [cluster for cluster in complete if all(inside(cell["box"], channel) for cell in cluster.cells)]
+        figure(bool(held), label, " ".join(cluster.name for cluster in held) or "none",
+               f"at least 1, x {channel[0] / dbu:.1f} to {channel[2] / dbu:.1f} um, y {channel[1] / dbu:.1f} to"
+               f" {channel[3] / dbu:.1f} um")
+        if not held:
+            misses.append(f"stage {stage} column")
+        elif used is not None and not any(cluster.complete_left for cluster in held):
+            say(f"note  the change leaves no complete cluster in stage {stage} column")
+
     # macro halos
     halo = round(halo_um * dbu)
     near = []
@@ -842,6 +879,12 @@ def run(arguments):
     return 0
 
 
+def stage_number(text):
+    if not text.isdigit():
+        raise argparse.ArgumentTypeError(f"'{text}' is not a stage number")
+    return int(text)
+
+
 def main():
     parser = argparse.ArgumentParser(usage=__doc__.strip().split(": ", 1)[1])
     parser.add_argument("def_path")
@@ -851,7 +894,9 @@ def main():
     parser.add_argument("--macro-lef", action="append", default=[])
     parser.add_argument("--cell-lef")
     parser.add_argument("--settings")
+    parser.add_argument("--stage-column", type=stage_number, action="append", default=[])
     arguments = parser.parse_args()
+    arguments.stage_column = sorted(set(arguments.stage_column))
     try:
         return run(arguments)
     except CheckError as error:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """usage: damage.py DEF remove-cluster|float-input|connect-unlisted [NN] [--output DEF]
+       damage.py DEF move-cluster NN DX DY [--output DEF]
        damage.py DEF connect INSTANCE PIN NET [--output DEF]"""
 
 import argparse
@@ -10,6 +11,7 @@ import sys
 SPARE = re.compile(r"^\s*-\s+spare_c(\d\d)_(\S+)\s+\S+.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 HEADER = re.compile(r"^(\s*)(COMPONENTS|NETS)(\s+)(\d+)(\s*;.*)$", re.S)
 POINT = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+PLACEMENT = re.compile(r"(\+\s*(?:PLACED|FIXED)\s+\(\s*)(-?\d+)(\s+)(-?\d+)")
 
 
 class DamageError(Exception):
@@ -134,6 +136,33 @@ def remove_cluster(path, output, number):
     print(f"damage: spare_c{number} removed from {output}, {components} components and {nets} nets")
 
 
+# every cell of the cluster shifted by DX and DY um, with its nets and orientation kept
+def move_cluster(path, output, number, dx, dy):
+    prefix = f"spare_c{number}_"
+    scale = None
+    for section, line in sections(path):
+        if section is None and line.split()[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            scale = int(line.split()[3])
+            break
+    if scale is None:
+        raise DamageError(f"{path} gives no UNITS DISTANCE MICRONS")
+    cells = [line for section, line in sections(path) if section == "COMPONENTS" and line.lstrip().startswith("- " + prefix)]
+    if not cells:
+        raise DamageError(f"no cluster spare_c{number} in {path}")
+    if not all(PLACEMENT.search(line) for line in cells):
+        raise DamageError(f"a cell of spare_c{number} has no placement on its line in {path}")
+    shift = (round(dx * scale), round(dy * scale))
+
+    def edit(section, lines, head):
+        if section == "COMPONENTS" and lines[0].lstrip().startswith("- " + prefix):
+            return [PLACEMENT.sub(lambda found: f"{found.group(1)}{int(found.group(2)) + shift[0]}{found.group(3)}"
+                                  f"{int(found.group(4)) + shift[1]}", lines[0], count=1)]
+        return lines
+
+    rewrite(path, output, edit)
+    print(f"damage: spare_c{number} moved by {dx:g} {dy:g} um in {output}, {len(cells)} cells")
+
+
 # first tie net of the cluster that holds a spare input, with that input
 def tie_input(path, number):
     prefix = f"spare_c{number}_"
@@ -221,7 +250,7 @@ def logic_net(path):
 def main():
     parser = argparse.ArgumentParser(usage=__doc__.strip().split(": ", 1)[1])
     parser.add_argument("def_path")
-    parser.add_argument("kind", choices=["remove-cluster", "float-input", "connect-unlisted", "connect"])
+    parser.add_argument("kind", choices=["remove-cluster", "move-cluster", "float-input", "connect-unlisted", "connect"])
     parser.add_argument("values", nargs="*")
     parser.add_argument("--output")
     arguments = parser.parse_args()
@@ -231,6 +260,15 @@ def main():
             if len(arguments.values) != 3:
                 raise DamageError("connect takes INSTANCE PIN NET")
             connect(arguments.def_path, output, *arguments.values)
+            return 0
+        if arguments.kind == "move-cluster":
+            if len(arguments.values) != 3 or not re.fullmatch(r"\d\d", arguments.values[0]):
+                raise DamageError("move-cluster takes NN DX DY")
+            try:
+                dx, dy = float(arguments.values[1]), float(arguments.values[2])
+            except ValueError:
+                raise DamageError(f"move-cluster offsets {arguments.values[1]} {arguments.values[2]} are not numbers in um")
+            move_cluster(arguments.def_path, output, arguments.values[0], dx, dy)
             return 0
         if len(arguments.values) > 1:
             raise DamageError(f"{arguments.kind} takes at most a cluster number")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""usage: make_fixture.py DEF MACRO_LEF"""
+"""usage: make_fixture.py DEF MACRO_LEF [--stage-column]"""
 
 import os
 import sys
@@ -23,7 +23,17 @@ REGIONS = [
 ]
 
 # made-up size, so that the fixture needs none of the kit's macro views
-MACRO = ("u_table.u_macro", "sky130_sram_1kbyte_1rw1r_32x256_8", 700000, 280000, 250.0, 250.0)
+MASTER = "sky130_sram_1kbyte_1rw1r_32x256_8"
+MACRO_SIZE = (250.0, 250.0)
+TABLE = [("u_table.u_macro", 700000, 280000)]
+
+# With --stage-column the table gives way to stage 3's column, whose channel (y 270 to 390 um)
+# holds one more cluster. That cluster is not needed for reach, so it can be moved or taken out
+# without failing anything but the stage column. Logic then stands on every second row, which keeps
+# the share within bounds with and without that cluster.
+COLUMN = [("g_stage\\[3\\].u_stage.u_coefficients.u_macro", 700000, 20000),
+          ("g_stage\\[3\\].u_stage.u_history.u_macro", 700000, 390000)]
+COLUMN_CLUSTER = (825.0, 330.0)
 
 # cluster centres in um; spare_c05 keeps to the capture channel's east band
 CLUSTER_CENTRES = [
@@ -100,7 +110,7 @@ def overlaps(box, other):
     return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
 
 
-def build(lef_cells):
+def build(lef_cells, macros, centres, row_step):
     def width(short):
         return lef_cells[PREFIX + short]["width"]
 
@@ -110,7 +120,7 @@ def build(lef_cells):
     taken = []
 
     # spare clusters
-    for number, (cx, cy) in enumerate(CLUSTER_CENTRES):
+    for number, (cx, cy) in enumerate(centres):
         prefix = f"spare_c{number:02d}_"
         block_width = max(sum(width("conb_1" if short == "tie" else short) for short in row) for row in CLUSTER_ROWS)
         x0 = CORE[0] + round((cx * 1000 - block_width / 2 - CORE[0]) / SITE_WIDTH) * SITE_WIDTH
@@ -142,15 +152,15 @@ def build(lef_cells):
 
     # logic on a grid, where a cluster is near
     halo = 12000
-    keep_out = (MACRO[2] - halo, MACRO[3] - halo, MACRO[2] + round(MACRO[4] * 1000) + halo,
-                MACRO[3] + round(MACRO[5] * 1000) + halo)
+    keep_out = [(x - halo, y - halo, x + round(MACRO_SIZE[0] * 1000) + halo, y + round(MACRO_SIZE[1] * 1000) + halo)
+                for name, x, y in macros]
     places = []
-    for row in range(1, ROWS - 1, 3):
+    for row in range(1, ROWS - 1, row_step):
         y = CORE[1] + row * ROW_HEIGHT
         for site in range(4, SITES - 30, 27):
             x = CORE[0] + site * SITE_WIDTH
             box = (x, y, x + 12 * SITE_WIDTH, y + ROW_HEIGHT)
-            if overlaps(box, keep_out) or any(overlaps(box, other) for other in taken):
+            if any(overlaps(box, other) for other in keep_out + taken):
                 continue
             reach = min(abs(x / 1000 - cx) + abs(y / 1000 - cy) for cx, cy in CLUSTER_CENTRES)
             if reach <= LOGIC_REACH_UM:
@@ -180,13 +190,13 @@ def build(lef_cells):
     nets.append(("core_clk", [("PIN", "core_clk"), ("clkbuf_0_core_clk", "A")]))
     nets.append(("clknet_0_core_clk", [("clkbuf_0_core_clk", "X"), ("clkbuf_2_0__f_core_clk", "A"), ("clkload0", "A")]))
     nets.append(("clknet_2_0__leaf_core_clk", clock))
-    nets.append(("table_dout0", [(MACRO[0], "dout0[0]"), (logic[0][0], "B")]))
+    nets.append(("table_dout0", [(macros[0][0], "dout0[0]"), (logic[0][0], "B")]))
     nets.append(("tie_mode", [("_09001_", "LO"), (logic[1][0], "B")]))
 
     return components, nets, groups
 
 
-def write_def(path, components, nets, groups):
+def write_def(path, macros, components, nets, groups):
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN iqi ;", "UNITS DISTANCE MICRONS 1000 ;",
              f"DIEAREA ( 0 0 ) ( {DIE[0]} {DIE[1]} ) ;"]
     for row in range(ROWS):
@@ -204,8 +214,7 @@ def write_def(path, components, nets, groups):
         y = CORE[1] + row * ROW_HEIGHT
         extra.append((f"TAP_{row}", "tapvpwrvgnd_1", CORE[0], y, "PLACED"))
         extra.append((f"FILLER_{row}_1", "fill_8" if row % 2 else "decap_4", CORE[0] + (SITES - 8) * SITE_WIDTH, y, "PLACED"))
-    macro = [(MACRO[0], MACRO[1], MACRO[2], MACRO[3], "FIXED")]
-    everything = macro + components + extra
+    everything = [(name, MASTER, x, y, "FIXED") for name, x, y in macros] + components + extra
     lines.append(f"COMPONENTS {len(everything)} ;")
     for name, master, x, y, state in everything:
         full = master if master.startswith("sky130_sram") else PREFIX + master
@@ -257,34 +266,36 @@ def write_def(path, components, nets, groups):
 
 
 def write_macro_lef(path):
-    name, master, _, _, width, height = MACRO
     with open(path, "w") as target:
         target.write(f"""VERSION 5.7 ;
 BUSBITCHARS "[]" ;
-MACRO {master}
+MACRO {MASTER}
   CLASS BLOCK ;
   ORIGIN 0 0 ;
-  SIZE {width} BY {height} ;
+  SIZE {MACRO_SIZE[0]} BY {MACRO_SIZE[1]} ;
   PIN dout0[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
   END dout0[0]
-END {master}
+END {MASTER}
 END LIBRARY
 """)
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4) or sys.argv[3:] not in ([], ["--stage-column"]):
         print(__doc__.strip(), file=sys.stderr)
         return 2
+    column = len(sys.argv) == 4
+    macros = COLUMN if column else TABLE
+    centres = CLUSTER_CENTRES + [COLUMN_CLUSTER] if column else CLUSTER_CENTRES
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     lef_cells = read_lef(os.path.join(flow_home, "platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"))
-    components, nets, groups = build(lef_cells)
-    write_def(sys.argv[1], components, nets, groups)
+    components, nets, groups = build(lef_cells, macros, centres, 2 if column else 3)
+    write_def(sys.argv[1], macros, components, nets, groups)
     write_macro_lef(sys.argv[2])
     logic = sum(1 for component in components if component[0].startswith("_") and component[1] != "conb_1")
-    print(f"fixture: {sys.argv[1]}, {len(CLUSTER_CENTRES)} clusters, {logic} logic cells")
+    print(f"fixture: {sys.argv[1]}, {len(centres)} clusters, {logic} logic cells")
     return 0
 
 

@@ -55,6 +55,15 @@ head -n 4000 "$folder/good.def" > "$folder/truncated.def"
 case_run truncated "$folder/truncated.def" 'fail \(COMPONENTS: the file ends inside the section'
 case_run no_cell_lef "$folder/good.def" 'fail \(no LEF at ' --cell-lef "$folder/missing.lef"
 
+# stage 3's column: its cluster in the channel, moved west out of the column, and a layout without the column
+python3 $here/make_fixture.py "$folder/column.def" "$folder/macro.lef" --stage-column ||
+  { echo "spare cases: no column fixture"; exit 1; }
+case_run column "$folder/column.def" pass --stage-column 3
+cp "$folder/column.def" "$folder/column_moved.def"
+python3 $here/damage.py "$folder/column_moved.def" move-cluster 07 -175 0 || failures=$((failures + 1))
+case_run column_moved "$folder/column_moved.def" 'fail \(stage 3 column\)$' --stage-column 3
+case_run column_missing "$folder/good.def" 'fail \(stage 3 column, no SRAM g_stage\[3\]' --stage-column 3
+
 # used spares: S and A1 of c02's mux on two logic nets, X on a new net that takes over one load
 used_list() {
   printf '# spare pins that the change connects\ninstance\tcell\tcluster\tpin\tnet\n'
