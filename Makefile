@@ -25,6 +25,7 @@ help:
 	@echo "make place      synthesis, floorplan and placement"
 	@echo "make final      through routing to GDS"
 	@echo "make signoff    release 1.4: releases 1.1 to 1.3 from a clean build, the metal-only ID revision, the sign-off command and own checks"
+	@echo "make signoff-4stage   release 3.0, the four-stage derivative: release 1.4 rebuilt, the derivative's flow, hand-off, sign-off command and own checks"
 	@echo "make signoff-92m   release 2.0, the 92.16 MHz grade: release 1.4 rebuilt, the grade's flow, hand-off, sign-off command and own checks"
 	@echo "make signoff-release-1.3   release 1.3, on its own sign-off configuration"
 	@echo "make signoff-release-1.2   release 1.2, on its own sign-off configuration"
@@ -33,10 +34,11 @@ help:
 
 test: ci
 
-# the function checks of releases 1.1, 1.2, 1.4 and the 92.16 MHz grade, the property check, the spare,
-# mask, pin table and abstract cases and the layout runs of release 1.1 and the grade side by side
+# the function checks of releases 1.1, 1.2, 1.4, the 92.16 MHz grade and the four-stage derivative, the
+# property check, the spare, mask, pin table and abstract cases and the layout runs of release 1.1, the
+# grade and the derivative side by side
 ci:
-	$(MAKE) -j4 ci-function ci-eco ci-revision ci-flow ci-grade
+	$(MAKE) -j4 ci-function ci-eco ci-revision ci-flow ci-grade ci-four
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function

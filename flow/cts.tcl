@@ -139,6 +139,51 @@ foreach iterm $test_inputs {
     [$mux getName] [$net getName] $arrival $distance $target]
 }
 
+# Clock buffers join no fence, so they are legalized outside it, up to the fence's width away
+# from their registers. Where a part sets fence_clock_buffers, a buffer whose loads all lie in
+# one fence joins it, leaves first and then the levels above them, and moves to the centre of its
+# loads before legalizing.
+if {[info exists fence_clock_buffers] && $fence_clock_buffers} {
+  set joined {}
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![regexp {^(clkbuf_|clkload)} [$inst getName]]} continue
+      set groups {}
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend groups [[$load getInst] getGroup]
+          }
+        }
+      }
+      set groups [lsort -unique $groups]
+      if {[llength $groups] == 1 && $groups ne "NULL"} {
+        $groups addInst $inst
+        lappend joined $inst
+        set grown 1
+      }
+    }
+  }
+  foreach inst $joined {
+    set points {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend points [centre [$load getInst]]
+        }
+      }
+    }
+    set x [expr {([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]]) / [llength $points]}]
+    set y [expr {([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]]) / [llength $points]}]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  }
+  puts "cts: [llength $joined] clock buffers joined the fences of their loads and moved to their centres"
+}
+
 # port budgets follow the tree, so the constraints are read again once it stands
 set ::clock_tree_built 1
 read_constraints

@@ -53,7 +53,7 @@ ci-four-function: four-source
 # Spares by release 1.3's method on the derivative's final layout, with one cluster more in the
 # logic channel of stage 3's column.
 FOUR_SPARES = $(FOUR_BUILD)/spares
-FOUR_LAYOUT = $(FOUR_SPARES)/final
+FOUR_SPARE_LAYOUT = $(FOUR_SPARES)/final
 FOUR_PLAN = $(FOUR_SPARES)/plan/spares.tsv
 FOUR_KIT_FILES = $(patsubst $(KIT)/%,$(FOUR_SPARES)/kit/%,$(KIT_FILES))
 FOUR_FINAL = $(FOUR_BUILD)/final
@@ -77,38 +77,65 @@ $(FOUR_KIT_FILES) &: flow/kit.tcl flow/settings.tcl
 	@mkdir -p $(FOUR_SPARES)/kit
 	$(call flow_run,four-stage kit,$(FOUR_SPARES)/kit/kit.log,BUILD_DIR=$(FOUR_SPARES) tclsh flow/kit.tcl)
 
-$(FOUR_LAYOUT)/inputs.sha256: $(FOUR_PLAN) $(FOUR_KIT_FILES) flow-inputs
+$(FOUR_SPARE_LAYOUT)/inputs.sha256: $(FOUR_PLAN) $(FOUR_KIT_FILES) flow-inputs
 	$(call flow_inputs,$(FOUR_FINAL)/$(FLOW_DESIGN).odb $(FOUR_PLAN) $(FOUR_KIT_FILES) constraints/iqi_func.sdc \
 	  constraints/iqi_shift.sdc flow/settings.tcl $(FOUR_SETTINGS) flow/timing.tcl flow/parasitics.tcl flow/extract.tcl \
 	  $(SPARE_DIR)/layout.tcl,$(call layout_recipe,$(SPARE_DIR)/layout.tcl),$(layout_extract_version))
 
-$(FOUR_LAYOUT)/$(FLOW_DESIGN).odb $(FOUR_LAYOUT)/$(FLOW_DESIGN).def $(FOUR_LAYOUT)/$(FLOW_DESIGN).v $(FOUR_LAYOUT)/$(FLOW_DESIGN).lef &: $(FOUR_LAYOUT)/inputs.sha256
-	$(call flow_run,four-stage spare layout,$(FOUR_LAYOUT)/layout.log,$(four_environment) \
+$(FOUR_SPARE_LAYOUT)/$(FLOW_DESIGN).odb $(FOUR_SPARE_LAYOUT)/$(FLOW_DESIGN).def $(FOUR_SPARE_LAYOUT)/$(FLOW_DESIGN).v $(FOUR_SPARE_LAYOUT)/$(FLOW_DESIGN).lef &: $(FOUR_SPARE_LAYOUT)/inputs.sha256
+	$(call flow_run,four-stage spare layout,$(FOUR_SPARE_LAYOUT)/layout.log,$(four_environment) \
 	  SPARE_START_DB=$(FOUR_FINAL)/$(FLOW_DESIGN).odb SPARE_PLAN=$(FOUR_PLAN) $(call layout_recipe,$(SPARE_DIR)/layout.tcl))
 
+# Macro input pins that OpenROAD's antenna check names get a buffer beside them, and the check
+# is run again on the result, which must name none.
+FOUR_ANTENNA = $(FOUR_BUILD)/antenna
+FOUR_LAYOUT = $(FOUR_ANTENNA)/final
+FOUR_ANTENNA_KIT_FILES = $(patsubst $(KIT)/%,$(FOUR_ANTENNA)/kit/%,$(KIT_FILES))
+four_antenna_pins = BUILD_DIR=$(FOUR_ANTENNA) FLOW_SETTINGS=$(FOUR_SETTINGS) ANTENNA_DEF=$(1) ANTENNA_REPORT=$(2).rpt \
+  ANTENNA_PINS=$(2).tsv $(call check_recipe,flow/antenna_pins.tcl)
+
+$(FOUR_ANTENNA_KIT_FILES) &: flow/kit.tcl flow/settings.tcl
+	@mkdir -p $(FOUR_ANTENNA)/kit
+	$(call flow_run,four-stage antenna kit,$(FOUR_ANTENNA)/kit/kit.log,BUILD_DIR=$(FOUR_ANTENNA) tclsh flow/kit.tcl)
+
+$(FOUR_ANTENNA)/inputs.sha256: $(FOUR_SPARE_LAYOUT)/$(FLOW_DESIGN).def $(FOUR_ANTENNA_KIT_FILES) flow-inputs
+	$(call flow_inputs,$(FOUR_SPARE_LAYOUT)/$(FLOW_DESIGN).odb $(FOUR_SPARE_LAYOUT)/$(FLOW_DESIGN).def $(FOUR_ANTENNA_KIT_FILES) \
+	  constraints/iqi_func.sdc constraints/iqi_shift.sdc flow/settings.tcl $(FOUR_SETTINGS) flow/timing.tcl flow/antenna_pins.tcl \
+	  flow/antenna_eco.tcl,$(call layout_recipe,flow/antenna_eco.tcl) $(call check_recipe,flow/antenna_pins.tcl),$(layout_version))
+
+$(FOUR_ANTENNA)/pins.tsv: $(FOUR_ANTENNA)/inputs.sha256
+	$(call flow_run,four-stage antenna pins,$(FOUR_ANTENNA)/pins.log,$(call four_antenna_pins,$(FOUR_SPARE_LAYOUT)/$(FLOW_DESIGN).def,$(FOUR_ANTENNA)/pins))
+
+$(FOUR_LAYOUT)/$(FLOW_DESIGN).odb $(FOUR_LAYOUT)/$(FLOW_DESIGN).def $(FOUR_LAYOUT)/$(FLOW_DESIGN).v $(FOUR_LAYOUT)/$(FLOW_DESIGN).lef &: $(FOUR_ANTENNA)/pins.tsv
+	$(call flow_run,four-stage antenna eco,$(FOUR_ANTENNA)/eco.log,$(four_environment) BUILD_DIR=$(FOUR_ANTENNA) \
+	  ANTENNA_START_DB=$(FOUR_SPARE_LAYOUT)/$(FLOW_DESIGN).odb ANTENNA_PINS=$(FOUR_ANTENNA)/pins.tsv $(call layout_recipe,flow/antenna_eco.tcl))
+	$(call flow_run,four-stage antenna check,$(FOUR_ANTENNA)/after.log,$(call four_antenna_pins,$(FOUR_LAYOUT)/$(FLOW_DESIGN).def,$(FOUR_ANTENNA)/after))
+	@if [ -s $(FOUR_ANTENNA)/after.tsv ]; then echo "four-stage antenna check: pins still named, see $(FOUR_ANTENNA)/after.tsv"; \
+	  rm -f $(FOUR_LAYOUT)/$(FLOW_DESIGN).def; exit 1; fi
+
 $(FOUR_LAYOUT)/gds.sha256: $(FOUR_LAYOUT)/$(FLOW_DESIGN).def flow-inputs
-	$(call flow_inputs,$(FOUR_LAYOUT)/$(FLOW_DESIGN).def $(FOUR_KIT_FILES) flow/settings.tcl flow/gds.py,$(call gds_recipe,flow/gds.py),$(gds_version))
+	$(call flow_inputs,$(FOUR_LAYOUT)/$(FLOW_DESIGN).def $(FOUR_ANTENNA_KIT_FILES) flow/settings.tcl flow/gds.py,$(call gds_recipe,flow/gds.py),$(gds_version))
 
 $(FOUR_LAYOUT)/$(FLOW_DESIGN).gds: $(FOUR_LAYOUT)/gds.sha256
-	$(call flow_run,four-stage gds,$(FOUR_LAYOUT)/gds.log,BUILD_DIR=$(FOUR_SPARES) $(call gds_recipe,flow/gds.py))
+	$(call flow_run,four-stage gds,$(FOUR_LAYOUT)/gds.log,BUILD_DIR=$(FOUR_ANTENNA) $(call gds_recipe,flow/gds.py))
 
 four-layout: $(FOUR_LAYOUT)/$(FLOW_DESIGN).gds
 
 # later steps reuse the flow's rules on the spares' folder, with its final files given as made
 FOUR_MADE = $(foreach type,odb def v lef gds,-o $(FOUR_LAYOUT)/$(FLOW_DESIGN).$(type))
-four_layout_make = $(MAKE) FLOW_BUILD=$(FOUR_SPARES) DESIGN_JSON=$(FOUR_DESIGN_JSON) FLOW_SETTINGS=$(FOUR_SETTINGS) \
+four_layout_make = $(MAKE) FLOW_BUILD=$(FOUR_ANTENNA) DESIGN_JSON=$(FOUR_DESIGN_JSON) FLOW_SETTINGS=$(FOUR_SETTINGS) \
   HANDOFF_SDC_RESOLVED=1 $(FOUR_MADE)
 FOUR_SYNTH = $(FOUR_BUILD)/synth/$(FLOW_DESIGN).v
 FOUR_CHECKS = CHECK_DB=$(FOUR_LAYOUT)/$(FLOW_DESIGN).odb CHECK_DEF=$(FOUR_LAYOUT)/$(FLOW_DESIGN).def \
   CHECK_SPEF=build/signoff/$(FOUR_SIGNOFF_NAME)/parasitics/CORNER.spef RESET_X_NETLIST=$(FOUR_LAYOUT)/$(FLOW_DESIGN).v \
   CHECK_NETLIST=$(FOUR_SYNTH) GRAY_LIMITS=signoff/iqi_4stage.limits.toml \
-  SPARE_LIST=$(FOUR_SPARES)/handoff/$(FLOW_DESIGN)_spares.tsv SPARE_CHECK_OPTIONS='$(FOUR_SPARE_OPTIONS)'
+  SPARE_LIST=$(FOUR_ANTENNA)/handoff/$(FLOW_DESIGN)_spares.tsv SPARE_CHECK_OPTIONS='$(FOUR_SPARE_OPTIONS)'
 
 .PHONY: four-check four-handoff four-handoff-read four-own-checks four-signoff-run four-picture four-nets
 
 # the spare list goes into the hand-off beside the views
 four-check: four-layout
-	$(four_layout_make) check-spares CHECK_DEF=$(FOUR_LAYOUT)/$(FLOW_DESIGN).def SPARE_LIST=$(FOUR_SPARES)/handoff/$(FLOW_DESIGN)_spares.tsv \
+	$(four_layout_make) check-spares CHECK_DEF=$(FOUR_LAYOUT)/$(FLOW_DESIGN).def SPARE_LIST=$(FOUR_ANTENNA)/handoff/$(FLOW_DESIGN)_spares.tsv \
 	  SPARE_CHECK_OPTIONS='$(FOUR_SPARE_OPTIONS)'
 
 four-handoff: four-check
@@ -125,7 +152,7 @@ four-signoff-run: four-layout four-synth
 	$(SIGNOFF) run $(FOUR_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
 four-picture: four-layout
-	$(call flow_run,four-stage picture,$(FOUR_BUILD)/picture.log,BUILD_DIR=$(FOUR_SPARES) PICTURE_DEF=$(FOUR_LAYOUT)/$(FLOW_DESIGN).def \
+	$(call flow_run,four-stage picture,$(FOUR_BUILD)/picture.log,BUILD_DIR=$(FOUR_ANTENNA) PICTURE_DEF=$(FOUR_LAYOUT)/$(FLOW_DESIGN).def \
 	  PICTURE_PNG=$(FOUR_BUILD)/layout.png $(call picture_recipe,flow/picture.tcl))
 
 # the floorplan trials' longest nets (NET_STAGE names the stage's folder)

@@ -11,3 +11,22 @@ set table_clearance 20.0
 set table_gap 60.0
 set north_strip 250.0
 set lane_tile_area 44483
+
+# clock trees
+# The lane tiles are 359 um wide, against 250 um in release 1.4. Legalizing pushed the lane trees'
+# leaf buffers out of their fences to the tiles' east edges, up to 250 um from their registers,
+# and 146 lane 0 clock pins read up to 0.28 ns of slew at the slow corner (0.17 ns at the typical
+# one, against 0.15 ns there).
+set fence_clock_buffers 1
+
+# eco
+# With the leaves in their fences, three clock pins of stage 2 and the noise source still read
+# 0.24 to 0.25 ns of slew at the slow corner, about 0.15 ns at the typical one. As in release 2.0,
+# a clock driver whose pin reads over 0.22 ns at the slow corner takes the next size.
+set eco_clock_pin_slew 0.22
+
+# antennas
+# OpenROAD's antenna check counts only the met4 above an SRAM's met4 input pin, and read a 19 um
+# stub there at twice the side-area limit, where the layout tool counts the whole net. Each pin
+# it names gets a buffer beside it after the spares are in (flow/antenna_eco.tcl).
+set antenna_buffer sky130_fd_sc_hd__buf_2

@@ -4,8 +4,8 @@ name = "iqi-4stage"
 
 [files]
 synth = "build/four_stage/synth/iqi.v"
-def = "build/four_stage/spares/final/iqi.def"
-gds = "build/four_stage/spares/final/iqi.gds"
+def = "build/four_stage/antenna/final/iqi.def"
+gds = "build/four_stage/antenna/final/iqi.gds"
 
 [frozen]
 start = "build/eco/id_revision/final/iqi.def"
@@ -97,21 +97,21 @@ says = "DONE (FAIL"
 
 [[fault]]
 name = "spare_cluster_removed"
-build = "python3 tests/cases/spares/damage.py build/four_stage/spares/final/iqi.def remove-cluster"
-command = "make check-spares FLOW_BUILD=build/four_stage/spares CHECK_DEF=build/four_stage/spares/final/iqi.def"
-needs = ["build/four_stage/spares/final/iqi.def"]
+build = "python3 tests/cases/spares/damage.py build/four_stage/antenna/final/iqi.def remove-cluster"
+command = "make check-spares FLOW_BUILD=build/four_stage/antenna CHECK_DEF=build/four_stage/antenna/final/iqi.def SPARE_CHECK_OPTIONS='--stage-column 3'"
+needs = ["build/four_stage/antenna/final/iqi.def"]
 says = "spares: fail"
 
 [[fault]]
 name = "spare_input_floating"
-build = "python3 tests/cases/spares/damage.py build/four_stage/spares/final/iqi.def float-input"
-command = "make check-spares FLOW_BUILD=build/four_stage/spares CHECK_DEF=build/four_stage/spares/final/iqi.def"
-needs = ["build/four_stage/spares/final/iqi.def"]
+build = "python3 tests/cases/spares/damage.py build/four_stage/antenna/final/iqi.def float-input"
+command = "make check-spares FLOW_BUILD=build/four_stage/antenna CHECK_DEF=build/four_stage/antenna/final/iqi.def SPARE_CHECK_OPTIONS='--stage-column 3'"
+needs = ["build/four_stage/antenna/final/iqi.def"]
 says = "spares: fail"
 
 [[fault]]
 name = "spare_connected_unlisted"
-build = "python3 tests/cases/spares/damage.py build/four_stage/spares/final/iqi.def connect-unlisted"
-command = "make check-spares FLOW_BUILD=build/four_stage/spares CHECK_DEF=build/four_stage/spares/final/iqi.def"
-needs = ["build/four_stage/spares/final/iqi.def"]
+build = "python3 tests/cases/spares/damage.py build/four_stage/antenna/final/iqi.def connect-unlisted"
+command = "make check-spares FLOW_BUILD=build/four_stage/antenna CHECK_DEF=build/four_stage/antenna/final/iqi.def SPARE_CHECK_OPTIONS='--stage-column 3'"
+needs = ["build/four_stage/antenna/final/iqi.def"]
 says = "spares: fail"
