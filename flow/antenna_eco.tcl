@@ -62,8 +62,19 @@ foreach entry $entries {
   set name antenna_buffer_[llength $added]
   insert_buffer -buffer_cell $antenna_buffer -load_pins [get_pins [$inst getName]/$pin_name] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
-  lappend added [$block findInst $name]
-  puts "antenna eco: $name ahead of $inst_name/$pin_name, $side side"
+
+  # the buffer's name gets a number appended, so it is found as the pin's new driver
+  set buffer NULL
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set buffer [$other getInst]
+    }
+  }
+  if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $antenna_buffer} {
+    error "antenna eco: no buffer ahead of $inst_name/$pin_name"
+  }
+  lappend added $buffer
+  puts "antenna eco: [$buffer getName] ahead of $inst_name/$pin_name, $side side"
 }
 
 # legalization with every other cell locked
