@@ -9,7 +9,7 @@ FOUR_SETTINGS := $(FOUR_DIR)/settings.tcl
 FOUR_SIGNOFF_CONFIG := signoff/iqi_4stage.toml
 FOUR_SIGNOFF_NAME := iqi-4stage
 
-.PHONY: four-source four-synth four-floorplan four-place four-route four-final
+.PHONY: four-source four-synth four-floorplan four-place four-cts four-route four-final
 
 four-source: $(FOUR_DESIGN_JSON)
 
@@ -190,3 +190,6 @@ signoff-4stage:
 	$(MAKE) four-own-checks || status=1; \
 	$(MAKE) proof || status=1; \
 	exit $$status
+
+four-cts: four-source
+	$(four_make) cts

@@ -19,6 +19,14 @@ set lane_tile_area 44483
 # one, against 0.15 ns there).
 set fence_clock_buffers 1
 
+# The first derivative tree had 3.540 ns of insertion at the slow corner with OCV against 3.5 ns,
+# and 0.587 ns of skew. Its latest branch ran through ten levels, one of them an inv_2 at a fanout
+# of one (0.26 ns) and others small buffers on long nets. Without the weakest buffers and
+# inverters the tree step gave 2.47 to 2.59 ns, against 3.00 to 3.10 ns (trial D8), and a slew
+# aim of 0.20 ns gave 2.76 to 2.96 ns (trial D9).
+set clock_dont_use {sky130_fd_sc_hd__clkinvlp_* sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__buf_1
+  sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkinv_1}
+
 # eco
 # With the leaves in their fences, three clock pins of stage 2 and the noise source still read
 # 0.24 to 0.25 ns of slew at the slow corner, about 0.15 ns at the typical one. As in release 2.0,
