@@ -27,6 +27,14 @@ set fence_clock_buffers 1
 set clock_dont_use {sky130_fd_sc_hd__clkinvlp_* sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__buf_1
   sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkinv_1}
 
+# That tree had 3.153 ns of insertion and 0.793 ns of skew on the routed layout: a buf_4 on a long
+# level-5 net (0.14 pF) put 0.60 ns of slew on two branches of stage 3, which came 0.6 ns after
+# the earliest registers. With buffers and inverters of size 8 and up only (trial D10) the tree
+# gave 3.368 ns and 0.587 ns against 3.5 and 0.6 ns; a skew bound of 0.2 ns (trial D11) took the
+# tree step to 3.51 to 3.64 ns and was stopped.
+lappend clock_dont_use sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_6 \
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkinv_2
+
 # eco
 # With the leaves in their fences, three clock pins of stage 2 and the noise source still read
 # 0.24 to 0.25 ns of slew at the slow corner, about 0.15 ns at the typical one. As in release 2.0,
