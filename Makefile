@@ -144,5 +144,5 @@ clean:
 
 # the README's picture, a smaller copy of the release 2.0 layout
 .PHONY: layout-picture
-layout-picture: grade-picture
-	convert $(GRADE_BUILD)/layout.png -resize 800x doc/layout.png
+layout-picture: four-picture
+	convert $(FOUR_BUILD)/layout.png -resize 800x doc/layout.png
