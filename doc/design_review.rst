@@ -350,3 +350,103 @@ The work order for the 92.16 MHz grade (release 2.0) and its limits were reviewe
      - None: the grade is judged by release 1.4's bench, which is locked, so no test was added. A test that reads each lane's LOST bit at a restart would catch it.
      - Sign-off ``mutants`` (control mutants 85%, at least 70%).
      - open, listed
+
+Derivative review
+-----------------
+
+The work order for the four-stage derivative (release 3.0) and its limits were reviewed before the derivative's first layout run. The findings DV1 to DV5 held for the plan as first written, and their fixes are in the work order as carried out and in the specification (section Four-stage derivative). DF1 to DF9 are faults and weaknesses found while building the derivative. Runs are those of runs/runs.rst and the record runs/19_release_3_0_derivative.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DV1
+     - Release 2.0's final DEF had no digest that make checks. ``make signoff-92m`` checked only release 1.4's start, ``frozen`` keeps pins and outline and ``record`` allows 2%, while the floorplan, pin and tree scripts that the derivative generalises are release 2.0's own, so its layout could move while its sign-off still passed.
+     - serious
+     - Release 2.0 was rebuilt at the head before the first flow change (0500e63), its DEF equalled run 42's, and its digest ``192634299d6c...`` is committed in ``grade_92m/final.sha256`` and checked by ``make signoff-92m`` (``grade-digest``).
+     - ``make signoff-92m`` at the head after the last flow change, with the digest check.
+     - passes: release 2.0 rebuilt to the digest at 0500e63 and fefcdb8, and ``make signoff-92m`` at 7c35961 (run 46) with the digest check; the later commits do not touch what release 2.0 reads
+   * - DV2
+     - The bench's workload loaded coefficients and wrote stage registers for stages 0 to 2 only, so at four stages stage 3 filtered unloaded SRAM words into the phase and the bench's own "stage 3 gave no output" check failed, and the register test listed stage 3's windows as unused. The workload is also the power run and the throughput figure.
+     - serious
+     - The derivative's bench patch (``four_stage/tb.patch``) sets the stage count, gives stage 3 a coefficient load (cutoff 0.05, gain 0.9) and a stage-register write (``0x02``), and moves the unused addresses off stage 3's windows. Each forced line is named in ``four_stage/README.rst``. A listed bench miss would leave the sign-off open.
+     - Sign-off ``bench``, ``power`` and ``goals`` of iqi-4stage.
+     - passes: sign-off ``bench`` (18 of 18), ``power`` and ``goals`` in runs 45, 48 and 49; the function run at four stages matched release 1.4 in coverage and mutants
+   * - DV3
+     - The plan's second floorplan candidate, a column of rotated tables at the west of the field, cannot be placed: two rotated tables are 1,366 um tall against a field about 915 um tall.
+     - serious
+     - The second candidate is the same field with the tables at the other end (west) of the north band. Both candidates' width and height were worked out before their trials.
+     - The floorplan trials D1 and D2 with their placed and global-route figures.
+     - passes: D2 placed +0.23 ns with 803 global-route edges at capacity and 1,616 um stage-to-stage nets, against D1's 229 edges and 1,029 um, so D1's arrangement was kept
+   * - DV4
+     - The locked ``cells`` of 77,000 is read by the sign-off command as the planned size, with the synthesized logic cells allowed 1.5 times it, so it bounds only a runaway netlist, and the plan's 38,500 was the original estimate, not the corrected planned size.
+     - moderate
+     - The limit stays, and the specification says what it does. The first placed count of the committed floorplan, 43,803, was compared with about 43,000, and the planned size was corrected to 43,800.
+     - The size record in runs/19 and the specification's size section.
+     - stated: 1.9% over, corrected
+   * - DV5
+     - With the tables in the north band the south band falls to about 500 um while it holds most of the logic and the lane tiles, and the pin script put ``core_clk`` under the first stage gap, which at four stages lies far west.
+     - serious
+     - Band heights come from the macro heights and access strips in the floorplan script. The lane tiles keep release 1.4's area (358.8 x 124.0 um). The pin script and the floorplan check find the gap between stages 2 and 1 by stage number.
+     - The floorplan trials' overflow and placed slack, the floorplan check, and the clock-tree check's insertion and skew at ss.
+     - passes: the floorplan check (lane tiles 358.8 x 124.0 um, ``core_clk`` at x 1,586.3 um under the gap between stages 2 and 1), no trial overflowed at the lane tiles, and the clock-tree check gives 3.371 ns and 0.587 ns (run 48's parasitics) 
+   * - DF1
+     - In trial D1 the worst placed path ran from ``core_rst_n``, under the gap between stages 2 and 1, to the register port beside the capture channel (6.5 ns bound), at -1.29 ns, and at -0.74 ns with wider gaps (D3), beyond the work order's -0.65 ns.
+     - moderate
+     - The register port stands west of the tables, about 350 um nearer to the reset pin.
+     - Trial D4: placed slack +0.67 ns.
+     - mended
+   * - DF2
+     - Trial D1's global routing was full (229 edges at capacity) in the gaps between stage columns at the upper row's bottom edge, where the stage logic of the logic channel reaches the north band. Its ECO stage left 13 slew violations on repair buffers routed round that congestion.
+     - moderate
+     - The stage gaps take the width that the field leaves over, 70.6 um.
+     - Trials D3 and D4: 11 and 8 edges at capacity, no slew violation left by the ECO stage.
+     - mended
+   * - DF3
+     - The lane tiles are 359 um wide. Clock buffers join no fence, so legalizing put the lane trees' leaves at the tiles' east edges, and a partial sign-off run on D5 read 148 clock pins over the 150 ps slew limit at the typical corner (up to 171.8 ps).
+     - serious
+     - ``fence_clock_buffers``: a clock buffer whose loads all lie in one fence joins it and moves to their centre before legalizing (``flow/cts.tcl``). Joining alone (D6) left the leaves at the fence's edge; with the move (D7) no lane clock pin reads over 0.22 ns at the slow corner.
+     - Sign-off ``clocks`` of iqi-4stage.
+     - mended: no lane clock pin over 0.22 ns at ss, sign-off ``clocks`` passes with 128.7 ps at most at tt (run 48)
+   * - DF4
+     - OpenROAD's antenna check, which sign-off runs, counts only the met4 above an SRAM's met4 input pin, while the layout tool's check counts the whole net. On D5 a 19 um met4 stub on stage 0's history ``addr1[4]`` read a side-area ratio of 520.5 against 400 at sign-off and passed the flow.
+     - serious
+     - An antenna step after the spares runs OpenROAD's check, buffers each SRAM pin that it names and runs the check again, which must name none.
+     - The step on D5's final layout (run A1), and sign-off ``antenna`` of iqi-4stage.
+     - passes: sign-off ``antenna`` on runs 45 and 48 and the step's check after it; on D5's layout the step cured the pin (run A1)
+   * - DF5
+     - Without places under routed met1 the spare planner left 917 logic cells in stage 2's logic channel beyond 200 um of any cluster on a trial layout.
+     - moderate
+     - A last pass of the planner may place a cluster under routed met1, only where logic is still out of reach. On the released layout that is cluster c61, 14 cells under the met1 of 27 nets.
+     - The spare check on the derivative's layout; ``make spare-cases``.
+     - passes: 806 spares in 62 clusters (2.03%), every logic cell within 199.9 um, clusters c05 and c20 in stage 3's column (run 49); what routing c61 under met1 cost was not measured apart
+   * - DF6
+     - The bench's noise-spectrum run checks for nulls at the rates of stages 1 and 2 only (bins 12 and 6); stage 3's rate is not checked for a null, since the patch changes only what four stages force.
+     - minor
+     - None: the bench is locked. A check at stage 3's bin would be stronger.
+     - Sign-off ``mutants``: the five mutants drawn in stage 3 were caught.
+     - open, listed
+   * - DF7
+     - Two make runs of the derivative and its floorplan trial, started together in one checkout with separate build folders, raced on release 1.4's shared source digest (``source.sha256.new``) and one stopped.
+     - minor
+     - None to the design. Trial runs after that were started one after the other.
+     - The rerun of D1.
+     - stated
+   * - DF9
+     - The first derivative layout to pass the sign-off command (run 45) failed the project's clock-tree check: ``core_clk`` had 3.540 ns of insertion at ss_100C_1v60 with OCV against 3.5 ns, and 0.587 ns of skew against 0.6 ns. The latest branch ran through ten levels, among them an ``inv_2`` at a fanout of one and small buffers on long nets.
+     - serious
+     - The tree step may not use the weakest buffers and inverters (``clock_dont_use`` in the derivative's settings). A 0.20 ns slew aim was tried as well (trial D9).
+     - ``check-clock-tree`` on the derivative's layout; trials D8 and D9 at the tree step.
+     - mended: 3.371 ns and 0.587 ns at ss with OCV (D10 tree on the final layout), 0.013 ns inside the skew limit
+   * - DF8
+     - The antenna step ran with no pin to buffer on the released layout, so its buffering was exercised only on D5's layout (run A1).
+     - minor
+     - None needed; the step's check after the buffers runs on every build.
+     - Run A1.
+     - stated

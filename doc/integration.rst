@@ -71,6 +71,28 @@ spares        ``iqi_spares.tsv``                            the grade's own spar
 
 The power of the sustained workload at 10.85 ns is 150.5 mW at tt_025C_1v80, against 122.7 mW for release 1.4 at 13.02 ns; it is an estimate, since the SRAMs are counted by their typical-only views and 6.0 mW each for IR. The block's static IR drop with ideal sources at its met5 pins is 0.054% (0.98 mV) per rail, so the chip's grid must keep its own drop to those pins within 3% less that. The clock reports of the grade give ``core_clk`` 3.133 ns latest and 2.415 ns earliest latency at ss_100C_1v60 and the lane clocks 1.46 to 2.02 ns, and the clock-tree check, with the common-path credit, 3.134 ns of insertion and 0.540 ns of skew for ``core_clk``. The views must be used with propagated clocks at the top, as release 1.4's. Read in an empty top beside flat timing with the sign-off parasitics, every data port group of the grade's views was within 0.005 ns (``make grade-handoff-read``); the resets are the same exception as below.
 
+Release 3.0
+-----------
+
+Release 3.0 is the four-stage derivative of release 1.4, a new tape-out for another ASIC, with an outline of its own: a die of 2,687.32 by 2,151.52 um (5.782 mm2) around a core of 2,659.72 by 2,129.76 um. Its pins stand on release 1.4's edges and in release 1.4's order along each edge, placed from the new outline: the lane groups on the west edge at the middle of each lane tile (pitch 124 um), the samples on the east edge, ``capture_out`` over the capture channel and the register port east of it on the north edge, and ``capture_in``, ``core_clk`` and ``core_rst_n`` under the gap between stages 2 and 1, and the test ports on the south edge. The clocks, the port budgets in ns and the modes are release 1.4's (Clocks, Timing budgets at the ports).
+
+``make four-layout`` builds the layout into ``build/four_stage/antenna/final`` and ``make four-handoff`` the package into ``build/four_stage/antenna/handoff``, with the same views as release 1.4's (Hand-off views):
+
+============  ============================================  ===========================================================================================
+view          file                                          contents
+============  ============================================  ===========================================================================================
+layout        ``iqi.gds``                                   the derivative's layout, ten SRAM layouts merged
+abstract      ``iqi.lef``                                   outline 2,687.32 by 2,151.52 um, 537 pins on their edges, supply pins on met5
+netlist       ``iqi.v``                                     routed netlist with scan, without fill and taps
+timing views  ``iqi_MODE_CORNER_late.lib``, ``_early.lib``  as release 1.4's, each stating the clock periods of its mode
+parasitics    ``iqi_CORNER.spef``                           extraction of the derivative's final layout, as at sign-off
+constraints   ``iqi_func.sdc``, ``iqi_shift.sdc``           release 1.4's constraints as the timer wrote them, every period and delay a number
+clocks        ``clocks_MODE_ss_100C_1v60.rpt``              slow-corner clock reports, stating the periods
+spares        ``iqi_spares.tsv``                            the derivative's own spare cells
+============  ============================================  ===========================================================================================
+
+The power of the sustained workload at 13.02 ns is 137.7 mW at tt_025C_1v80, against 122.7 mW for release 1.4; it is an estimate, since the ten SRAMs are counted by their typical-only views. The IR check counts each SRAM at 5 mW, and the block's static drop with ideal sources at its met5 pins is 0.045% (0.82 mV) per rail, so the chip's grid must keep its own drop to those pins within 3% less that. The clock reports give ``core_clk`` 3.386 ns latest and 2.702 ns earliest latency at ss_100C_1v60, SRAM clock pins included, and the lane clocks 1.31 to 2.27 ns. The clock-tree check, with the common-path credit, gives 3.371 ns of insertion and 0.587 ns of skew for ``core_clk`` at the registers. The views must be used with propagated clocks at the top, as release 1.4's. Read in an empty top beside flat timing with the sign-off parasitics, every data port group of the derivative's views was within 0.005 ns (``make four-handoff-read``); the resets are the same exception as release 1.4's (Hand-off views).
+
 Pins and floorplan
 ------------------
 

@@ -7,6 +7,8 @@ It describes release 1.4, whose RTL is the frozen release 1.1 RTL with the lane-
 
 Release 2.0 is the same function at 92.16 MHz, for a DAC at 184.32 MS/s. Its registers, ID value (``0x49510183``), latencies in core cycles, register port and pins are release 1.4's, and only the clock periods differ (Clocks). Each lane still carries two complex samples per core cycle.
 
+Release 3.0 is release 1.4 with a fourth noise stage, for another ASIC. It adds stage 3's register and windows (Registers) and reads ID ``0x49510184``. Everything else at its ports and registers is release 1.4's: the ports and their names, the clocks, the register map of stages 0 to 2, the latencies and the port budgets.
+
 Numbers are decimal unless written as hexadecimal (``0x``). A core edge is a rising edge of ``core_clk``. Signed values are two's complement. ``sat16(x)`` limits ``x`` to the range -32768 to 32767. ``>>>`` is an arithmetic shift right, which rounds towards minus infinity.
 
 Ports
@@ -45,16 +47,16 @@ port                dir  width  edge   clock      use
 Clocks
 ------
 
-==================  ==============  ==============  =====================================================
-clock               release 1.4     release 2.0     relation
-==================  ==============  ==============  =====================================================
-``core_clk``        13.02 ns        10.85 ns        sample clock, two complex samples per cycle
-``lane_clkN``       13.02 ns        10.85 ns        same frequency as ``core_clk``, fixed arbitrary phase
-``reg_clk``         20 ns           20 ns           asynchronous to every other clock
-test clock (shift)  50 ns           50 ns           on ``core_clk`` while ``test_mode`` is 1
-==================  ==============  ==============  =====================================================
+==================  ==============  ==============  ==============  =====================================================
+clock               release 1.4     release 2.0     release 3.0     relation
+==================  ==============  ==============  ==============  =====================================================
+``core_clk``        13.02 ns        10.85 ns        13.02 ns        sample clock, two complex samples per cycle
+``lane_clkN``       13.02 ns        10.85 ns        13.02 ns        same frequency as ``core_clk``, fixed arbitrary phase
+``reg_clk``         20 ns           20 ns           20 ns           asynchronous to every other clock
+test clock (shift)  50 ns           50 ns           50 ns           on ``core_clk`` while ``test_mode`` is 1
+==================  ==============  ==============  ==============  =====================================================
 
-Every latency in this document is counted in cycles of these clocks and is the same in both releases. The port timing budgets are the same in ns in both releases (the integration notes, Timing budgets at the ports).
+Every latency in this document is counted in cycles of these clocks and is the same in every release. The port timing budgets are the same in ns in every release (the integration notes, Timing budgets at the ports).
 
 Sample output
 -------------
@@ -159,7 +161,7 @@ address             register                access  reset           fields
 
 Bits that no field names read as 0 and ignore writes.
 
-ID bits 31:8 identify the block and bits 3:0 give the number of noise stages (3). Bits 7:4 are the revision field, which each metal-only change of the layout sets to a value that no earlier release read, so software can tell the releases apart by the whole word:
+ID bits 31:8 identify the block and bits 3:0 give the number of noise stages (3, and 4 in release 3.0). Bits 7:4 are the revision field, which each metal-only change of the layout sets to a value that no earlier release read, so software can tell the releases apart by the whole word:
 
 =======  ==============  ========  ==============================================
 release  ID              revision  change
@@ -169,7 +171,11 @@ release  ID              revision  change
 1.2      ``0x49510103``  0         lane-reset status change (an ECO)
 1.3      ``0x49510103``  0         spare cells, no change of function
 1.4      ``0x49510183``  8         ID revision, the first metal-only change
+2.0      ``0x49510183``  8         92.16 MHz grade of release 1.4
+3.0      ``0x49510184``  8         four-stage derivative of release 1.4
 =======  ==============  ========  ==============================================
+
+In release 3.0 K runs from 0 to 3. Stage 3 adds ``STAGE_3`` at ``0x013``, its COEFFICIENT window at ``0xE00`` to ``0xEFF`` and its HISTORY window at ``0xF00`` to ``0xFFF``, which read as unused addresses in releases 1.0 to 2.0. Stage 3's RATIO and IIR_SHIFT act as those of stages 1 and 2, so with every RATIO at its reset value the slowest stage is due every 4,096 frames against every 256 in release 1.4.
 
 Releases 1.0 to 1.3 read the same ID, so software that must tell 1.2 or 1.3 from 1.1 can't do so by the ID register. Software should compare bits 31:8 to identify the block and use bits 3:0 as the number of stages, and treat the revision field as a release code, not as a count. STAGE_0 has no RATIO field (bits 5:4 read 0, reset value ``0x00``). Writes to STAGE_K are ignored while ``CONTROL.NOISE_ENABLE`` is set, so a ratio or corner changes only while the noise path is stopped and cleared.
 

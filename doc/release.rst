@@ -1,6 +1,56 @@
 Releases
 ========
 
+Release 3.0
+-----------
+
+Release 3.0 of Carvel-IQI is the block ``iqi`` built from commit 690a329, the four-stage derivative of release 1.4 for another ASIC. It is release 1.4's function with a fourth noise stage (``NOISE_STAGES = 4``), ten SRAMs and an outline of its own, at release 1.4's clocks. Its sign-off configuration is ``signoff/iqi_4stage.toml`` (name ``iqi-4stage``), which includes the derivative's locked limits, and its flow settings are ``four_stage/settings.tcl``, read after the flow's own. It reads release 1.4's constraints of both modes.
+
+Changes from 1.4
+~~~~~~~~~~~~~~~~
+
+- A fourth noise stage: ``STAGE_3`` at ``0x013``, stage 3's COEFFICIENT window at ``0xE00`` to ``0xEFF`` and HISTORY window at ``0xF00`` to ``0xFFF``, two more SRAMs, and the lowest shaped offset lowered by stage 3's ratio. ID ``0x49510184`` (revision field 8 kept, stage count 4).
+- The RTL is release 1.4's patched copy with the stage count's default set to 4. The bench is release 1.4's with one patch of the derivative's own, which sets the stage count and changes only what it forces (``four_stage/README.rst``).
+- A new outline, 2,687.32 x 2,151.52 um (5.782 mm2), sized by release 1.0's rule. The tables stand in the north band and the four stage columns form the field. Ports, names and the order of the pins along each edge are release 1.4's (sign-off ``frozen``); pin places, cells and routes are new.
+- Spares of its own, with a cluster in stage 3's column. No spare is used.
+- The flow's clock tree keeps lane-tree buffers in their fences, and an antenna step after the spares buffers any SRAM input that OpenROAD's check names.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - run
+     - verdict line
+   * - run 49: ``make signoff-4stage`` in a clean clone with an empty build folder, started at 097bd64 and advanced to 690a329 (the record rows alone) during its hand-off step
+     - ``SIGNOFF FAIL iqi-4stage (not signed off): 31 passed; failed: faults; not applicable: rebuilt, levels`` (runs/excerpts/run49_signoff.txt). Each fault's copy of the project stopped on a full disk (``No space left on device``), filled by kept build folders of earlier runs. Releases 1.1 to 1.4 were rebuilt to their digests, the layout came out at the working build's DEF (914a6934), and the view reading, every own check and the property check passed.
+   * - run 50: ``signoff run signoff/iqi_4stage.toml --release`` on the build of run 49
+     - the same failure of ``faults`` on the full disk (runs/excerpts/run50_release.txt)
+   * - run 51: ``faults`` alone on the build of run 49, after the old build folders were removed
+     - ``PASS  faults  4 of 4 items passed`` (runs/excerpts/run51_faults.txt), in 13 minutes; the run is partial by its ``--only``
+   * - run 52: ``signoff run signoff/iqi_4stage.toml --release`` again on the build of run 49
+     - not finished at this commit
+
+The configuration freezes ports and pin order against release 1.4's final DEF, rebuilt by make (a3e3f9f5), because the derivative keeps release 1.4's interface and the order of its pins along each edge in a new outline. Its faults are the lane-reset property fault and release 1.4's three spare faults on the derivative's DEF. The rows of ``iqi-4stage`` in ``runs/signoff.csv`` come from run 48, the working build of the same DEF.
+
+==========================================  ===============  ===============
+figure                                      1.4 (run 36)     3.0 (run 48/49)
+==========================================  ===============  ===============
+setup slack, worst mode and corner          +0.345 ns        +1.592 ns
+hold slack                                  +0.087 ns        +0.090 ns
+``core_clk`` insertion, skew (ss, OCV)      2.84, 0.420 ns   3.371, 0.587 ns
+power, workload                             122.7 mW         137.7 mW
+IR drop per rail                            0.045%           0.045%
+die                                         4.834 mm2        5.782 mm2
+cells in the sign-off count                 45,452           47,571
+spare cells                                 767              806
+==========================================  ===============  ===============
+
+Hand-off: ``make four-handoff`` into ``build/four_stage/antenna/handoff`` (integration notes, Release 3.0), the views within 0.005 ns of flat timing for every data port group.
+
+
 Release 2.0
 -----------
 

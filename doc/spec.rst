@@ -454,3 +454,93 @@ Power and IR
 ~~~~~~~~~~~~
 
 Power is taken from the workload test at 10.85 ns, which the sign-off command runs at the first clock's period. The IR check counts each SRAM at 6.0 mW, release 1.4's 5 mW scaled with the clock, against 3% drop on each rail. The power grid is release 1.4's.
+
+Four-stage derivative (release 3.0)
+-----------------------------------
+
+Release 3.0 is release 1.4 with a fourth noise stage (``NOISE_STAGES = 4``), the top of the range that the plan allows, for a generator model with lower close-in phase noise. It is taped out in another ASIC, so it has an outline of its own. The sample rate, ports and their names, the register map of stages 0 to 2, the latencies (elastic-buffer read to output exactly 9 core cycles, marker to sample 20), the clocks, the port budgets in ns, the two modes and the three corners are release 1.4's, and so are its constraints of both modes (``constraints/iqi_func.sdc`` and ``iqi_shift.sdc``), which name no stage.
+
+What changes
+~~~~~~~~~~~~
+
+==========================  ==============================  ==============================================================
+item                        release 1.4                     release 3.0
+==========================  ==============================  ==============================================================
+noise stages                3                               4
+SRAMs                       8 (2 tables, 3 stage pairs)     10 (2 tables, 4 stage pairs)
+ID                          ``0x49510183``                  ``0x49510184`` (revision field 8 kept, stage count 4)
+stage windows               ``0x800`` to ``0xDFF``          ``0x800`` to ``0xFFF``, stage 3 at ``0xE00`` to ``0xFFF``
+register ``STAGE_3``        none                            ``0x013``, as ``STAGE_1`` and ``STAGE_2``
+frame counter               8 bits                          12 bits
+lowest shaped offset        P(2) = R(1) R(2) frames         P(3) = R(1) R(2) R(3) frames
+==========================  ==============================  ==============================================================
+
+The RTL is release 1.4's patched copy with the parameter's default set to 4 (``four_stage/rtl.patch``). The register decode, the windows, the ID and the frame counter already follow the parameter, and no fault showed at four stages. A stage's CIC steps once per frame of the stage below, so stage 3 lowers the lowest shaped offset by its ratio R(3) = 2 to 16. Frames are 512 core cycles, 150 kHz at 76.8 MHz. With every RATIO at its reset value (R = 16) the slowest stage is due every 4,096 frames (36.6 Hz) against every 256 frames (586 Hz) in release 1.4.
+
+Size
+~~~~
+
+The four-stage copy synthesizes to 39,482 cells besides the ten macros (release 1.4's copy 36,636), 392,787 um2 of cells against 363,914 um2, and 7,659 flip-flops against 7,105. The first placed design of the committed floorplan has 43,803 cells against a planned size of about 43,000 (release 1.4's corrected 40,400 and one stage's 2,600), which is 1.9% over, so the derivative's planned size is corrected to 43,800 placed cells. The final layout has 47,571 cells in the sign-off count, spares included, taps and fill left out.
+
+The sign-off configuration's ``cells`` of 77,000 is read by the sign-off command as the planned size, and it lets the synthesized logic cells reach 1.5 times that, 115,500. It therefore bounds only a runaway netlist, as release 1.4's 72,000 does, and the placed count above is the size the floorplan was planned for.
+
+Outline
+~~~~~~~
+
+The outline follows release 1.0's rule, a core 1.25 times as wide as tall at 45% utilization at sizing, with cells, taps and macros counted against the whole core. 0.393 mm2 of cells, 2.095 mm2 of macros (two tables of 683.1 x 416.54 um and eight stage SRAMs of 479.78 x 397.5 um) and taps at one per 28 um of row give a core of 2,659.72 x 2,129.76 um and, with release 1.4's margins of 13.8 and 10.88 um, a die of 2,687.32 x 2,151.52 um (5.782 mm2, ratio 1.249), inside the goal of 5.62 to 5.96 mm2.
+
+Floorplan
+~~~~~~~~~
+
+Release 1.4's single row of macro columns does not fit: 683 um of tables, four 480 um stage columns, the 150 um capture channel, three gaps of at least 40 um and about 40 um of margins make 2,913 um against a core 2,660 um wide. The field therefore holds the four stage columns alone, stage 3 (the slowest) in the west and stage 0 in the east beside the accumulator and stage 0's full-rate CIC, and the two tables stand side by side in the north band. The capture channel crosses the field north-south at the seam between the lane tiles and the datapath.
+
+=========  ==========================  =====================================================================================================================================
+band       height                      contents
+=========  ==========================  =====================================================================================================================================
+north      about 709 um                the tables at the east end, each with a 60 um gap east of it, the register port west of them, the port-0 side of the upper stage row, ``u_capture_north``
+field      915 um                      capture channel (150 um), stage 3, stage 2, stage 1, stage 0, with gaps of 70.6 um, each column's two SRAMs facing its 120 um logic channel
+south      496 um                      four lane tiles at the west edge (358.8 x 124.0 um each, lane 0 south), the datapath, the accumulator, the CORDIC units, stage 0's CIC
+=========  ==========================  =====================================================================================================================================
+
+The floorplan script derives the band heights from the macros. The tables' tops lie 42 um below the core's top edge (20 um of edge margin and 20 um for their port-1 wires, snapped down to the SRAM grid), and the field's top lies 250 um below the tables for the port-0 side of the upper row, the register port and the noise source. The field is two stage SRAMs and a 120 um logic channel high, and the south band takes the rest. The lane tiles keep release 1.4's area, 250 um by a quarter of its 711.7 um south band (44,483 um2), so their width comes from the south band's height. The field starts at the channel, and the stage gaps take the width that the field leaves over. The scripts find the tables and the stage columns by instance name for two to four stages, and the single-row field stays the default, so releases 1.1 to 1.4 and 2.0 build to their digests.
+
+The tables are placed in R0, so port 0 (register access) faces the strip below them, and port 1 (the source's lookup) faces the core's top edge and the gap east of each table. The stage columns keep release 1.4's orientations (upper row MX, lower row R0). Every SRAM's top edge lies 0.8 um above a multiple of 6.9 um.
+
+Two arrangements were taken through placement and global routing before the choice, each with its width and height worked out first (runs/ record 19):
+
+==============================  ======================  ===============  ======================  ==============================
+figure (flow's own timing)      A: tables east          B: tables west   A, gaps of 70.6 um      A, register port at the tables
+==============================  ======================  ===============  ======================  ==============================
+placed setup slack at ss        -1.29 ns                +0.23 ns         -0.74 ns                +0.67 ns
+worst placed path               reset to register port  reset to lane 1  reset to register port  reset to register port
+global-route edges at capacity  229                     803              11                      8
+longest stage-to-stage net      1,029 um                1,616 um         not measured            not measured
+longest table port-1 net        620 um                  1,098 um         not measured            not measured
+core tree at the tree step      2.89 to 3.08 ns         2.76 to 3.23 ns  not recorded            3.00 to 3.10 ns
+==============================  ======================  ===============  ======================  ==============================
+
+Arrangement B lengthened the tables' port-1 nets to 1,098 um and the stage-to-stage nets to 1,616 um and spread congestion into the south band, so A was kept. Its congestion lay in the gaps between stage columns at the bottom edge of the upper row, where the stage logic of the logic channel reaches the north band, so the gaps took the field's leftover width. Its worst placed path ran from ``core_rst_n``, under the gap between stages 2 and 1, to the register port beside the channel, about 2,800 um away, so the register port moved beside the tables, about 350 um nearer. None of the arrangements overflowed at the lane tiles' east edge.
+
+Clock trees, hold and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core clock enters at the south edge under the gap between stages 2 and 1 (x 1,586 um), near mid-width, and the pin script finds that gap by stage number. The farthest sinks are the north corners, about 8% farther than in release 1.4, so the insertion delay at the slow corner with OCV is budgeted as 1.6 ns of trunk (1.5 ns in release 1.4), 1.5 ns of distribution and 0.4 ns of clock gating against 3.5 ns, with 0.6 ns of skew. It keeps release 1.4's settings (core slew aim 0.18 ns, leaves of 16 registers, skew bound 0.3 ns). With every buffer and inverter of the kit the tree step gave 3.00 to 3.10 ns before routing, and the clock-tree check 3.540 ns of insertion and 0.587 ns of skew on the routed layout, over the limit. Its latest branch ran through ten levels, one of them an ``inv_2`` at a fanout of one (0.26 ns) and others small buffers on long nets. Without ``inv_1``, ``inv_2``, ``buf_1``, ``buf_2``, ``clkbuf_1``, ``clkinv_1`` and the low-power clock inverters the tree step gave 2.47 to 2.59 ns, and the routed layout 3.153 ns of insertion but 0.793 ns of skew: a ``buf_4`` on a long level-5 net (0.14 pF) put 0.60 ns of slew on two branches of stage 3, whose registers came 0.6 ns after the earliest ones. The tree therefore takes only buffers and inverters of size 8 and up, and the clock-tree check gives 3.368 ns and 0.587 ns on the routed layout before spares. A skew bound of 0.2 ns took the tree step to 3.51 to 3.64 ns, and a slew aim of 0.20 ns or forbidding skew on purpose gave no better tree step, so no ECO balancing is used. The skew is within 0.013 ns of its limit. Each lane clock enters beside its tile, against 3.0 ns and 0.5 ns.
+
+The lane tiles are wider than release 1.4's (359 against 250 um). Clock buffers join no fence, so legalizing put the lane trees' leaves at the tiles' east edges, up to 250 um from their registers, and 146 of lane 0's clock pins read up to 0.28 ns of slew at the slow corner (0.17 ns at the typical one, against 0.15 ns). With ``fence_clock_buffers``, a clock buffer whose loads all lie in one fence joins it and moves to the centre of its loads before legalizing, leaves first. As in release 2.0, a clock driver whose pin reads over 0.22 ns at the slow corner takes the next size in the ECO stage.
+
+Hold is repaired at ff_n40C_1v95 with a 0.1 ns margin in both modes. Scan keeps eight chains stitched by location, lockup latches where a chain passes between trees, and shift at 20 MHz (50 ns) with port budgets of 40% of the test period.
+
+Spares
+~~~~~~
+
+Spares follow release 1.3's rules, with one cluster more in the logic channel of stage 3's column (``--stage-column 3`` for the planner and the spare check). The planner takes places under routed met1 only in a last pass, and only where logic would otherwise lie beyond 200 um of every cluster. On the released layout that pass placed one cluster (c61, 14 cells under the met1 of 27 nets), and the plan has 806 spares in 62 clusters, 2.03% of the logic cells, with every logic cell within 199.9 um of a complete cluster and clusters c05 and c20 in stage 3's channel.
+
+Antennas
+~~~~~~~~
+
+OpenROAD's antenna check, which sign-off runs, counts only the met4 above an SRAM's met4 input pin, where the layout tool's check counts the whole net with its lower metals and diodes. A met4 stub of about 19 um on an SRAM input therefore passes the flow and breaks the side-area limit of 400 at sign-off. After the spares are in, the derivative's flow runs OpenROAD's check, puts a ``buf_2`` 5 um outside the macro beside each pin that it names, routes the cut nets again and runs the check once more, which must name no pin (``flow/antenna_pins.tcl``, ``flow/antenna_eco.tcl``).
+
+Power and IR
+~~~~~~~~~~~~
+
+Power is taken from the workload test at 13.02 ns. The IR check counts each of the ten SRAMs at 5 mW against 3% drop on each rail, on release 1.4's grid of met1 rails, met4 and met5 straps over the new outline.
