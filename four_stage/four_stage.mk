@@ -37,6 +37,9 @@ four-floorplan: four-source
 four-place: four-source
 	$(four_make) place
 
+four-cts: four-source
+	$(four_make) cts
+
 four-route: four-source
 	$(four_make) route
 
@@ -190,6 +193,3 @@ signoff-4stage:
 	$(MAKE) four-own-checks || status=1; \
 	$(MAKE) proof || status=1; \
 	exit $$status
-
-four-cts: four-source
-	$(four_make) cts
