@@ -71,7 +71,7 @@ D12    D8 with no skew on purpose                     2.47 to 2.59 (same)   not 
 D13    D8 with no skew spent on data paths            2.47 to 2.59 (same)   not routed
 =====  =============================================  ====================  ===========================
 
-D8's skew came from a ``buf_4`` on a long level-5 net (0.14 pF), which put 0.60 ns of slew on the inputs of two level-6 buffers and made stage 3's coefficient registers the latest at 3.153 ns, against 2.55 ns for the earliest. The ECO stage's skew balancing, as release 2.0 uses it, would have put a buffer ahead of 267 of 447 leaves at an aim of 0.62 ns, so it was not used. D10 was kept. Its skew is 0.013 ns inside the limit.
+The trials' settings are in ``four_stage/trials`` (D8 ``tree_cells.tcl``, D9 ``tree_slew.tcl``, D11 to D13 on D8's cells), and D10's are the derivative's own settings. D8's skew came from a ``buf_4`` on a long level-5 net (0.14 pF), which put 0.60 ns of slew on the inputs of two level-6 buffers and made stage 3's coefficient registers the latest at 3.153 ns, against 2.55 ns for the earliest. The ECO stage's skew balancing, as release 2.0 uses it, would have put a buffer ahead of 267 of 447 leaves at an aim of 0.62 ns, so it was not used. D10 was kept. Its skew is 0.013 ns inside the limit.
 
 Sign-off
 --------
@@ -81,6 +81,8 @@ Run 45, ``signoff run signoff/iqi_4stage.toml --record`` on the working build at
 Run 49 is ``make signoff-4stage`` in a clean clone with an empty build folder, started at 097bd64 and advanced to 690a329, which changes only ``runs/signoff.csv``, during its hand-off step, before the sign-off run read the file. Releases 1.1 to 1.4 were rebuilt to their digests and the derivative's layout to the working build's DEF (914a6934). Every check of its sign-off step passed but ``faults``: 31 passed, and each of the four faults stopped with "the project could not be copied: [Errno 28] No space left on device", because the disk had been filled by build folders of earlier runs kept on the machine (runs/excerpts/run49_signoff.txt). Its hand-off, the view reading (every data port group within 0.005 ns of flat timing), every own check (floorplan, Gray buses, clock trees, scan shift, four-state reset, spares) and the property check passed, and make exited with an error because of the sign-off step. After the old build folders were removed, run 51 ran ``faults`` alone on run 49's build: the four faults, the lane-reset property fault and the three spare faults on the derivative's DEF, each failed its check as it must (``PASS faults 4 of 4``, runs/excerpts/run51_faults.txt).
 
 Run 50, ``signoff run signoff/iqi_4stage.toml --release`` on run 49's build with its own output folder, ran at the same time and failed ``faults`` in the same way (runs/excerpts/run50_release.txt). Run 52, the release bars again on run 49's build after the disk was cleared, had not finished at this commit.
+
+Two earlier clean starts of ``make signoff-4stage`` were stopped and decided nothing: K3 at b48ccbd, once run 45's layout was seen to fail the clock-tree check, and K4 at 326b8cd, once D8's tree was seen to fail it; each was still rebuilding releases 1.1 to 1.4.
 
 Runs 46 and 47 are ``make signoff-92m`` at 7c35961 and ``make signoff`` at 326b8cd, after the derivative's changes to the floorplan, pin, floorplan-check and tree scripts: both passed with every own check, and releases 1.1 to 1.4 and 2.0 came out at their digests (runs/excerpts/run46_signoff.txt, run47_signoff.txt). The commits after 326b8cd change only the derivative's settings, make rules, record rows and documents.
 

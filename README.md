@@ -8,9 +8,9 @@ Routed layout of release 3.0, run 49 in runs/runs.rst (commit `690a329`): the tw
 
 ## Targets and results
 
-Release 1.4's figures come from run 36 in runs/runs.rst (commit `a803b56`, `make signoff` in a clean clone), release 2.0's from run 42 (commit `5760f66`, `make signoff-92m` in a clean clone), release 3.0's from run 49 (commit `690a329`, `make signoff-4stage` in a clean clone), each from the sign-off run of its own configuration and the project's own checks on its layout. Timing figures that pass through an SRAM rest on the macros' typical-only Liberty view and are estimates. Clock-tree and Gray-bus figures are taken with the constraints' 5% derates at ss_100C_1v60, skew as the latest late arrival less the earliest early one, less the common clock path of the pair. Logic cells are the cells that synthesis and scan put in, routed cells every cell of the final layout other than fill and taps, and spares are counted apart. Every target is met in all three releases and nothing is in signoff/pending. Release 3.0's clean `make signoff-4stage` (run 49) failed its sign-off step on `faults` alone, whose copies of the project found the disk full; run 51 ran `faults` alone on the same build afterwards and passed, and the release bars (run 52) had not finished at this commit. What stays open is the mutant survivor of release 2.0 noted in the table and the weaknesses listed under Status. What stays open is the mutant survivor of release 2.0 noted in the table and the weaknesses listed under Status.
+Release 1.4's figures come from run 36 in runs/runs.rst (commit `a803b56`, `make signoff` in a clean clone), release 2.0's from run 42 (commit `5760f66`, `make signoff-92m` in a clean clone), release 3.0's from run 49 (commit `690a329`, `make signoff-4stage` in a clean clone), each from the sign-off run of its own configuration and the project's own checks on its layout. Timing figures that pass through an SRAM rest on the macros' typical-only Liberty view and are estimates. Clock-tree and Gray-bus figures are taken with the constraints' 5% derates at ss_100C_1v60, skew as the latest late arrival less the earliest early one, less the common clock path of the pair. Logic cells are the cells that synthesis and scan put in, routed cells every cell of the final layout other than fill and taps, and spares are counted apart. Every target is met in all three releases and nothing is in signoff/pending. Release 3.0's clean `make signoff-4stage` (run 49) failed its sign-off step on `faults` alone, whose copies of the project found the disk full; run 51 ran `faults` alone on the same build afterwards and passed, and the release bars (run 52) had not finished at this commit. Release 3.0's sign-off therefore stays open until `make signoff-4stage` passes from a clean checkout and its release run passes. Also open are the mutant survivor of release 2.0 noted in the table and the weaknesses listed under Status. Release 3.0's sign-off therefore stays open until `make signoff-4stage` passes from a clean checkout and its release run passes. Also open are the mutant survivor of release 2.0 noted in the table and the weaknesses listed under Status.
 
-| figure | target | release 1.4, 76.8 MHz: run 36 (`a803b56`) | release 2.0, 92.16 MHz: run 42 (`5760f66`) | release 3.0, four stages, 76.8 MHz: run 49 (`690a329`) | status, every release | check |
+| figure | target | release 1.4, 76.8 MHz: run 36 (`a803b56`) | release 2.0, 92.16 MHz: run 42 (`5760f66`) | release 3.0, four stages, 76.8 MHz: run 49 (`690a329`), faults from run 51 | status of the figure, every release | check |
 |---|---|---|---|---|---|---|
 | core and lane clock period | 13.02 ns; 10.85 ns for release 2.0 | 13.02 ns | 10.85 ns | 13.02 ns | met | sign-off `sdc` |
 | setup slack, func and shift, ss, tt and ff, 5% OCV | at least 0 | +0.345 ns (shift, reset bound); func +1.617 ns | +0.783 ns (shift); func +0.942 ns | +1.592 ns (func); shift +1.658 ns | met | sign-off `slack` |
