@@ -354,7 +354,7 @@ The work order for the 92.16 MHz grade (release 2.0) and its limits were reviewe
 Derivative review
 -----------------
 
-The work order for the four-stage derivative (release 3.0) and its limits were reviewed before the derivative's first layout run. The findings DV1 to DV5 held for the plan as first written, and their fixes are in the work order as carried out and in the specification (section Four-stage derivative). DF1 to DF9 are faults and weaknesses found while building the derivative. Runs are those of runs/runs.rst and the record runs/19_release_3_0_derivative.rst.
+The work order for the four-stage derivative (release 3.0) and its limits were reviewed before the derivative's first layout run. The findings DV1 to DV5 held for the plan as first written, and their fixes are in the work order as carried out and in the specification (section Four-stage derivative). DF1 to DF10 are faults and weaknesses found while building the derivative. Runs are those of runs/runs.rst and the record runs/19_release_3_0_derivative.rst.
 
 .. list-table::
    :header-rows: 1
@@ -371,13 +371,13 @@ The work order for the four-stage derivative (release 3.0) and its limits were r
      - serious
      - Release 2.0 was rebuilt at the head before the first flow change (0500e63), its DEF equalled run 42's, and its digest ``192634299d6c...`` is committed in ``grade_92m/final.sha256`` and checked by ``make signoff-92m`` (``grade-digest``).
      - ``make signoff-92m`` at the head after the last flow change, with the digest check.
-     - passes: release 2.0 rebuilt to the digest at 0500e63 and fefcdb8, and ``make signoff-92m`` at 7c35961 (run 46) with the digest check; the later commits do not touch what release 2.0 reads
+     - passes: release 2.0 rebuilt to the digest at 0500e63 and fefcdb8, and ``make signoff-92m`` with the digest check at 7c35961 (run 46) and at adf4003 (run 54)
    * - DV2
      - The bench's workload loaded coefficients and wrote stage registers for stages 0 to 2 only, so at four stages stage 3 filtered unloaded SRAM words into the phase and the bench's own "stage 3 gave no output" check failed, and the register test listed stage 3's windows as unused. The workload is also the power run and the throughput figure.
      - serious
      - The derivative's bench patch (``four_stage/tb.patch``) sets the stage count, gives stage 3 a coefficient load (cutoff 0.05, gain 0.9) and a stage-register write (``0x02``), and moves the unused addresses off stage 3's windows. Each forced line is named in ``four_stage/README.rst``. A listed bench miss would leave the sign-off open.
      - Sign-off ``bench``, ``power`` and ``goals`` of iqi-4stage.
-     - passes: sign-off ``bench`` (18 of 18), ``power`` and ``goals`` in runs 45, 48 and 49; the function run at four stages matched release 1.4 in coverage and mutants
+     - passes: sign-off ``bench`` (18 of 18), ``power`` and ``goals`` in runs 45, 48, 49, 53 and 55; the function run at four stages matched release 1.4 in coverage and mutants
    * - DV3
      - The plan's second floorplan candidate, a column of rotated tables at the west of the field, cannot be placed: two rotated tables are 1,366 um tall against a field about 915 um tall.
      - serious
@@ -413,19 +413,19 @@ The work order for the four-stage derivative (release 3.0) and its limits were r
      - serious
      - ``fence_clock_buffers``: a clock buffer whose loads all lie in one fence joins it and moves to their centre before legalizing (``flow/cts.tcl``). Joining alone (D6) left the leaves at the fence's edge; with the move (D7) no lane clock pin reads over 0.22 ns at the slow corner.
      - Sign-off ``clocks`` of iqi-4stage.
-     - mended: no lane clock pin over 0.22 ns at ss, sign-off ``clocks`` passes with 128.7 ps at most at tt (run 48)
+     - mended: no lane clock pin over 0.22 ns at ss, sign-off ``clocks`` passes with 128.7 ps at most at tt (run 48), and in runs 53 and 55
    * - DF4
      - OpenROAD's antenna check, which sign-off runs, counts only the met4 above an SRAM's met4 input pin, while the layout tool's check counts the whole net. On D5 a 19 um met4 stub on stage 0's history ``addr1[4]`` read a side-area ratio of 520.5 against 400 at sign-off and passed the flow.
      - serious
      - An antenna step after the spares runs OpenROAD's check, buffers each SRAM pin that it names and runs the check again, which must name none.
      - The step on D5's final layout (run A1), and sign-off ``antenna`` of iqi-4stage.
-     - passes: sign-off ``antenna`` on runs 45 and 48 and the step's check after it; on D5's layout the step cured the pin (run A1)
+     - passes: sign-off ``antenna`` on runs 45, 48, 53 and 55 and the step's check after it; on D5's layout the step cured the pin (run A1)
    * - DF5
      - Without places under routed met1 the spare planner left 917 logic cells in stage 2's logic channel beyond 200 um of any cluster on a trial layout.
      - moderate
      - A last pass of the planner may place a cluster under routed met1, only where logic is still out of reach. On the released layout that is cluster c61, 14 cells under the met1 of 27 nets.
      - The spare check on the derivative's layout; ``make spare-cases``.
-     - passes: 806 spares in 62 clusters (2.03%), every logic cell within 199.9 um, clusters c05 and c20 in stage 3's column (run 49); what routing c61 under met1 cost was not measured apart
+     - passes: 806 spares in 62 clusters (2.03%), every logic cell within 199.9 um, clusters c05 and c20 in stage 3's column (runs 49 and 53); what routing c61 under met1 cost was not measured apart
    * - DF6
      - The bench's noise-spectrum run checks for nulls at the rates of stages 1 and 2 only (bins 12 and 6); stage 3's rate is not checked for a null, since the patch changes only what four stages force.
      - minor
@@ -450,3 +450,9 @@ The work order for the four-stage derivative (release 3.0) and its limits were r
      - None needed; the step's check after the buffers runs on every build.
      - Run A1.
      - stated
+   * - DF10
+     - The first clean ``make signoff-4stage`` (run 49) and the release run on its build (run 50) failed ``faults``: the sign-off command copies the project for each fault to the machine's temporary folder, and the disk, filled by build folders that earlier runs had kept, had no room (``No space left on device``).
+     - minor
+     - None to the design. The kept build folders were removed, and the clean run was repeated with 63 GB free at its start.
+     - Run 51 (``faults`` alone on run 49's build), run 53 (``make signoff-4stage`` clean at adf4003) and run 55 (the release bars on its build).
+     - mended: ``faults`` 4 of 4 in runs 51, 53 and 55, and SIGNOFF PASS in runs 53 and 55

@@ -4,7 +4,7 @@ Releases
 Release 3.0
 -----------
 
-Release 3.0 of Carvel-IQI is the block ``iqi`` built from commit 690a329, the four-stage derivative of release 1.4 for another ASIC. It is release 1.4's function with a fourth noise stage (``NOISE_STAGES = 4``), ten SRAMs and an outline of its own, at release 1.4's clocks. Its sign-off configuration is ``signoff/iqi_4stage.toml`` (name ``iqi-4stage``), which includes the derivative's locked limits, and its flow settings are ``four_stage/settings.tcl``, read after the flow's own. It reads release 1.4's constraints of both modes.
+Release 3.0 of Carvel-IQI is the block ``iqi`` built from commit adf4003, the four-stage derivative of release 1.4 for another ASIC. It is release 1.4's function with a fourth noise stage (``NOISE_STAGES = 4``), ten SRAMs and an outline of its own, at release 1.4's clocks. Its sign-off configuration is ``signoff/iqi_4stage.toml`` (name ``iqi-4stage``), which includes the derivative's locked limits, and its flow settings are ``four_stage/settings.tcl``, read after the flow's own. It reads release 1.4's constraints of both modes. It is **signed off**: ``make signoff-4stage`` in a clean clone at adf4003 gave SIGNOFF PASS (run 53), and the release bars passed on the same build (run 55). The commits from 690a329 to adf4003 changed the tools' table, the picture rule, the tree trials' files, a make target's place in its file and documents, none of which the derivative's build reads, and adf4003 built the same final DEF (914a6934) as 690a329; later commits add run records, excerpts and documents only.
 
 Changes from 1.4
 ~~~~~~~~~~~~~~~~
@@ -31,12 +31,20 @@ Sign-off
    * - run 51: ``faults`` alone on the build of run 49, after the old build folders were removed
      - ``PASS  faults  4 of 4 items passed`` (runs/excerpts/run51_faults.txt), in 13 minutes; the run is partial by its ``--only``
    * - run 52: ``signoff run signoff/iqi_4stage.toml --release`` again on the build of run 49
-     - not finished at this commit
+     - stopped in its DRC check, without a verdict, when the session that started it ended
+   * - run 53: ``make signoff-4stage`` in a clean clone at adf4003 with an empty build folder
+     - ``SIGNOFF PASS iqi-4stage: 32 passed; not applicable: rebuilt, levels`` (runs/excerpts/run53_signoff.txt), in 85 minutes with the rebuild of releases 1.1 to 1.4 to their digests; DEF 914a6934; the view reading, every own check and the property check passed
+   * - run 55: ``signoff run signoff/iqi_4stage.toml -j 8 --release --out build/signoff_release`` on the build of run 53
+     - ``SIGNOFF PASS iqi-4stage: 32 passed; not applicable: rebuilt, levels``, the report marked as a release (runs/excerpts/run55_release.txt), in 52 minutes
+   * - run 54: ``make signoff-92m`` in a clean clone at adf4003 (release 2.0)
+     - ``SIGNOFF PASS iqi-92m: 32 passed; not applicable: rebuilt, levels`` (runs/excerpts/run54_signoff.txt), releases 1.1 to 1.4 and 2.0 at their digests
+   * - run 56: ``make signoff`` in a clean clone at adf4003 (release 1.4)
+     - ``SIGNOFF PASS iqi-1.4: 32 passed; not applicable: rebuilt, levels`` (runs/excerpts/run56_signoff.txt), releases 1.1 to 1.4 at their digests
 
-The configuration freezes ports and pin order against release 1.4's final DEF, rebuilt by make (a3e3f9f5), because the derivative keeps release 1.4's interface and the order of its pins along each edge in a new outline. Its faults are the lane-reset property fault and release 1.4's three spare faults on the derivative's DEF. The rows of ``iqi-4stage`` in ``runs/signoff.csv`` come from run 48, the working build of the same DEF.
+The configuration freezes ports and pin order against release 1.4's final DEF, rebuilt by make (a3e3f9f5), because the derivative keeps release 1.4's interface and the order of its pins along each edge in a new outline. Its faults are the lane-reset property fault and release 1.4's three spare faults on the derivative's DEF. The rows of ``iqi-4stage`` in ``runs/signoff.csv`` come from run 48, the working build of the same DEF, and run 53's ``record`` held all 22 figures within 2%.
 
 ==========================================  ===============  ===============
-figure                                      1.4 (run 36)     3.0 (run 48/49)
+figure                                      1.4 (run 36)     3.0 (run 48/53)
 ==========================================  ===============  ===============
 setup slack, worst mode and corner          +0.345 ns        +1.592 ns
 hold slack                                  +0.087 ns        +0.090 ns

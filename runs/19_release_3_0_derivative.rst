@@ -80,7 +80,11 @@ Run 45, ``signoff run signoff/iqi_4stage.toml --record`` on the working build at
 
 Run 49 is ``make signoff-4stage`` in a clean clone with an empty build folder, started at 097bd64 and advanced to 690a329, which changes only ``runs/signoff.csv``, during its hand-off step, before the sign-off run read the file. Releases 1.1 to 1.4 were rebuilt to their digests and the derivative's layout to the working build's DEF (914a6934). Every check of its sign-off step passed but ``faults``: 31 passed, and each of the four faults stopped with "the project could not be copied: [Errno 28] No space left on device", because the disk had been filled by build folders of earlier runs kept on the machine (runs/excerpts/run49_signoff.txt). Its hand-off, the view reading (every data port group within 0.005 ns of flat timing), every own check (floorplan, Gray buses, clock trees, scan shift, four-state reset, spares) and the property check passed, and make exited with an error because of the sign-off step. After the old build folders were removed, run 51 ran ``faults`` alone on run 49's build: the four faults, the lane-reset property fault and the three spare faults on the derivative's DEF, each failed its check as it must (``PASS faults 4 of 4``, runs/excerpts/run51_faults.txt).
 
-Run 50, ``signoff run signoff/iqi_4stage.toml --release`` on run 49's build with its own output folder, ran at the same time and failed ``faults`` in the same way (runs/excerpts/run50_release.txt). Run 52, the release bars again on run 49's build after the disk was cleared, had not finished at this commit.
+Run 50, ``signoff run signoff/iqi_4stage.toml --release`` on run 49's build with its own output folder, ran at the same time and failed ``faults`` in the same way (runs/excerpts/run50_release.txt). Run 52, the release bars again on run 49's build after the disk was cleared, had passed LVS and was in DRC when the session that started it ended, which stopped it; it gave no verdict.
+
+Run 53 is ``make signoff-4stage`` again in a clean clone at adf4003 with an empty build folder, with 63 GB free on the disk at its start, in 85 minutes. Releases 1.1 to 1.4 were rebuilt to their digests and the derivative's layout came out at DEF 914a6934 again. Its sign-off step gave ``SIGNOFF PASS iqi-4stage: 32 passed; not applicable: rebuilt, levels``, ``faults`` 4 of 4 and ``record`` 22 of 22 among them, and its hand-off, the view reading (every data port group within 0.005 ns), every own check (floorplan, Gray buses, clock trees at 3.371/0.587 ns, scan netlist and shift, four-state reset, spares at 2.03% and 199.9 um) and the property check passed; make exited 0 (runs/excerpts/run53_signoff.txt). Run 55, ``signoff run signoff/iqi_4stage.toml -j 8 --release --out build/signoff_release`` on run 53's build, gave ``SIGNOFF PASS iqi-4stage: 32 passed``, its report marked as a release, in 52 minutes (runs/excerpts/run55_release.txt). Release 3.0 is signed off as commit adf4003.
+
+Runs 54 and 56 repeat the two earlier releases' sign-off at adf4003, each in a clean clone with an empty build folder: ``make signoff-92m`` (run 54, 79 minutes) gave ``SIGNOFF PASS iqi-92m: 32 passed`` with releases 1.1 to 1.4 and release 2.0 (192634299d6c...) at their digests, the pin table equal to release 1.4's pins, and every own check, the view reading and the property check passing (runs/excerpts/run54_signoff.txt); ``make signoff`` (run 56, 81 minutes) gave ``SIGNOFF PASS iqi-1.4: 32 passed`` with releases 1.1 to 1.4 at their digests and every own check, the view reading and the property check passing (runs/excerpts/run56_signoff.txt).
 
 Two earlier clean starts of ``make signoff-4stage`` were stopped and decided nothing: K3 at b48ccbd, once run 45's layout was seen to fail the clock-tree check, and K4 at 326b8cd, once D8's tree was seen to fail it; each was still rebuilding releases 1.1 to 1.4.
 
@@ -95,7 +99,7 @@ func hold                  +0.328          +0.156          +0.090
 shift hold                 +0.328          +0.156          +0.090
 =========================  ==============  ==============  ==============
 
-The figures are run 48's, on the same DEF as run 49. The clock trees at ss_100C_1v60 with OCV: ``core_clk`` 3.371 ns of insertion and 0.587 ns of skew, the lane clocks 1.64 to 2.27 ns and at most 0.221 ns, against 3.5/0.6 and 3.0/0.5 ns. The Gray buses: bit delays up to 2.03 ns and bit skews up to 0.585 ns (lane 0's read pointer), against 6.5 and 1.0 ns. The largest clock-pin slew at tt_025C_1v80 is 128.7 ps. Power of the workload is 137.7 mW.
+The figures are run 48's, on the same DEF as runs 49 and 53; run 55 read setup +1.5922 ns and hold +0.0905 ns on run 53's build. The clock trees at ss_100C_1v60 with OCV: ``core_clk`` 3.371 ns of insertion and 0.587 ns of skew, the lane clocks 1.64 to 2.27 ns and at most 0.221 ns, against 3.5/0.6 and 3.0/0.5 ns. The Gray buses: bit delays up to 2.03 ns and bit skews up to 0.585 ns (lane 0's read pointer), against 6.5 and 1.0 ns. The largest clock-pin slew at tt_025C_1v80 is 128.7 ps. Power of the workload is 137.7 mW.
 
-The layout picture of run 49 is doc/layout.png.
+The layout picture of run 49 is doc/layout.png; the picture that run 53 made from its build is equal to it pixel for pixel (ImageMagick ``compare -metric AE``: 0 pixels differ), and differs only in the file's metadata.
 

@@ -4,13 +4,13 @@ Carvel-IQI is the IQ impairment and phase-noise injector of a vector signal gene
 
 ![Routed layout](doc/layout.png)
 
-Routed layout of release 3.0, run 49 in runs/runs.rst (commit `690a329`): the two tables in the north band, the capture channel at the lane tiles' east edge, the stage columns 3, 2, 1, 0 of the field, the lane tiles at the west edge of the south band and the datapath east of them. The picture is made by `make layout-picture`. Release 2.0's layout is runs/excerpts/run42_layout.png, and release 1.4's and its metal-only change are shown in runs/17_release_1_4_id_revision.rst.
+Routed layout of release 3.0, run 49 in runs/runs.rst (commit `690a329`), the same final DEF as run 53 (commit `adf4003`), whose picture is equal to it pixel for pixel: the two tables in the north band, the capture channel at the lane tiles' east edge, the stage columns 3, 2, 1, 0 of the field, the lane tiles at the west edge of the south band and the datapath east of them. The picture is made by `make layout-picture`. Release 2.0's layout is runs/excerpts/run42_layout.png, and release 1.4's and its metal-only change are shown in runs/17_release_1_4_id_revision.rst.
 
 ## Targets and results
 
-Release 1.4's figures come from run 36 in runs/runs.rst (commit `a803b56`, `make signoff` in a clean clone), release 2.0's from run 42 (commit `5760f66`, `make signoff-92m` in a clean clone), release 3.0's from run 49 (commit `690a329`, `make signoff-4stage` in a clean clone), each from the sign-off run of its own configuration and the project's own checks on its layout. Timing figures that pass through an SRAM rest on the macros' typical-only Liberty view and are estimates. Clock-tree and Gray-bus figures are taken with the constraints' 5% derates at ss_100C_1v60, skew as the latest late arrival less the earliest early one, less the common clock path of the pair. Logic cells are the cells that synthesis and scan put in, routed cells every cell of the final layout other than fill and taps, and spares are counted apart. Every target is met in all three releases and nothing is in signoff/pending. Release 3.0's clean `make signoff-4stage` (run 49) failed its sign-off step on `faults` alone, whose copies of the project found the disk full; run 51 ran `faults` alone on the same build afterwards and passed, and the release bars (run 52) had not finished at this commit. Release 3.0's sign-off therefore stays open until `make signoff-4stage` passes from a clean checkout and its release run passes. Also open are the mutant survivor of release 2.0 noted in the table and the weaknesses listed under Status. Release 3.0's sign-off therefore stays open until `make signoff-4stage` passes from a clean checkout and its release run passes. Also open are the mutant survivor of release 2.0 noted in the table and the weaknesses listed under Status.
+Release 1.4's figures come from run 36 in runs/runs.rst (commit `a803b56`, `make signoff` in a clean clone), release 2.0's from run 42 (commit `5760f66`, `make signoff-92m` in a clean clone), release 3.0's from run 53 (commit `adf4003`, `make signoff-4stage` in a clean clone), each from the sign-off run of its own configuration and the project's own checks on its layout. Timing figures that pass through an SRAM rest on the macros' typical-only Liberty view and are estimates. Clock-tree and Gray-bus figures are taken with the constraints' 5% derates at ss_100C_1v60, skew as the latest late arrival less the earliest early one, less the common clock path of the pair. Logic cells are the cells that synthesis and scan put in, routed cells every cell of the final layout other than fill and taps, and spares are counted apart. Every target is met in all three releases, each is signed off by a clean `make` of its own configuration and its release run, and nothing is in signoff/pending. Open are the mutant survivor of release 2.0 noted in the table and the weaknesses listed under Status.
 
-| figure | target | release 1.4, 76.8 MHz: run 36 (`a803b56`) | release 2.0, 92.16 MHz: run 42 (`5760f66`) | release 3.0, four stages, 76.8 MHz: run 49 (`690a329`), faults from run 51 | status of the figure, every release | check |
+| figure | target | release 1.4, 76.8 MHz: run 36 (`a803b56`) | release 2.0, 92.16 MHz: run 42 (`5760f66`) | release 3.0, four stages, 76.8 MHz: run 53 (`adf4003`) | status of the figure, every release | check |
 |---|---|---|---|---|---|---|
 | core and lane clock period | 13.02 ns; 10.85 ns for release 2.0 | 13.02 ns | 10.85 ns | 13.02 ns | met | sign-off `sdc` |
 | setup slack, func and shift, ss, tt and ff, 5% OCV | at least 0 | +0.345 ns (shift, reset bound); func +1.617 ns | +0.783 ns (shift); func +0.942 ns | +1.592 ns (func); shift +1.658 ns | met | sign-off `slack` |
@@ -41,7 +41,7 @@ Release 1.4's figures come from run 36 in runs/runs.rst (commit `a803b56`, `make
 
 ## Status
 
-**Release 3.0** is commit `690a329`, the four-stage derivative of release 1.4 in an outline of its own. Run 49, `make signoff-4stage` in a clean clone with an empty build folder (88 minutes), rebuilt releases 1.1 to 1.4 to their digests and the derivative to the working build's DEF, and every sign-off check passed but `faults`, each of whose four copies of the project stopped on a full disk (`No space left on device`) filled by kept build folders of earlier runs; the view reading (within 0.005 ns), every own check and the property check passed, and make exited with an error because of the sign-off step. Run 51 then ran `faults` alone on the same build after the old folders were removed, and all four faults were caught; run 52, the release bars again on that build, had not finished at this commit, so release 3.0 is not yet signed off as a release. Release 2.0 and release 1.4 were run again clean after the derivative's changes to the shared scripts: `make signoff-92m` at `7c35961` (run 46) and `make signoff` at `326b8cd` (run 47) gave SIGNOFF PASS with 32 checks each, every own check and the property check passing, and releases 1.1 to 1.4 and 2.0 at their digests, release 2.0's now checked by make. The commits after `326b8cd` change only the derivative's settings, make rules, record rows, the tools' table and documents. The derivative's closure, its floorplan trials and its clock-tree attempts are in runs/19_release_3_0_derivative.rst.
+**Release 3.0** is commit `adf4003`, the four-stage derivative of release 1.4 in an outline of its own, and it is **signed off**. Run 53, `make signoff-4stage` in a clean clone at `adf4003` with an empty build folder (85 minutes), rebuilt releases 1.1 to 1.4 to their digests, built the derivative's layout (DEF 914a6934), its spares, antenna step and hand-off, and gave SIGNOFF PASS on `signoff/iqi_4stage.toml` (name `iqi-4stage`) with 32 checks passing, among them `frozen` (ports and pin order equal to release 1.4's), `goals`, `faults` (4 of 4), `rtl`, `equiv`, `gatesim`, DRC, LVS, timing in func and shift at three corners and `record` against the rows of run 48, with `rebuilt` and `levels` having nothing to judge. The view reading (within 0.005 ns), every own check and the property check passed in the same make. The release bars (`signoff run --release`, run 55) then passed on the same build, in 52 minutes. An earlier clean run at `690a329` (run 49) had built the same DEF and failed only `faults`, whose copies of the project found the disk full. Release 2.0 and release 1.4 passed their sign-off again at the same commit, each in a clean clone: `make signoff-92m` (run 54) and `make signoff` (run 56) gave SIGNOFF PASS with 32 checks each, with every own check and the property check passing and releases 1.1 to 1.4 and 2.0 at their digests, release 2.0's now checked by make. Later commits add run records, excerpts and documents only. The derivative's closure, its floorplan trials and its clock-tree attempts are in runs/19_release_3_0_derivative.rst.
 
 **Release 2.0** is commit `5760f66`, and it is **signed off**. Run 42, `make signoff-92m` in a clean clone at `5760f66` with an empty build folder (75 minutes), rebuilt releases 1.1 to 1.4 to their digests, compared the pin table with release 1.4's rebuilt layout, built the grade with release 1.4's core and pins, its spares and its hand-off, and gave SIGNOFF PASS on `signoff/iqi_92m.toml` (name `iqi-92m`) with 32 checks passing, among them `frozen` (ports, pins, pin order and outline equal to release 1.4's), `goals`, `faults`, `rtl`, `equiv`, `gatesim`, DRC, LVS, timing in func and shift at three corners and `record` against the rows of run 41, with `rebuilt` and `levels` having nothing to judge. Every own check passed on the same layout, the views read within 0.005 ns of flat timing, the abstract equals release 1.4's in outline, pins and obstructions, and the property check passed. The release bars (`signoff run --release`, run 43) then passed on the same build, in 45 minutes. Nothing is open in signoff/pending. Later commits change documents, the tools' table and, at bc5b127, the view reading, which now fails on a shift view without a test clock period; none changes what the build reads (doc/release.rst). The grade's closure took four attempts, the last of which balances the core clock tree in the ECO stage (runs/18_release_2_0_grade.rst).
 
