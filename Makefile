@@ -14,6 +14,7 @@ include eco/spares.mk
 include eco/revision.mk
 include grade_92m/grade.mk
 include four_stage/four_stage.mk
+include low_power/low_power.mk
 include formal/formal.mk
 include tests/cases/cases.mk
 

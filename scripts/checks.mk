@@ -78,3 +78,11 @@ check-masks:
 	$(if $(and $(MASK_BEFORE),$(MASK_AFTER)),,$(error MASK_BEFORE and MASK_AFTER must name the two GDS files))
 	$(call check_run,masks,$(CHECKS)/masks.log,$(or $(PYTHON_EXE),python3) scripts/check_masks.py \
 	  $(MASK_BEFORE) $(MASK_AFTER) --top $(FLOW_DESIGN) --list $(MASK_LIST) --threads $(THREADS))
+
+# the power of a sign-off run by unit and by group, from the run's own files; reads the run as it is
+POWER_RUN ?= build/signoff/iqi-1.4
+POWER_TABLE ?= build/power_table/$(notdir $(POWER_RUN))/power_table.txt
+
+.PHONY: power-table
+power-table:
+	python3 scripts/power_table.py $(POWER_RUN) $(POWER_TABLE)
