@@ -26,6 +26,7 @@ help:
 	@echo "make place      synthesis, floorplan and placement"
 	@echo "make final      through routing to GDS"
 	@echo "make signoff    release 1.4: releases 1.1 to 1.3 from a clean build, the metal-only ID revision, the sign-off command and own checks"
+	@echo "make signoff-lowpower   release 4.0, the low-power revision: release 1.4 rebuilt, the revision's flow, hand-off, sign-off command, output comparison and own checks"
 	@echo "make signoff-4stage   release 3.0, the four-stage derivative: release 1.4 rebuilt, the derivative's flow, hand-off, sign-off command and own checks"
 	@echo "make signoff-92m   release 2.0, the 92.16 MHz grade: release 1.4 rebuilt, the grade's flow, hand-off, sign-off command and own checks"
 	@echo "make signoff-release-1.3   release 1.3, on its own sign-off configuration"
@@ -35,11 +36,11 @@ help:
 
 test: ci
 
-# the function checks of releases 1.1, 1.2, 1.4, the 92.16 MHz grade and the four-stage derivative, the
-# property check, the spare, mask, pin table and abstract cases and the layout runs of release 1.1, the
-# grade and the derivative side by side
+# the function checks of releases 1.1, 1.2, 1.4, the 92.16 MHz grade, the four-stage derivative and the
+# low-power revision, the property check, the spare, mask, pin table and abstract cases and the layout
+# runs of release 1.1, the grade, the derivative and the revision side by side
 ci:
-	$(MAKE) -j4 ci-function ci-eco ci-revision ci-flow ci-grade ci-four
+	$(MAKE) -j4 ci-function ci-eco ci-revision ci-flow ci-grade ci-four ci-low
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function

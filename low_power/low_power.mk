@@ -66,7 +66,7 @@ ci-low-flow: low-place
 
 # Spares by release 1.3's method on the revision's final layout.
 LOW_SPARES = $(LOW_BUILD)/spares
-LOW_LAYOUT = $(LOW_SPARES)/final
+LOW_SPARE_LAYOUT = $(LOW_SPARES)/final
 LOW_PLAN = $(LOW_SPARES)/plan/spares.tsv
 LOW_KIT_FILES = $(patsubst $(KIT)/%,$(LOW_SPARES)/kit/%,$(KIT_FILES))
 LOW_FINAL = $(LOW_BUILD)/final
@@ -89,38 +89,57 @@ $(LOW_KIT_FILES) &: flow/kit.tcl flow/settings.tcl
 	@mkdir -p $(LOW_SPARES)/kit
 	$(call flow_run,low-power kit,$(LOW_SPARES)/kit/kit.log,BUILD_DIR=$(LOW_SPARES) tclsh flow/kit.tcl)
 
-$(LOW_LAYOUT)/inputs.sha256: $(LOW_PLAN) $(LOW_KIT_FILES) flow-inputs
+$(LOW_SPARE_LAYOUT)/inputs.sha256: $(LOW_PLAN) $(LOW_KIT_FILES) flow-inputs
 	$(call flow_inputs,$(LOW_FINAL)/$(FLOW_DESIGN).odb $(LOW_PLAN) $(LOW_KIT_FILES) constraints/iqi_func.sdc \
 	  constraints/iqi_shift.sdc flow/settings.tcl $(LOW_SETTINGS) flow/timing.tcl flow/parasitics.tcl flow/extract.tcl \
 	  $(SPARE_DIR)/layout.tcl,$(call layout_recipe,$(SPARE_DIR)/layout.tcl),$(layout_extract_version))
 
-$(LOW_LAYOUT)/$(FLOW_DESIGN).odb $(LOW_LAYOUT)/$(FLOW_DESIGN).def $(LOW_LAYOUT)/$(FLOW_DESIGN).v $(LOW_LAYOUT)/$(FLOW_DESIGN).lef &: $(LOW_LAYOUT)/inputs.sha256
-	$(call flow_run,low-power spare layout,$(LOW_LAYOUT)/layout.log,$(low_environment) \
+$(LOW_SPARE_LAYOUT)/$(FLOW_DESIGN).odb $(LOW_SPARE_LAYOUT)/$(FLOW_DESIGN).def $(LOW_SPARE_LAYOUT)/$(FLOW_DESIGN).v $(LOW_SPARE_LAYOUT)/$(FLOW_DESIGN).lef &: $(LOW_SPARE_LAYOUT)/inputs.sha256
+	$(call flow_run,low-power spare layout,$(LOW_SPARE_LAYOUT)/layout.log,$(low_environment) \
 	  SPARE_START_DB=$(LOW_FINAL)/$(FLOW_DESIGN).odb SPARE_PLAN=$(LOW_PLAN) $(call layout_recipe,$(SPARE_DIR)/layout.tcl))
 
+# Power recovery after the spares are in (low_power/eco.tcl): cells on paths with slack are
+# downsized to the settings' slack floor, and their nets are routed again.
+LOW_RECOVERY = $(LOW_BUILD)/recovery
+LOW_LAYOUT = $(LOW_RECOVERY)/final
+LOW_RECOVERY_KIT_FILES = $(patsubst $(KIT)/%,$(LOW_RECOVERY)/kit/%,$(KIT_FILES))
+
+$(LOW_RECOVERY_KIT_FILES) &: flow/kit.tcl flow/settings.tcl
+	@mkdir -p $(LOW_RECOVERY)/kit
+	$(call flow_run,low-power recovery kit,$(LOW_RECOVERY)/kit/kit.log,BUILD_DIR=$(LOW_RECOVERY) tclsh flow/kit.tcl)
+
+$(LOW_RECOVERY)/inputs.sha256: $(LOW_SPARE_LAYOUT)/$(FLOW_DESIGN).def $(LOW_RECOVERY_KIT_FILES) flow-inputs
+	$(call flow_inputs,$(LOW_SPARE_LAYOUT)/$(FLOW_DESIGN).odb $(LOW_SPARE_LAYOUT)/$(FLOW_DESIGN).def $(LOW_RECOVERY_KIT_FILES) \
+	  constraints/iqi_func.sdc constraints/iqi_shift.sdc flow/settings.tcl $(LOW_SETTINGS) flow/timing.tcl flow/parasitics.tcl \
+	  flow/extract.tcl $(LOW_DIR)/eco.tcl,$(call layout_recipe,$(LOW_DIR)/eco.tcl),$(layout_extract_version))
+
+$(LOW_LAYOUT)/$(FLOW_DESIGN).odb $(LOW_LAYOUT)/$(FLOW_DESIGN).def $(LOW_LAYOUT)/$(FLOW_DESIGN).v $(LOW_LAYOUT)/$(FLOW_DESIGN).lef &: $(LOW_RECOVERY)/inputs.sha256
+	$(call flow_run,low-power recovery,$(LOW_RECOVERY)/eco.log,$(low_environment) BUILD_DIR=$(LOW_RECOVERY) \
+	  ECO_START_DB=$(LOW_SPARE_LAYOUT)/$(FLOW_DESIGN).odb $(call layout_recipe,$(LOW_DIR)/eco.tcl))
+
 $(LOW_LAYOUT)/gds.sha256: $(LOW_LAYOUT)/$(FLOW_DESIGN).def flow-inputs
-	$(call flow_inputs,$(LOW_LAYOUT)/$(FLOW_DESIGN).def $(LOW_KIT_FILES) flow/settings.tcl flow/gds.py,$(call gds_recipe,flow/gds.py),$(gds_version))
+	$(call flow_inputs,$(LOW_LAYOUT)/$(FLOW_DESIGN).def $(LOW_RECOVERY_KIT_FILES) flow/settings.tcl flow/gds.py,$(call gds_recipe,flow/gds.py),$(gds_version))
 
 $(LOW_LAYOUT)/$(FLOW_DESIGN).gds: $(LOW_LAYOUT)/gds.sha256
-	$(call flow_run,low-power gds,$(LOW_LAYOUT)/gds.log,BUILD_DIR=$(LOW_SPARES) $(call gds_recipe,flow/gds.py))
+	$(call flow_run,low-power gds,$(LOW_LAYOUT)/gds.log,BUILD_DIR=$(LOW_RECOVERY) $(call gds_recipe,flow/gds.py))
 
 low-layout: $(LOW_LAYOUT)/$(FLOW_DESIGN).gds
 
 # later steps reuse the flow's rules on the spares' folder, with its final files given as made
 LOW_MADE = $(foreach type,odb def v lef gds,-o $(LOW_LAYOUT)/$(FLOW_DESIGN).$(type))
-low_layout_make = $(MAKE) FLOW_BUILD=$(LOW_SPARES) DESIGN_JSON=$(LOW_DESIGN_JSON) FLOW_SETTINGS=$(LOW_SETTINGS) \
+low_layout_make = $(MAKE) FLOW_BUILD=$(LOW_RECOVERY) DESIGN_JSON=$(LOW_DESIGN_JSON) FLOW_SETTINGS=$(LOW_SETTINGS) \
   HANDOFF_SDC_RESOLVED=1 $(LOW_MADE)
 LOW_SYNTH = $(LOW_BUILD)/synth/$(FLOW_DESIGN).v
 LOW_CHECKS = CHECK_DB=$(LOW_LAYOUT)/$(FLOW_DESIGN).odb CHECK_DEF=$(LOW_LAYOUT)/$(FLOW_DESIGN).def \
   CHECK_SPEF=build/signoff/$(LOW_SIGNOFF_NAME)/parasitics/CORNER.spef RESET_X_NETLIST=$(LOW_LAYOUT)/$(FLOW_DESIGN).v \
   CHECK_NETLIST=$(LOW_SYNTH) GRAY_LIMITS=signoff/iqi_lowpower.limits.toml PIN_TABLE=$(GRADE_PINS) \
-  SPARE_LIST=$(LOW_SPARES)/handoff/$(FLOW_DESIGN)_spares.tsv
+  SPARE_LIST=$(LOW_RECOVERY)/handoff/$(FLOW_DESIGN)_spares.tsv
 
 .PHONY: low-check low-handoff low-handoff-read low-own-checks low-signoff-run low-picture low-lef low-power-table
 
 # the spare list goes into the hand-off beside the views
 low-check: low-layout
-	$(low_layout_make) check-spares CHECK_DEF=$(LOW_LAYOUT)/$(FLOW_DESIGN).def SPARE_LIST=$(LOW_SPARES)/handoff/$(FLOW_DESIGN)_spares.tsv
+	$(low_layout_make) check-spares CHECK_DEF=$(LOW_LAYOUT)/$(FLOW_DESIGN).def SPARE_LIST=$(LOW_RECOVERY)/handoff/$(FLOW_DESIGN)_spares.tsv
 
 low-handoff: low-check
 	$(low_layout_make) handoff
@@ -141,7 +160,7 @@ low-lef: low-layout revision-layout
 	  $(LOW_LAYOUT)/$(FLOW_DESIGN).lef $(LOW_BUILD)/lef.txt)
 
 low-picture: low-layout
-	$(call flow_run,low-power picture,$(LOW_BUILD)/picture.log,BUILD_DIR=$(LOW_SPARES) PICTURE_DEF=$(LOW_LAYOUT)/$(FLOW_DESIGN).def \
+	$(call flow_run,low-power picture,$(LOW_BUILD)/picture.log,BUILD_DIR=$(LOW_RECOVERY) PICTURE_DEF=$(LOW_LAYOUT)/$(FLOW_DESIGN).def \
 	  PICTURE_PNG=$(LOW_BUILD)/layout.png $(call picture_recipe,flow/picture.tcl))
 
 # The frozen start is release 1.4's final layout, rebuilt by make to its signed-off digest.

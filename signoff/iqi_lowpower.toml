@@ -4,8 +4,8 @@ name = "iqi-lowpower"
 
 [files]
 synth = "build/low_power/synth/iqi.v"
-def = "build/low_power/spares/final/iqi.def"
-gds = "build/low_power/spares/final/iqi.gds"
+def = "build/low_power/recovery/final/iqi.def"
+gds = "build/low_power/recovery/final/iqi.gds"
 
 [frozen]
 start = "build/eco/id_revision/final/iqi.def"
@@ -97,21 +97,21 @@ says = "DONE (FAIL"
 
 [[fault]]
 name = "spare_cluster_removed"
-build = "python3 tests/cases/spares/damage.py build/low_power/spares/final/iqi.def remove-cluster"
-command = "make check-spares FLOW_BUILD=build/low_power/spares CHECK_DEF=build/low_power/spares/final/iqi.def"
-needs = ["build/low_power/spares/final/iqi.def"]
+build = "python3 tests/cases/spares/damage.py build/low_power/recovery/final/iqi.def remove-cluster"
+command = "make check-spares FLOW_BUILD=build/low_power/recovery CHECK_DEF=build/low_power/recovery/final/iqi.def"
+needs = ["build/low_power/recovery/final/iqi.def"]
 says = "spares: fail"
 
 [[fault]]
 name = "spare_input_floating"
-build = "python3 tests/cases/spares/damage.py build/low_power/spares/final/iqi.def float-input"
-command = "make check-spares FLOW_BUILD=build/low_power/spares CHECK_DEF=build/low_power/spares/final/iqi.def"
-needs = ["build/low_power/spares/final/iqi.def"]
+build = "python3 tests/cases/spares/damage.py build/low_power/recovery/final/iqi.def float-input"
+command = "make check-spares FLOW_BUILD=build/low_power/recovery CHECK_DEF=build/low_power/recovery/final/iqi.def"
+needs = ["build/low_power/recovery/final/iqi.def"]
 says = "spares: fail"
 
 [[fault]]
 name = "spare_connected_unlisted"
-build = "python3 tests/cases/spares/damage.py build/low_power/spares/final/iqi.def connect-unlisted"
-command = "make check-spares FLOW_BUILD=build/low_power/spares CHECK_DEF=build/low_power/spares/final/iqi.def"
-needs = ["build/low_power/spares/final/iqi.def"]
+build = "python3 tests/cases/spares/damage.py build/low_power/recovery/final/iqi.def connect-unlisted"
+command = "make check-spares FLOW_BUILD=build/low_power/recovery CHECK_DEF=build/low_power/recovery/final/iqi.def"
+needs = ["build/low_power/recovery/final/iqi.def"]
 says = "spares: fail"
