@@ -91,21 +91,31 @@ foreach cell [concat [get_fanin -to $reset_pins -flat -only_cells] [get_cells -q
 set_dont_touch $kept
 puts "eco: [llength $kept] cells of the reset and clock trees kept as they are"
 
+proc limit_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
 # Cells on paths with slack take smaller sizes down to power_recovery_floor of setup slack at the
-# slow corner with the constraints' derates, and hold is repaired again to the flow's margin.
+# slow corner with the constraints' derates. Slew and load limits and hold are repaired again to
+# the flow's margins, since smaller drivers left hold buffers on long wires over the slew limit.
 set start [cells]
 set before $start
 global_route -start_incremental
 repair_timing -recover_power 100 -setup_margin [expr {$power_recovery_floor + $power_recovery_reserve}]
+repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin
 reroute $before
 
-# Wires routed again can take a path below the floor, so setup and hold are repaired in rounds.
+# Wires routed again can take a path below the floor or a net over its limits, so these are
+# repaired in rounds.
 set round 0
-while {([worst_slack -max] < $power_recovery_floor || [worst_slack -min] < 0) && [incr round] <= $eco_rounds} {
-  puts [format "eco: round %d from setup %.3f ns, hold %.3f ns" $round [worst_slack -max] [worst_slack -min]]
+while {([worst_slack -max] < $power_recovery_floor || [worst_slack -min] < 0 || [limit_misses] > 0)
+    && [incr round] <= $eco_rounds} {
+  puts [format "eco: round %d from setup %.3f ns, hold %.3f ns, %d slew and capacitance violations" $round \
+    [worst_slack -max] [worst_slack -min] [limit_misses]]
   set before [cells]
   global_route -start_incremental
+  repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin [expr {$power_recovery_floor + $power_recovery_reserve}]
   repair_timing -hold -hold_margin $hold_margin
   reroute $before
@@ -127,7 +137,9 @@ check_placement -verbose
 
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-puts [format "eco: setup %.3f ns against a floor of %.2f ns, hold %.3f ns" $setup $power_recovery_floor $hold]
+set limits [limit_misses]
+puts [format "eco: setup %.3f ns against a floor of %.2f ns, hold %.3f ns, %d slew and capacitance violations" \
+  $setup $power_recovery_floor $hold $limits]
 report_checks -path_delay max -group_path_count 3 > $eco_dir/paths.txt
 report_checks -path_delay min -group_path_count 3 > $eco_dir/hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/electrical.txt
@@ -136,6 +148,6 @@ write_db $final_dir/$design.odb
 write_def $final_dir/$design.def
 write_verilog -remove_cells $fill_cells $final_dir/$design.v
 write_abstract_lef -bloat_occupied_layers $final_dir/$design.lef
-if {$setup < $power_recovery_floor || $hold < 0} {
-  error "eco: setup or hold below the floor after routing"
+if {$setup < $power_recovery_floor || $hold < 0 || $limits > 0} {
+  error "eco: setup, hold or the slew and load limits missed after routing"
 }
