@@ -144,7 +144,7 @@ own-checks:
 clean:
 	rm -rf build/*
 
-# the README's picture, a smaller copy of the release 3.0 layout
+# the README's picture, a smaller copy of the release 4.0 layout
 .PHONY: layout-picture
-layout-picture: four-picture
-	convert $(FOUR_BUILD)/layout.png -resize 800x doc/layout.png
+layout-picture: low-picture
+	convert $(LOW_BUILD)/layout.png -resize 800x doc/layout.png

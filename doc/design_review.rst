@@ -456,3 +456,73 @@ The work order for the four-stage derivative (release 3.0) and its limits were r
      - None to the design. The kept build folders were removed, and the clean run was repeated with 63 GB free at its start.
      - Run 51 (``faults`` alone on run 49's build), run 53 (``make signoff-4stage`` clean at adf4003) and run 55 (the release bars on its build).
      - mended: ``faults`` 4 of 4 in runs 51, 53 and 55, and SIGNOFF PASS in runs 53 and 55
+
+Low-power review
+----------------
+
+The plan for the low-power revision (release 4.0) and its limits were reviewed before its first layout run. The findings LP1 to LP3 held for the plan as first written, and their fixes are in the plan as carried out and in the specification (section Low-power revision). LF1 to LF5 are faults and weaknesses found while building the revision. Runs are those of runs/runs.rst and the record runs/20_release_4_0_low_power.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - LP1
+     - A port-0 gate enabled by the select alone stops ``clk0`` right after a history write. The macro model keeps its select, write flag and address until its next ``clk0`` edge, so at the next falling edge of ``clk1`` it returns unknown bytes for the FIR's tap-0 read of the newest history word, and every stage-0 output after the first frame is unknown. Gating the wrapper's whole port clock would also lose the read-data register's load one edge after a one-cycle table lookup.
+     - serious
+     - Each SRAM port gate is open for the select cycle and the cycle after it, and drives the macro's clock pin alone. The read-data and bypass registers stay on the port clocks.
+     - Sign-off ``bench`` and ``gatesim`` on the revision's RTL and final netlist; the output comparison with release 1.4 (``make compare-outputs``).
+     - passes: bench 18 of 18 and gatesim 20 of 20 in runs 58 and 62, outputs equal cycle for cycle in the workload and restart runs
+   * - LP2
+     - The ``clock_gate`` wrapper holds one ``sdlclkp_1``, which gives about 0.40 ns of slew into an elastic-buffer entry (16 flops and wire, about 0.04 pF) against the 150 ps clock-pin limit at the typical corner that sign-off ``clocks`` applies.
+     - minor
+     - The tree step sizes or buffers each gate, and the clock-tree check holds the trees to 3.5/0.6 ns and 3.0/0.5 ns at ss with OCV.
+     - Sign-off ``clocks`` and the clock-tree check on the revision's layout.
+     - passes: the tree step gave each entry's gate ``sdlclkp_4``; worst register clock pin 124 ps at tt, ``clocks`` 25 of 25 (runs 62 and 63); table low's port-0 macro pin is listed as LF2
+   * - LP3
+     - An enable stuck at 1 reproduces release 1.4 exactly for every SRAM port gate and for a register whose other loads are never read, so such mutants survive every bench run and cost a catch against 26 of 30 and 14 of 20.
+     - minor
+     - Register gating is kept to the configuration registers, whose wrong loads reach the outputs. The SRAM port gates stay for their saving, and each survivor among them is listed with its reason and the margin left.
+     - Sign-off ``mutants`` on the revision and its survivors' record.
+     - passes with one such survivor (mutant 9, ``select0_held`` inverted in stage 2's coefficient SRAM: the macro's clock then runs in every cycle but the one after a select, and that port serves register access alone, so no run sees the missing edge): 28 of 30 against 26 and 18 of 20 against 14 in run 62, survivors 1, 9, 91 and 105; mutants 10 and 27 in the SRAM wrappers were set aside by the command's rule
+   * - LF1
+     - The registers, resets, noise and ratio runs failed on the first revision RTL: the testbench's two-state simulator gives the internal core reset no falling edge at time 0, so the gated configuration registers, whose clocks are stopped in reset, kept zero in place of their reset values. The four-state simulator of the project's own checks passed the same runs.
+     - serious
+     - The configuration register gates stay open while the core reset is asserted, so the registers take their reset values on clock edges as behind the multiplexers.
+     - Sign-off ``bench`` on the revision's RTL.
+     - mended: bench 18 of 18
+   * - LF2
+     - Table low's port-0 gate stands 180 um from the macro's clock pin, which lies on the macro's west edge in the 20 um strip along the core's edge. The pin reads about 0.29 ns of slew at ss and 0.17 ns at tt, over the 150 ps that sign-off ``clocks`` holds register clock pins to, and the flow's ECO upsizing cannot help a gate already at ``sdlclkp_4``.
+     - minor
+     - None that held: an ECO that moved the gate to the pin's side of the macro found no legal place nearer than before, and was dropped. The macro's arcs take the slew from its view, and sign-off ``clocks`` judges register clock pins.
+     - Trial L1 (runs/ record 20); sign-off ``clocks`` and ``slack``.
+     - open, listed
+   * - LF3
+     - The elastic-buffer gates are sinks of their lane trees, and the gated flops come after the lane's other flops, which sets each lane's skew: lane 3 reads 0.491 ns against 0.5 ns.
+     - minor
+     - None: within the limit. A tree for power was not taken for this reason.
+     - The clock-tree check on the revision's layout.
+     - stated
+   * - LF4
+     - The power recovery's downsizing aimed at 0.70 and 0.75 ns of setup slack, and the wires routed again left 0.647 and 0.629 ns, under the 0.65 ns floor.
+     - minor
+     - Rounds of setup repair follow the recovery until the routed layout meets the floor.
+     - Trial L3 and the layout of run 59.
+     - mended: +0.732 ns by the ECO's extraction, +0.734 ns at sign-off (run 63)
+   * - LF5
+     - A make of the revision's hand-off in the working build rebuilt release 1.1's layout there, whose stages were older than the head's scripts, while a sign-off run read release 1.4's DEF from the same build as its frozen start.
+     - minor
+     - None to the design. That make was stopped before it reached release 1.4's folders (release 1.4's DEF kept its digest), and the revision's abstract comparison runs in the clean builds.
+     - Run 58's ``frozen`` check and the digest of release 1.4's DEF.
+     - stated
+   * - LF6
+     - After the first power recovery with rounds of setup repair (DEF ``76756ad6``), sign-off ``electrical`` failed at ss in both modes: two hold buffers left by smaller drivers on long wires read 0.92 and 0.88 ns of slew at ``u_lane2.word[4]`` and ``word[5]`` against 0.75 ns, and ``capture_out[135]`` read 0.75 ns. The ECO's own report showed them, and its end check looked at setup and hold alone.
+     - serious
+     - The ECO repairs the slew and load limits after the downsizing and in every round, and fails when a net is over its limits at the end.
+     - Runs 59 and 61 (the miss), trial L4 and run 62 (sign-off ``electrical`` on the mended layout).
+     - mended: ``electrical`` 19 of 19 in runs 62 and 63

@@ -93,6 +93,28 @@ spares        ``iqi_spares.tsv``                            the derivative's own
 
 The power of the sustained workload at 13.02 ns is 137.7 mW at tt_025C_1v80, against 122.7 mW for release 1.4; it is an estimate, since the ten SRAMs are counted by their typical-only views. The IR check counts each SRAM at 5 mW, and the block's static drop with ideal sources at its met5 pins is 0.045% (0.82 mV) per rail, so the chip's grid must keep its own drop to those pins within 3% less that. The clock reports give ``core_clk`` 3.386 ns latest and 2.702 ns earliest latency at ss_100C_1v60, SRAM clock pins included, and the lane clocks 1.31 to 2.27 ns. The clock-tree check, with the common-path credit, gives 3.371 ns of insertion and 0.587 ns of skew for ``core_clk`` at the registers. The views must be used with propagated clocks at the top, as release 1.4's. Read in an empty top beside flat timing with the sign-off parasitics, every data port group of the derivative's views was within 0.005 ns (``make four-handoff-read``); the resets are the same exception as release 1.4's (Hand-off views).
 
+Release 4.0
+-----------
+
+Release 4.0 is the low-power revision of release 1.4, a new tape-out of the block for the same slot of the same ASIC. It drops into release 1.4's slot: the outline, the die and every signal and supply pin have release 1.4's shapes and places, and its abstract equals release 1.4's in outline and pins. Its function, registers, ID value, latencies in cycles, clocks, port budgets and constraints of both modes are release 1.4's. The chip changes the block's power and its timing views.
+
+``make low-layout`` builds the layout into ``build/low_power/recovery/final`` and ``make low-handoff`` the package into ``build/low_power/recovery/handoff``, with the same views as release 1.4's (Hand-off views):
+
+============  ============================================  ===========================================================================================
+view          file                                          contents
+============  ============================================  ===========================================================================================
+layout        ``iqi.gds``                                   the revision's layout, SRAM layouts merged
+abstract      ``iqi.lef``                                   release 1.4's outline, signal pins and supply pins
+netlist       ``iqi.v``                                     routed netlist with scan, without fill and taps
+timing views  ``iqi_MODE_CORNER_late.lib``, ``_early.lib``  as release 1.4's, each stating the clock periods of its mode
+parasitics    ``iqi_CORNER.spef``                           extraction of the revision's final layout, as at sign-off
+constraints   ``iqi_func.sdc``, ``iqi_shift.sdc``           release 1.4's constraints as the timer wrote them, every period and delay a number
+clocks        ``clocks_MODE_ss_100C_1v60.rpt``              slow-corner clock reports, stating the periods
+spares        ``iqi_spares.tsv``                            the revision's own spare cells
+============  ============================================  ===========================================================================================
+
+The power of the sustained workload at 13.02 ns is 102.0 mW at tt_025C_1v80, against 122.7 mW for release 1.4; it is an estimate, since the SRAMs are counted by their typical-only views and 5 mW each. The block's static IR drop with ideal sources at its met5 pins is 0.028% (0.50 mV) per rail, so the chip's grid must keep its own drop to those pins within 3% less that. The clock gates inside the block change no timing at its ports: the clock reports give ``core_clk`` 3.481 ns latest and 2.833 ns earliest latency at ss_100C_1v60, SRAM clock pins included, and the lane clocks 1.55 to 2.60 ns, and the clock-tree check, with the common-path credit, 3.449 ns of insertion and 0.549 ns of skew for ``core_clk`` at the registers. The views must be used with propagated clocks at the top, as release 1.4's. Read in an empty top beside flat timing with the sign-off parasitics, every data port group of the revision's views was within 0.004 ns (``make low-handoff-read``); the resets are the same exception as release 1.4's (Hand-off views), and the reading's table in the hand-off folder gives their flat figures.
+
 Pins and floorplan
 ------------------
 

@@ -9,6 +9,8 @@ Release 2.0 is the same function at 92.16 MHz, for a DAC at 184.32 MS/s. Its reg
 
 Release 3.0 is release 1.4 with a fourth noise stage, for another ASIC. It adds stage 3's register and windows (Registers) and reads ID ``0x49510184``. Everything else at its ports and registers is release 1.4's: the ports and their names, the clocks, the register map of stages 0 to 2, the latencies and the port budgets.
 
+Release 4.0 is release 1.4 at lower power, for the same slot of the same ASIC. Its ports, pins, clocks, registers, ID value (``0x49510183``), port budgets and cycle behaviour are release 1.4's: the sample, capture and register-port outputs of the testbench's workload and restart runs are equal to release 1.4's at every clock edge. Clock gates inside the block change only its power.
+
 Numbers are decimal unless written as hexadecimal (``0x``). A core edge is a rising edge of ``core_clk``. Signed values are two's complement. ``sat16(x)`` limits ``x`` to the range -32768 to 32767. ``>>>`` is an arithmetic shift right, which rounds towards minus infinity.
 
 Ports
@@ -47,14 +49,14 @@ port                dir  width  edge   clock      use
 Clocks
 ------
 
-==================  ==============  ==============  ==============  =====================================================
-clock               release 1.4     release 2.0     release 3.0     relation
-==================  ==============  ==============  ==============  =====================================================
-``core_clk``        13.02 ns        10.85 ns        13.02 ns        sample clock, two complex samples per cycle
-``lane_clkN``       13.02 ns        10.85 ns        13.02 ns        same frequency as ``core_clk``, fixed arbitrary phase
-``reg_clk``         20 ns           20 ns           20 ns           asynchronous to every other clock
-test clock (shift)  50 ns           50 ns           50 ns           on ``core_clk`` while ``test_mode`` is 1
-==================  ==============  ==============  ==============  =====================================================
+==================  ==============  ==============  ==============  ==============  =====================================================
+clock               release 1.4     release 2.0     release 3.0     release 4.0     relation
+==================  ==============  ==============  ==============  ==============  =====================================================
+``core_clk``        13.02 ns        10.85 ns        13.02 ns        13.02 ns        sample clock, two complex samples per cycle
+``lane_clkN``       13.02 ns        10.85 ns        13.02 ns        13.02 ns        same frequency as ``core_clk``, fixed arbitrary phase
+``reg_clk``         20 ns           20 ns           20 ns           20 ns           asynchronous to every other clock
+test clock (shift)  50 ns           50 ns           50 ns           50 ns           on ``core_clk`` while ``test_mode`` is 1
+==================  ==============  ==============  ==============  ==============  =====================================================
 
 Every latency in this document is counted in cycles of these clocks and is the same in every release. The port timing budgets are the same in ns in every release (the integration notes, Timing budgets at the ports).
 
@@ -173,6 +175,7 @@ release  ID              revision  change
 1.4      ``0x49510183``  8         ID revision, the first metal-only change
 2.0      ``0x49510183``  8         92.16 MHz grade of release 1.4
 3.0      ``0x49510184``  8         four-stage derivative of release 1.4
+4.0      ``0x49510183``  8         low-power revision of release 1.4
 =======  ==============  ========  ==============================================
 
 In release 3.0 K runs from 0 to 3. Stage 3 adds ``STAGE_3`` at ``0x013``, its COEFFICIENT window at ``0xE00`` to ``0xEFF`` and its HISTORY window at ``0xF00`` to ``0xFFF``, which read as unused addresses in releases 1.0 to 2.0. Stage 3's RATIO and IIR_SHIFT act as those of stages 1 and 2, so with every RATIO at its reset value the slowest stage is due every 4,096 frames against every 256 in release 1.4.

@@ -544,3 +544,99 @@ Power and IR
 ~~~~~~~~~~~~
 
 Power is taken from the workload test at 13.02 ns. The IR check counts each of the ten SRAMs at 5 mW against 3% drop on each rail, on release 1.4's grid of met1 rails, met4 and met5 straps over the new outline.
+
+Low-power revision (release 4.0)
+--------------------------------
+
+Release 4.0 is release 1.4's function at lower power, laid out again in release 1.4's slot of the ASIC. Its ports, registers, ID (``0x49510183``), latencies in cycles, clocks, modes, port budgets and constraints of both modes (``constraints/iqi_func.sdc`` and ``iqi_shift.sdc``) are release 1.4's, and release 1.4's testbench with the patches of releases 1.2 and 1.4 judges it unchanged. The goal is a sustained-workload power of at most 105.0 mW at 13.02 ns (sign-off ``power`` at tt_025C_1v80), 14% under release 1.4's 122.7 mW. The sign-off figure adds 5 mW for each of the eight SRAMs to what the views give, so the goal asks for 65 mW or less from the rest, against release 1.4's 82.7 mW. The RTL is release 1.4's patched copy with ``low_power/rtl.patch``, and the layout starts from synthesis with the revision's settings (``low_power/settings.tcl``).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command writes each instance's power for the workload's steady window (``power/instances.tsv``), and ``scripts/power_table.py`` sums it by unit and by group (``make power-table POWER_RUN=FOLDER``). A cell that synthesis named without hierarchy is given to the unit that most of its loads belong to, else most of its drivers. The figures below are release 1.4's rebuilt layout (DEF ``a3e3f9f5``, run 57) and the revision's layout before and after power recovery (run 58, DEF ``25a20d53``, and run 63, DEF ``7ac3dfd2``, runs/ record 20). The unit rows are the file's sum, without the 5 mW for each SRAM.
+
+==============================  ===========  ===========  ===========
+group (mW)                      release 1.4  run 58       run 63
+==============================  ===========  ===========  ===========
+clock                           13.847       13.509       13.521
+sequential                      26.888       23.530       23.400
+combinational                   21.927       22.858       22.155
+SRAM views                      20.068       2.971        2.971
+SRAMs, 5 mW each                40.000       40.000       40.000
+total (``power_mw``)            122.730      102.869      102.047
+internal                        54.730       36.246       35.399
+switching                       27.907       26.531       26.556
+leakage                         0.093        0.093        0.093
+==============================  ===========  ===========  ===========
+
+=============================  ===========  ===========  ===========
+unit (mW)                      release 1.4  run 58       run 63
+=============================  ===========  ===========  ===========
+lane receivers                 1.121        1.018        1.025
+elastic-buffer storage         4.113        1.365        1.323
+deskew                         1.307        1.373        1.335
+iq matrix                      8.802        9.044        8.694
+CORDIC units                   9.013        8.947        8.855
+rotator                        10.473       11.117       10.679
+phase accumulator              0.647        0.640        0.641
+noise source                   0.846        0.847        0.847
+noise source tables            9.115        0.676        0.676
+stage 0                        1.439        1.450        1.444
+stage 0 SRAMs                  4.783        1.935        1.931
+stage 1                        1.058        1.058        1.058
+stage 1 SRAMs                  3.997        1.152        1.151
+stage 2                        0.977        0.965        0.966
+stage 2 SRAMs                  3.632        0.770        0.770
+register block                 1.186        0.619        0.619
+capture stages                 5.363        5.417        5.486
+clock trees and clock gates    13.847       13.261       13.273
+port buffers, scan, reset      1.011        1.216        1.276
+sum of the file                82.730       62.869       62.047
+=============================  ===========  ===========  ===========
+
+The SRAM rows hold the macros and the logic that drives their pins. Release 1.4's views charged every SRAM port on every clock edge, whatever its chip select did: about 2.12 mW for a port of a 2 kbyte table and 1.47 mW for port 0 of a 1 kbyte stage SRAM, which ran on the ungated core clock, while port 1 of each stage SRAM already ran on the FIR's gated clock. Of the other groups, the clock trees and the 7,100 scan flops' clock pins (about 3.5 uW each) are the largest shares that do not depend on the data.
+
+Measures
+~~~~~~~~
+
+The measures are listed in the order of their expected saving. The three gate measures went into the RTL together and were measured together on the first revision layout (run 58), each by its own rows of the unit table, so none was weighed before the one above it had been measured. The clock-tree measure was weighed, and the power recovery built, once run 58's figures were read. Each gate is the ``clock_gate`` wrapper, whose latch-based ``sdlclkp`` takes ``scan_en`` as its test enable, so that shift clocks every flop and the scan chains keep release 1.4's rules. The duty is the share of clock edges that pass the gate in the workload's steady window, from the sign-off command's activity file.
+
+==========================  =====  ==============================================  ==================  =========  ====================
+measure                     gates  enable                                          duty                expected   measured
+==========================  =====  ==============================================  ==================  =========  ====================
+SRAM port clock gates       10     ``select`` or its copy from the cycle before    tables 0 and 0.35%  14-17 mW   -17.10 mW (views)
+                                                                                   (ports 0 and 1),
+                                                                                   history 4.7-5.0%,
+                                                                                   coefficients 0
+elastic-buffer entries      64     ``write_enable`` and the entry's write decode   6.25% each          3.6 mW     -2.53 mW net
+configuration registers     5      a write of the register's address, or reset     0                   under 1    -0.57 mW
+clock trees for the gates   -      not taken, see Clock trees below                -                   1-2 mW     -
+power recovery              -      downsizing to 0.65 ns of setup slack            -                   1-3 mW     -0.82 mW
+==========================  =====  ==============================================  ==================  =========  ====================
+
+SRAM port gates. Each SRAM wrapper gates its macro's clock pins alone: port 0 of every SRAM, and port 1 of the two tables, which run on the core clock (port 1 of a stage SRAM is already on the FIR's gated clock). The gate opens for the cycle in which the port is selected and for the cycle after it. The macro and its simulation model keep the last select, write flag and address until their next clock edge, so a port stopped right after a history write would still flag that write, and the model would return unknown bytes for the FIR's port-1 read of the newest history word one cycle later (design review LP1). The copy of the select is a flop on the port's clock without reset, which holds a known value after the first clock edge. The wrapper's read-data and bypass registers stay on the port clocks. The views' power fell from 20.07 to 2.97 mW, and the ten gates and copies of the select draw about 0.05 mW.
+
+Elastic-buffer gates. Each of the 16 entries of a lane's buffer is written on a clock gate opened by ``write_enable`` and the decode of the write pointer's entry, in place of the hold multiplexer of each bit. The entries keep their names (``u_buffer.storage[K].word``), so the constraints and the crossing checks of release 1.4 find them. The storage's power fell from 4.11 to 1.37 mW, and the 64 gates draw 0.22 mW.
+
+Configuration registers. The two matrix registers, the offset, the frequency and the noise seed (32 bits each) are written on their own clock gates, opened by a write of their address. The control and noise-shift registers and the stage registers keep their multiplexers, because a gate costs about as much as the clock pins of those few bits. A gate stays open while the core reset is asserted, so that the registers take their reset values on clock edges too, as they did behind the multiplexers. Without that, the testbench's simulator, which gives the internal reset no falling edge at time 0, left the matrix and the seed at zero while their clocks were stopped, and the registers run failed. A wrong enable changes a register that the sample path or the noise source reads, so its mutants reach the outputs (design review LP3).
+
+Gates that no test can see. An SRAM port gate whose enable is stuck at 1 clocks the macro on every edge, as release 1.4 does, so its mutants change power only. The sign-off command's mutant draw took one such mutant in the revision (``select0_held`` inverted in stage 2's coefficient SRAM), which survived. It is listed with the other survivors in runs/ record 20. The noise source's pipeline registers and the wrappers' read-data registers were not gated, since a wrong enable there would not reach the outputs either.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built as in release 1.4, with the gates as sinks of their domains. The tree step sized the gates, each elastic-buffer entry's to ``sdlclkp_4``, and sign-off ``clocks`` reads at most 124 ps of clock-pin slew at the typical corner on the released layout (limit 150 ps). The limits are 3.5 ns of insertion and 0.6 ns of skew for ``core_clk`` and 3.0 ns and 0.5 ns for each lane clock at ss_100C_1v60 with OCV, and the clock-tree check gives ``core_clk`` 3.449 ns of insertion and 0.549 ns of skew on the released layout with the sign-off parasitics, and the lane clocks at most 2.601 ns and 0.491 ns. The elastic-buffer gates come after their lane's other flops, which sets each lane's skew, and lane 3 is within 0.009 ns of its limit. A tree built for power (larger leaves or slower edges) would spend the margin left on insertion and skew, so the fourth measure was not taken.
+
+Table low's port-0 gate stands 180 um from the macro's clock pin, which lies on the macro's west edge in the 20 um strip along the core's edge, and the pin reads about 0.29 ns of slew at the slow corner and 0.17 ns at the typical one. The sign-off command's clock-pin limit covers register clock pins, and the macro's timing arcs take the slew from its view. An ECO that moved the gate beside the pin was tried (trial L1): the pin's side of the macro faces the strip where no cell may stand, the rows at the macro's corner were full, and the gate was legalized 136 um along the macro's south edge, no nearer. It was dropped, and the pin is listed in the design review (LF2).
+
+Hold is repaired at ff_n40C_1v95 with a 0.1 ns margin in both modes. Scan keeps eight chains stitched by location, lockup latches where a chain passes between trees, and shift at 20 MHz (50 ns) with every gate open.
+
+Power recovery
+~~~~~~~~~~~~~~
+
+After the spares are in, the revision's ECO (``low_power/eco.tcl``) gives the setup slack above 0.70 ns at the slow corner with OCV to power by smaller cells, then repairs the slew and load limits with the flow's 10% margin and hold to 0.1 ns again. The reset trees, which the 6.5 ns bounds hold, and the clock trees are kept as they are. Wires routed again took up to 0.12 ns of the slack in the trials, and smaller drivers left two hold buffers on long wires over the slew limit in one of them, so rounds of repair follow until the routed layout has 0.65 ns (5% of the period) on every path and no net over its limits. On the released layout the step resized 4,631 cells in the downsizing and three rounds of repair, and left +0.732 ns of setup slack at ss and +0.104 ns of hold by its own extraction (sign-off: +0.734 ns and +0.104 ns). The workload's power fell from 102.87 to 102.05 mW, 0.82 mW against the 1 to 3 mW expected. The goal of 105.0 mW is met with 2.95 mW to spare, 0.05 mW short of the 3 mW aimed at, which is listed.
+
+Floorplan, spares and IR
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision takes release 1.4's core (2,430.64 x 1,944.80 um) and die and its pin shapes from ``grade_92m/pins.tsv``, as release 2.0 does. The hold multiplexers that the gates replace leave the synthesized cells 9,500 um2 smaller than release 1.4's, and the floorplan check reads 44.8% at sizing against its band of 45% +- 0.5%. Spares follow release 1.3's rules, placed by release 1.3's planner and ECO step on the revision's final layout before the power recovery, which keeps them as they are. IR is checked on release 1.4's grid with each of the eight SRAMs at 5 mW.

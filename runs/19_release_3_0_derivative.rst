@@ -101,5 +101,5 @@ shift hold                 +0.328          +0.156          +0.090
 
 The figures are run 48's, on the same DEF as runs 49 and 53; run 55 read setup +1.5922 ns and hold +0.0905 ns on run 53's build. The clock trees at ss_100C_1v60 with OCV: ``core_clk`` 3.371 ns of insertion and 0.587 ns of skew, the lane clocks 1.64 to 2.27 ns and at most 0.221 ns, against 3.5/0.6 and 3.0/0.5 ns. The Gray buses: bit delays up to 2.03 ns and bit skews up to 0.585 ns (lane 0's read pointer), against 6.5 and 1.0 ns. The largest clock-pin slew at tt_025C_1v80 is 128.7 ps. Power of the workload is 137.7 mW.
 
-The layout picture of run 49 is doc/layout.png; the picture that run 53 made from its build is equal to it pixel for pixel (ImageMagick ``compare -metric AE``: 0 pixels differ), and differs only in the file's metadata.
+The layout picture of run 49 is runs/excerpts/run49_layout.png (the README's picture until release 4.0); the picture that run 53 made from its build is equal to it pixel for pixel (ImageMagick ``compare -metric AE``: 0 pixels differ), and differs only in the file's metadata.
 

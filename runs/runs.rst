@@ -106,6 +106,20 @@ K4   release 3.0 at 326b8cd, clone          sign-off (stopped)      not timed   
 54   release 2.0 at adf4003, clean clone    sign-off                +0.78 (s)  0         +0.058 (s)  3 gcells      0, deck 0 (s)    47,618 cells, 48.0%  19
 55   --release on run 53's build            sign-off                +1.59 (s)  0         +0.090 (s)  not recorded  0, deck 0 (s)    47,571 cells, 47.1%  19
 56   release 1.4 at adf4003, clean clone    sign-off                +0.35 (s)  0         +0.087 (s)  not recorded  0, deck 0 (s)    45,452 cells, 47.3%  19
+57   power of release 1.4, --only power     sign-off (partial)      not timed                        not recorded  not run          45,452 cells         20
+B1   revision RTL, bench alone              sign-off (partial)      not timed                        not routed    not routed       4 bench runs failed  20
+P0   revision RTL before the reset term     placement               +0.30      0         not timed   not routed    not routed       46.4% placed         20
+58   first revision layout, --record        sign-off                +1.42 (s)  0         +0.089 (s)  none          0, deck 0 (s)    102.87 mW (s)        20
+L1   gate move and downsizing to 0.70 ns    ECO                     +0.647     0         +0.103      none          not recorded     4,618 resized        20
+L2   downsizing to 0.75 ns                  ECO, power              +0.629     0         +0.104      none          not recorded     101.97 mW (s)        20
+L3   downsizing, rounds of setup repair     ECO                     +0.732     0         +0.103      none          not recorded     4,621 resized        20
+59   L3's layout, --record                  sign-off (stopped)      +0.73 (s)  0         +0.103 (s)  none          not finished     electrical failed    20
+60   release 4.0 at c8116db, clean clone    flow (stopped)          not timed                        not recorded  not reached      not measured         20
+61   L3's layout, --record, --only          sign-off (partial)      +0.73 (s)  0         +0.103 (s)  none          not run          101.99 mW (s)        20
+L4   L3 with slew and load repair           ECO                     +0.732     0         +0.104      none          not recorded     4,631 resized        20
+62   final revision layout (L4's DEF)       sign-off                +0.73 (s)  0         +0.104 (s)  none          0, deck 0 (s)    102.05 mW (s)        20
+63   run 62's layout, --record, --only      sign-off (partial)      +0.73 (s)  0         +0.104 (s)  none          not run          44,505 cells         20
+64   release 4.0 at 4d770be, clean clone    sign-off                +0.73 (s)  0         +0.104 (s)  none          0, deck 0 (s)    44,505 cells, 47.4%  20
 ===  =====================================  ======================  =========  ========  ==========  ============  ===============  ===================  ======
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it with ``--record``. It holds the main figures of run 16's layout, recorded by a run of the design, bench, size, layout, timing, power and constraint checks on that layout, and the sign-off check ``record`` holds later runs to it within 2%. Runs 17, 18 and 19 rebuilt the same layout in clean clones. The release bars (``signoff run --release``) were applied to the builds of runs 17 and 19 and passed (runs/excerpts/run17_release.txt, run19_release.txt). Runs 20 to 22 have a new layout, since the ECO stage acted on the new parasitics, and the record checks of runs 21 and 22 still held all 22 figures within 2%, so the file was not renewed. The release bars were applied to the builds of runs 21 and 22 (runs/excerpts/run21_release.txt, run22_release.txt). Runs E1 to E3 are trials of the ECO script on run 22's layout, from the flow's own timing (E1 and E2 routed clean but missed the slew limit by up to 2.76 ns, E3 failed legalization), and runs 23 to 26 are release 1.2, the ECO on run 22's layout, judged by the ECO configuration (name ``iqi-eco``). Its figures were recorded by run 24 (runs/excerpts/run24_record.txt) as rows of their own in ``runs/signoff.csv``, beside release 1.1's, which stay as they were. The release bars were applied to the build of run 25 and passed (runs/excerpts/run25_release.txt). Runs S1 to S3 and 27 to 30 are release 1.3, the spare cells on run 25's layout, judged by the spare configuration (name ``iqi-spares``). S1 to S3 are trials of the plan and the ECO script, from the flow's own timing, with the count of spare and tie cells in the area column. The rows of ``iqi-spares`` in ``runs/signoff.csv`` were first copied from ``iqi-eco``'s, so that the record checks of runs 28 to 30 held release 1.3 to release 1.2's figures, and were then renewed with ``--record`` by run 31 on run 28's build, the same DEF as run 30 (runs/excerpts/run31_record.txt). Run 32 is ``make signoff-release-1.2`` in a clean clone at 2c75ea1, on release 1.2's own configuration: SIGNOFF PASS with 32 checks, every own check and the property check passing, in 51 minutes, with the ECO DEF 2fc415f4 (runs/excerpts/run32_signoff.txt). Run 33 is ``make signoff-release-1.3`` in a clean clone at 0b2204e, on release 1.3's own configuration, with the same DEF as run 30 (runs/excerpts/run33_signoff.txt). Runs R1 to R5 and 34 to 37 are release 1.4, the metal-only ID revision on run 33's layout, judged by the configuration ``signoff/iqi_1_4.toml`` (name ``iqi-1.4``). R1 to R5 are trials of the change's script, from the flow's own timing, with the cells that the change altered in the area column. R6 to R9 (router settings) and P1 to P3 (part of the change) ran a scratch copy of the script in scratch folders, without timing, and give the nets rerouted against run 33's DEF in the area column, counted by a scratch comparison of the DEFs' wiring, which gave 307 for R5 as the sign-off ``frozen`` check did. Their logs were not kept. The rows of ``iqi-1.4`` in ``runs/signoff.csv`` were first copied from ``iqi-spares``'s, so that the record checks of runs 34 to 36 held release 1.4 to release 1.3's figures, and were renewed with ``--record`` by run 38 on run 34's build, the same DEF as run 36, with the checks that give the recorded figures alone (runs/excerpts/run38_record.txt); the rows of the other names stayed as they were. Run 37 is ``make signoff-release-1.3`` again at the commit of run 36.
@@ -113,3 +127,5 @@ K4   release 3.0 at 326b8cd, clone          sign-off (stopped)      not timed   
 Runs 39 to 43, the trials G3a to G4b and the stopped runs K1 and K2 are release 2.0, the 92.16 MHz grade of release 1.4, judged by its own configuration (name ``iqi-92m``, record 18). The WNS of the grade's trials is the ECO stage's own setup slack, and their area column gives the placed cells where the trial did not reach the final layout. The rows of ``iqi-92m`` in ``runs/signoff.csv`` were written with ``--record`` by run 41, the first grade build that passed every other check. Run 44 is ``make signoff`` for release 1.4 at the head after the grade's last flow change, and run H1 release 1.4's hand-off built at d2578e7, which run 44's hand-off was compared with.
 
 Runs D1 to D13, A1 and 45 to 56 are release 3.0, the four-stage derivative in an outline of its own, judged by its own configuration (name ``iqi-4stage``, record 19). D1 to D4 are the floorplan trials, whose WNS is the ECO stage's or the router's own setup slack and whose overflow column counts global-route edges at the adjusted capacity (every one with free tracks). D2 was stopped in detailed routing once its global-route figures were read. D5 to D13 are closure runs and clock-tree trials, A1 the antenna step on D5's final layout, and K3 and K4 clean starts of ``make signoff-4stage`` that were stopped while they still rebuilt releases 1.1 to 1.4. The rows of ``iqi-4stage`` in ``runs/signoff.csv`` were first written with ``--record`` by run 45, the first derivative build that passed every sign-off check, and renewed with ``--record`` by run 48 on the checks that give the recorded figures, after the clock-tree change had moved setup slack past the record's tolerance. Run 46 is ``make signoff-92m`` for release 2.0 at 7c35961, after the derivative's changes to the floorplan, pin, floorplan-check and tree scripts, and run 47 ``make signoff`` for release 1.4 at 326b8cd. The later commits change only the derivative's settings, make rules, antenna step and documents, which releases 1.1 to 2.0 do not read. Run 49 is ``make signoff-4stage`` in a clean clone, and its sign-off step and the release run 50 on the same build failed only ``faults``, whose copies of the project found the machine's disk full (``No space left on device``), since kept build folders of earlier runs had filled it. Once those folders were removed, run 51 ran ``faults`` alone on run 49's build and run 52 the release bars again, which was stopped in its DRC check, without a verdict, when the session that started it ended. Run 53 is ``make signoff-4stage`` again in a clean clone at adf4003 and passed, run 55 the release bars on its build, which passed, and runs 54 and 56 are ``make signoff-92m`` and ``make signoff`` in clean clones at the same commit, which passed.
+
+Runs 57 to 65, B1, P0 and L1 to L4 are release 4.0, the low-power revision of release 1.4 in release 1.4's outline and pins, judged by its own configuration (name ``iqi-lowpower``, record 20). Run 57 is the power of release 1.4's rebuilt layout (``--only power``), B1 the revision's first bench run, which failed four runs (design review LF1), and P0 a placement of that RTL. The trials L1 to L4 ran the revision's make rules in a scratch build folder, and their WNS and hold are the ECO stage's own. The rows of ``iqi-lowpower`` in ``runs/signoff.csv`` were first written with ``--record`` by run 58, the first revision layout that passed every other check, and renewed with ``--record`` by run 63 on the checks that give the recorded figures, on the final layout, after the power recovery had moved setup slack past the record's tolerance. Run 59 on the layout of the first recovery was stopped after LVS once ``electrical`` had failed, and run 61 (the recorded checks alone, same layout) failed it too, so its rows were not kept. Run 60 was a clean start of ``make signoff-lowpower`` at c8116db, stopped when that failure was found. No file that the builds of releases 1.1 to 1.4, 2.0 and 3.0 read changed after adf4003 (record 20), so ``make signoff``, ``make signoff-92m`` and ``make signoff-4stage`` were not run again, and run 64's rebuild of releases 1.1 to 1.4 to their digests stands for release 1.4.
