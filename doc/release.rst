@@ -1,6 +1,65 @@
 Releases
 ========
 
+Release 4.0
+-----------
+
+Release 4.0 of Carvel-IQI is the block ``iqi`` built from commit 4d770be, the low-power revision of release 1.4 for the same slot of the same ASIC. It is release 1.4's function, registers, ID value (``0x49510183``), latencies, clocks and port budgets, with clock gates on the SRAM ports, the elastic-buffer entries and the configuration registers, and power recovery after routing. Its sign-off configuration is ``signoff/iqi_lowpower.toml`` (name ``iqi-lowpower``), which includes the revision's locked limits (release 1.4's and a goal of ``power_mw`` at most 105.0), and its flow settings are ``low_power/settings.tcl``, read after the flow's own. It reads release 1.4's constraints of both modes. It is **signed off**: ``make signoff-lowpower`` in a clean clone at 4d770be gave SIGNOFF PASS (run 64), and the release bars passed on the same build (run 65). Later commits change the tools' table and documents only, none of which the build reads.
+
+Changes from 1.4
+~~~~~~~~~~~~~~~~
+
+- Ten SRAM port clock gates, open for the select cycle and the one after it, on port 0 of every SRAM and port 1 of the two tables; 64 elastic-buffer entry gates in place of the hold multiplexers; five gates on the 32-bit configuration registers, open in reset. Every gate is the ``clock_gate`` wrapper with its test enable on ``scan_en`` (``low_power/rtl.patch``).
+- The outputs of the workload and restart runs are equal to release 1.4's at every clock edge (``make compare-outputs``), and release 1.4's bench passes with release 1.4's figures.
+- Every layer is new. Outline, ports, pin shapes, pin order and supply pins equal release 1.4's (sign-off ``frozen``, the pin table).
+- After the spares are in, cells on paths with slack are downsized to 0.65 ns of setup slack at the slow corner (``low_power/eco.tcl``).
+- Spares of its own, 780 in 56 clusters, placed by release 1.3's planner and ECO step. No spare is used.
+- Power on the sustained workload 102.0 mW at 13.02 ns, against 122.7 mW.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - run
+     - verdict line
+   * - run 58: ``signoff run signoff/iqi_lowpower.toml --record`` on the first revision layout (DEF 25a20d53), before power recovery
+     - ``SIGNOFF PASS iqi-lowpower: 31 passed; not applicable: rebuilt, levels, record`` (runs/excerpts/run58_signoff.txt), 102.87 mW; its rows were the first of ``iqi-lowpower``
+   * - run 59: the same with ``--record`` on the layout after the first power recovery (DEF 76756ad6)
+     - stopped after LVS once ``electrical`` had failed (two hold buffers over the slew limit, design review LF6; runs/excerpts/run59_signoff.txt)
+   * - run 61: ``--record`` on the checks that give the recorded figures, same layout
+     - ``electrical`` failed as in run 59 (runs/excerpts/run61_record.txt); its rows were not kept
+   * - run 62: ``signoff run signoff/iqi_lowpower.toml -j 8`` on the final layout of the working build (DEF 7ac3dfd2)
+     - ``SIGNOFF PASS iqi-lowpower: 32 passed; not applicable: rebuilt, levels`` (runs/excerpts/run62_signoff.txt), in 47 minutes
+   * - run 63: ``--record`` on the checks that give the recorded figures, same layout
+     - ``SIGNOFF PARTIAL``, 14 checks passing, 20 figures written (runs/excerpts/run63_record.txt); these are the rows that later runs are held to
+   * - run 64: ``make signoff-lowpower`` in a clean clone at 4d770be with an empty build folder
+     - ``SIGNOFF PASS iqi-lowpower: 32 passed; not applicable: rebuilt, levels`` (runs/excerpts/run64_signoff.txt), in 83 minutes with the rebuild of releases 1.1 to 1.4 to their digests; DEF 7ac3dfd2; the output comparison, the abstract comparison, the view reading, every own check and the property check passed
+   * - run 65: ``signoff run signoff/iqi_lowpower.toml -j 8 --release`` on the build of run 64
+     - ``SIGNOFF PASS iqi-lowpower: 32 passed; not applicable: rebuilt, levels``, the report marked as a release (runs/excerpts/run65_release.txt), in 31 minutes
+
+The configuration freezes ports, pins, pin order and outline against release 1.4's final DEF, rebuilt by make (a3e3f9f5), because release 4.0 must drop into release 1.4's slot; every cell, route and layer may change. Its faults are the lane-reset property fault and release 1.4's three spare faults on the revision's DEF. The rows of ``iqi-lowpower`` in ``runs/signoff.csv`` were first written by run 58, the first revision layout to pass every other check, and renewed by run 63 on the final layout, whose power recovery had moved setup slack past the record's tolerance.
+
+==========================================  ===============  ===============
+figure                                      1.4 (run 36)     4.0 (run 64)
+==========================================  ===============  ===============
+power, sustained workload                   122.7 mW         102.0 mW
+setup slack, func at ss_100C_1v60           +1.617 ns        +0.734 ns
+setup slack, shift at ss_100C_1v60          +0.345 ns        +1.028 ns
+hold slack                                  +0.087 ns        +0.104 ns
+``core_clk`` insertion, skew (ss, OCV)      2.84, 0.420 ns   3.449, 0.549 ns
+IR drop per rail                            0.045%           0.028%
+utilization at sizing                       45.0%            44.8%
+cells in the sign-off count                 45,452           44,505
+spare cells                                 767              780
+mutants caught                              29, 18           28, 18
+==========================================  ===============  ===============
+
+Hand-off: ``make low-handoff`` into ``build/low_power/recovery/handoff`` (integration notes, Release 4.0).
+
+
 Release 3.0
 -----------
 

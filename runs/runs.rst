@@ -120,6 +120,7 @@ L4   L3 with slew and load repair           ECO                     +0.732     0
 62   final revision layout (L4's DEF)       sign-off                +0.73 (s)  0         +0.104 (s)  none          0, deck 0 (s)    102.05 mW (s)        20
 63   run 62's layout, --record, --only      sign-off (partial)      +0.73 (s)  0         +0.104 (s)  none          not run          44,505 cells         20
 64   release 4.0 at 4d770be, clean clone    sign-off                +0.73 (s)  0         +0.104 (s)  none          0, deck 0 (s)    44,505 cells, 47.4%  20
+65   --release on run 64's build            sign-off                +0.73 (s)  0         +0.104 (s)  none          0, deck 0 (s)    44,505 cells, 47.4%  20
 ===  =====================================  ======================  =========  ========  ==========  ============  ===============  ===================  ======
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it with ``--record``. It holds the main figures of run 16's layout, recorded by a run of the design, bench, size, layout, timing, power and constraint checks on that layout, and the sign-off check ``record`` holds later runs to it within 2%. Runs 17, 18 and 19 rebuilt the same layout in clean clones. The release bars (``signoff run --release``) were applied to the builds of runs 17 and 19 and passed (runs/excerpts/run17_release.txt, run19_release.txt). Runs 20 to 22 have a new layout, since the ECO stage acted on the new parasitics, and the record checks of runs 21 and 22 still held all 22 figures within 2%, so the file was not renewed. The release bars were applied to the builds of runs 21 and 22 (runs/excerpts/run21_release.txt, run22_release.txt). Runs E1 to E3 are trials of the ECO script on run 22's layout, from the flow's own timing (E1 and E2 routed clean but missed the slew limit by up to 2.76 ns, E3 failed legalization), and runs 23 to 26 are release 1.2, the ECO on run 22's layout, judged by the ECO configuration (name ``iqi-eco``). Its figures were recorded by run 24 (runs/excerpts/run24_record.txt) as rows of their own in ``runs/signoff.csv``, beside release 1.1's, which stay as they were. The release bars were applied to the build of run 25 and passed (runs/excerpts/run25_release.txt). Runs S1 to S3 and 27 to 30 are release 1.3, the spare cells on run 25's layout, judged by the spare configuration (name ``iqi-spares``). S1 to S3 are trials of the plan and the ECO script, from the flow's own timing, with the count of spare and tie cells in the area column. The rows of ``iqi-spares`` in ``runs/signoff.csv`` were first copied from ``iqi-eco``'s, so that the record checks of runs 28 to 30 held release 1.3 to release 1.2's figures, and were then renewed with ``--record`` by run 31 on run 28's build, the same DEF as run 30 (runs/excerpts/run31_record.txt). Run 32 is ``make signoff-release-1.2`` in a clean clone at 2c75ea1, on release 1.2's own configuration: SIGNOFF PASS with 32 checks, every own check and the property check passing, in 51 minutes, with the ECO DEF 2fc415f4 (runs/excerpts/run32_signoff.txt). Run 33 is ``make signoff-release-1.3`` in a clean clone at 0b2204e, on release 1.3's own configuration, with the same DEF as run 30 (runs/excerpts/run33_signoff.txt). Runs R1 to R5 and 34 to 37 are release 1.4, the metal-only ID revision on run 33's layout, judged by the configuration ``signoff/iqi_1_4.toml`` (name ``iqi-1.4``). R1 to R5 are trials of the change's script, from the flow's own timing, with the cells that the change altered in the area column. R6 to R9 (router settings) and P1 to P3 (part of the change) ran a scratch copy of the script in scratch folders, without timing, and give the nets rerouted against run 33's DEF in the area column, counted by a scratch comparison of the DEFs' wiring, which gave 307 for R5 as the sign-off ``frozen`` check did. Their logs were not kept. The rows of ``iqi-1.4`` in ``runs/signoff.csv`` were first copied from ``iqi-spares``'s, so that the record checks of runs 34 to 36 held release 1.4 to release 1.3's figures, and were renewed with ``--record`` by run 38 on run 34's build, the same DEF as run 36, with the checks that give the recorded figures alone (runs/excerpts/run38_record.txt); the rows of the other names stayed as they were. Run 37 is ``make signoff-release-1.3`` again at the commit of run 36.
