@@ -41,7 +41,7 @@ Release 1.4's figures come from run 36 in runs/runs.rst (commit `a803b56`, `make
 
 ## Status
 
-**Release 4.0** is commit `4d770be`, the low-power revision of release 1.4 in release 1.4's outline and pins, and it is **signed off**. Run 64, `make signoff-lowpower` in a clean clone at `4d770be` with an empty build folder (83 minutes), rebuilt releases 1.1 to 1.4 to their digests, compared the pin table with release 1.4's rebuilt layout, built the revision's layout (DEF 7ac3dfd2, the working build's), its spares, power recovery and hand-off, and gave SIGNOFF PASS with 32 checks passing on `signoff/iqi_lowpower.toml` (name `iqi-lowpower`), among them `frozen` (ports, pins, pin order and outline equal to release 1.4's), `goals` (power 102.0 mW against at most 105.0 mW), `faults`, `rtl`, `equiv`, `gatesim`, timing in func and shift at three corners and `record` against the rows of run 63. In the same make the output comparison with release 1.4 (the workload and restart runs equal at every clock edge), the view reading, every own check and the property check passed. The release bars (`signoff run --release`, run 65) then passed on the same build, in 31 minutes, with the report marked as a release. The local CI run (`.ci/run` with an empty environment, a fresh clone of 4d770be) passed in 1,029 s with the revision's function checks, flow through placement, floorplan check and early sign-off run. No file that the builds of releases 1.1 to 1.4, 2.0 and 3.0 read changed after `adf4003` (runs/20_release_4_0_low_power.rst), so their sign-off runs were not repeated. The power analysis, the measures and the closure are in doc/spec.rst (section Low-power revision) and runs/20_release_4_0_low_power.rst.
+**Release 4.0** is commit `4d770be`, the low-power revision of release 1.4 in release 1.4's outline and pins, and it is **signed off**. Run 64, `make signoff-lowpower` in a clean clone at `4d770be` with an empty build folder (83 minutes), rebuilt releases 1.1 to 1.4 to their digests, compared the pin table with release 1.4's rebuilt layout, built the revision's layout (DEF 7ac3dfd2, the working build's), its spares, power recovery and hand-off, and gave SIGNOFF PASS with 32 checks passing on `signoff/iqi_lowpower.toml` (name `iqi-lowpower`), among them `frozen` (ports, pins, pin order and outline equal to release 1.4's), `goals` (power 102.0 mW against at most 105.0 mW), `faults`, `rtl`, `equiv`, `gatesim`, timing in func and shift at three corners and `record` against the rows of run 63. In the same make the output comparison with release 1.4 (the workload and restart runs equal at every clock edge), the view reading, every own check and the property check passed. The release bars (`signoff run --release`, run 65) then passed on the same build, in 31 minutes, with the report marked as a release. The local CI run (`.ci/run` with an empty environment, a fresh clone of 4d770be) passed in 1,029 s with the revision's function checks, flow through placement, floorplan check and early sign-off run, and again at 2963005, the documents' commit, in 697 s. No file that the builds of releases 1.1 to 1.4, 2.0 and 3.0 read changed after `adf4003` (runs/20_release_4_0_low_power.rst), so their sign-off runs were not repeated. The power analysis, the measures and the closure are in doc/spec.rst (section Low-power revision) and runs/20_release_4_0_low_power.rst.
 
 **Release 3.0** is commit `adf4003`, the four-stage derivative of release 1.4 in an outline of its own, and it is **signed off**. Run 53, `make signoff-4stage` in a clean clone at `adf4003` with an empty build folder (85 minutes), rebuilt releases 1.1 to 1.4 to their digests, built the derivative's layout (DEF 914a6934), its spares, antenna step and hand-off, and gave SIGNOFF PASS on `signoff/iqi_4stage.toml` (name `iqi-4stage`) with 32 checks passing, among them `frozen` (ports and pin order equal to release 1.4's), `goals`, `faults` (4 of 4), `rtl`, `equiv`, `gatesim`, DRC, LVS, timing in func and shift at three corners and `record` against the rows of run 48, with `rebuilt` and `levels` having nothing to judge. The view reading (within 0.005 ns), every own check and the property check passed in the same make. The release bars (`signoff run --release`, run 55) then passed on the same build, in 52 minutes. An earlier clean run at `690a329` (run 49) had built the same DEF and failed only `faults`, whose copies of the project found the disk full. Release 2.0 and release 1.4 passed their sign-off again at the same commit, each in a clean clone: `make signoff-92m` (run 54) and `make signoff` (run 56) gave SIGNOFF PASS with 32 checks each, with every own check and the property check passing and releases 1.1 to 1.4 and 2.0 at their digests, release 2.0's now checked by make. Later commits add run records, excerpts and documents only. The derivative's closure, its floorplan trials and its clock-tree attempts are in runs/19_release_3_0_derivative.rst.
 
