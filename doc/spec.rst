@@ -589,12 +589,12 @@ stage 2                        0.977        0.965        0.966
 stage 2 SRAMs                  3.632        0.770        0.770
 register block                 1.186        0.619        0.619
 capture stages                 5.363        5.417        5.486
-clock trees and clock gates    13.847       13.261       13.273
+clock trees                    13.847       13.261       13.273
 port buffers, scan, reset      1.011        1.216        1.276
 sum of the file                82.730       62.869       62.047
 =============================  ===========  ===========  ===========
 
-The SRAM rows hold the macros and the logic that drives their pins. Release 1.4's views charged every SRAM port on every clock edge, whatever its chip select did: about 2.12 mW for a port of a 2 kbyte table and 1.47 mW for port 0 of a 1 kbyte stage SRAM, which ran on the ungated core clock, while port 1 of each stage SRAM already ran on the FIR's gated clock. Of the other groups, the clock trees and the 7,100 scan flops' clock pins (about 3.5 uW each) are the largest shares that do not depend on the data.
+Each unit's row holds the clock gates inside it, so the saving of a row is net of its gates. The clock-tree row holds the tree's buffers, the clock muxes and the FIR gates of release 1.4. The SRAM rows hold the macros, their port gates and the logic that drives their pins. Release 1.4's views charged every SRAM port on every clock edge, whatever its chip select did: about 2.12 mW for a port of a 2 kbyte table and 1.47 mW for port 0 of a 1 kbyte stage SRAM, which ran on the ungated core clock, while port 1 of each stage SRAM already ran on the FIR's gated clock. Of the other groups, the clock trees and the 7,100 scan flops' clock pins (about 3.5 uW each) are the largest shares that do not depend on the data.
 
 Measures
 ~~~~~~~~
@@ -608,7 +608,7 @@ SRAM port clock gates       10     ``select`` or its copy from the cycle before 
                                                                                    (ports 0 and 1),
                                                                                    history 4.7-5.0%,
                                                                                    coefficients 0
-elastic-buffer entries      64     ``write_enable`` and the entry's write decode   6.25% each          3.6 mW     -2.53 mW net
+elastic-buffer entries      64     ``write_enable`` and the entry's write decode   6.25% each          3.6 mW     -2.75 mW net
 configuration registers     5      a write of the register's address, or reset     0                   under 1    -0.57 mW
 clock trees for the gates   -      not taken, see Clock trees below                -                   1-2 mW     -
 power recovery              -      downsizing to 0.65 ns of setup slack            -                   1-3 mW     -0.82 mW
@@ -616,7 +616,7 @@ power recovery              -      downsizing to 0.65 ns of setup slack         
 
 SRAM port gates. Each SRAM wrapper gates its macro's clock pins alone: port 0 of every SRAM, and port 1 of the two tables, which run on the core clock (port 1 of a stage SRAM is already on the FIR's gated clock). The gate opens for the cycle in which the port is selected and for the cycle after it. The macro and its simulation model keep the last select, write flag and address until their next clock edge, so a port stopped right after a history write would still flag that write, and the model would return unknown bytes for the FIR's port-1 read of the newest history word one cycle later (design review LP1). The copy of the select is a flop on the port's clock without reset, which holds a known value after the first clock edge. The wrapper's read-data and bypass registers stay on the port clocks. The views' power fell from 20.07 to 2.97 mW, and the ten gates and copies of the select draw about 0.05 mW.
 
-Elastic-buffer gates. Each of the 16 entries of a lane's buffer is written on a clock gate opened by ``write_enable`` and the decode of the write pointer's entry, in place of the hold multiplexer of each bit. The entries keep their names (``u_buffer.storage[K].word``), so the constraints and the crossing checks of release 1.4 find them. The storage's power fell from 4.11 to 1.37 mW, and the 64 gates draw 0.22 mW.
+Elastic-buffer gates. Each of the 16 entries of a lane's buffer is written on a clock gate opened by ``write_enable`` and the decode of the write pointer's entry, in place of the hold multiplexer of each bit. The entries keep their names (``u_buffer.storage[K].word``), so the constraints and the crossing checks of release 1.4 find them. The storage's power, its 64 gates (0.22 mW) included, fell from 4.11 to 1.37 mW.
 
 Configuration registers. The two matrix registers, the offset, the frequency and the noise seed (32 bits each) are written on their own clock gates, opened by a write of their address. The control and noise-shift registers and the stage registers keep their multiplexers, because a gate costs about as much as the clock pins of those few bits. A gate stays open while the core reset is asserted, so that the registers take their reset values on clock edges too, as they did behind the multiplexers. Without that, the testbench's simulator, which gives the internal reset no falling edge at time 0, left the matrix and the seed at zero while their clocks were stopped, and the registers run failed. A wrong enable changes a register that the sample path or the noise source reads, so its mutants reach the outputs (design review LP3).
 

@@ -125,7 +125,7 @@ $(LOW_LAYOUT)/$(FLOW_DESIGN).gds: $(LOW_LAYOUT)/gds.sha256
 
 low-layout: $(LOW_LAYOUT)/$(FLOW_DESIGN).gds
 
-# later steps reuse the flow's rules on the spares' folder, with its final files given as made
+# later steps reuse the flow's rules on the recovery's folder, with its final files given as made
 LOW_MADE = $(foreach type,odb def v lef gds,-o $(LOW_LAYOUT)/$(FLOW_DESIGN).$(type))
 low_layout_make = $(MAKE) FLOW_BUILD=$(LOW_RECOVERY) DESIGN_JSON=$(LOW_DESIGN_JSON) FLOW_SETTINGS=$(LOW_SETTINGS) \
   HANDOFF_SDC_RESOLVED=1 $(LOW_MADE)
@@ -135,7 +135,7 @@ LOW_CHECKS = CHECK_DB=$(LOW_LAYOUT)/$(FLOW_DESIGN).odb CHECK_DEF=$(LOW_LAYOUT)/$
   CHECK_NETLIST=$(LOW_SYNTH) GRAY_LIMITS=signoff/iqi_lowpower.limits.toml PIN_TABLE=$(GRADE_PINS) \
   SPARE_LIST=$(LOW_RECOVERY)/handoff/$(FLOW_DESIGN)_spares.tsv
 
-.PHONY: low-check low-handoff low-handoff-read low-own-checks low-signoff-run low-picture low-lef low-power-table
+.PHONY: low-check low-handoff low-handoff-read low-own-checks low-signoff-run low-picture low-lef
 
 # the spare list goes into the hand-off beside the views
 low-check: low-layout
