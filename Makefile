@@ -12,6 +12,7 @@ include tools/equivalence.mk
 include eco/eco.mk
 include eco/spares.mk
 include eco/revision.mk
+include mend/mend.mk
 include grade_92m/grade.mk
 include four_stage/four_stage.mk
 include low_power/low_power.mk

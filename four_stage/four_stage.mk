@@ -15,15 +15,15 @@ four-source: $(FOUR_DESIGN_JSON)
 
 # release 1.4's patched copy with the derivative's patches on top, and its design description
 $(FOUR_BUILD)/source.sha256: flow-inputs
-	$(call flow_inputs,$(wildcard rtl/*.sv tb/*.sv tb/models/*.v) $(ECO_PATCHES) $(REVISION_PATCHES) $(FOUR_PATCHES) \
+	$(call flow_inputs,$(wildcard rtl/*.sv tb/*.sv tb/models/*.v) $(ECO_PATCHES) $(REVISION_PATCHES) $(MEND_PATCHES) $(FOUR_PATCHES) \
 	  $(FOUR_DIR)/design.py,patch -p1,patch --version | head -1)
 
-$(FOUR_DESIGN_JSON): $(FOUR_BUILD)/source.sha256 $(REVISION_DESIGN_JSON)
+$(FOUR_DESIGN_JSON): $(FOUR_BUILD)/source.sha256 $(MEND_DESIGN_JSON)
 	rm -rf $(FOUR_SOURCE)
 	mkdir -p $(FOUR_SOURCE)
-	cp -r $(REVISION_SOURCE)/rtl $(REVISION_SOURCE)/tb $(FOUR_SOURCE)/
+	cp -r $(MEND_SOURCE)/rtl $(MEND_SOURCE)/tb $(FOUR_SOURCE)/
 	for file in $(FOUR_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(FOUR_SOURCE) < $$file || exit 1; done
-	python3 $(FOUR_DIR)/design.py $(REVISION_DESIGN_JSON) $(REVISION_SOURCE) $(FOUR_SOURCE) $(FOUR_SETTINGS) $@
+	python3 $(FOUR_DIR)/design.py $(MEND_DESIGN_JSON) $(MEND_SOURCE) $(FOUR_SOURCE) $(FOUR_SETTINGS) $@
 
 # the flow's stages in the derivative's folder, with its settings and release 1.4's constraints
 four_make = $(MAKE) FLOW_BUILD=$(FOUR_BUILD) DESIGN_JSON=$(FOUR_DESIGN_JSON) FLOW_SETTINGS=$(FOUR_SETTINGS)
@@ -182,7 +182,7 @@ ci-four-flow: four-place
 # any did.
 signoff-4stage:
 	$(MAKE) flow-clean
-	rm -rf $(ECO_BUILD) $(SPARE_BUILD) $(REVISION_BUILD) $(FOUR_BUILD)
+	rm -rf $(ECO_BUILD) $(SPARE_BUILD) $(REVISION_BUILD) $(MEND_BUILD) $(FOUR_BUILD)
 	$(MAKE) spare-plan
 	$(MAKE) grade-start
 	$(MAKE) four-layout four-synth four-picture

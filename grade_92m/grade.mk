@@ -16,15 +16,15 @@ grade-source: $(GRADE_DESIGN_JSON)
 
 # release 1.4's patched copy with the grade's timing patches on top, and its design description
 $(GRADE_BUILD)/source.sha256: flow-inputs
-	$(call flow_inputs,$(wildcard rtl/*.sv tb/*.sv tb/models/*.v) $(ECO_PATCHES) $(REVISION_PATCHES) $(GRADE_PATCHES) \
+	$(call flow_inputs,$(wildcard rtl/*.sv tb/*.sv tb/models/*.v) $(ECO_PATCHES) $(REVISION_PATCHES) $(MEND_PATCHES) $(GRADE_PATCHES) \
 	  $(GRADE_DIR)/design.py,patch -p1,patch --version | head -1)
 
-$(GRADE_DESIGN_JSON): $(GRADE_BUILD)/source.sha256 $(REVISION_DESIGN_JSON)
+$(GRADE_DESIGN_JSON): $(GRADE_BUILD)/source.sha256 $(MEND_DESIGN_JSON)
 	rm -rf $(GRADE_SOURCE)
 	mkdir -p $(GRADE_SOURCE)
-	cp -r $(REVISION_SOURCE)/rtl $(REVISION_SOURCE)/tb $(GRADE_SOURCE)/
+	cp -r $(MEND_SOURCE)/rtl $(MEND_SOURCE)/tb $(GRADE_SOURCE)/
 	for file in $(GRADE_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(GRADE_SOURCE) < $$file || exit 1; done
-	python3 $(GRADE_DIR)/design.py $(REVISION_DESIGN_JSON) $(REVISION_SOURCE) $(GRADE_SOURCE) $(GRADE_SDC_DIR)/iqi_func.sdc \
+	python3 $(GRADE_DIR)/design.py $(MEND_DESIGN_JSON) $(MEND_SOURCE) $(GRADE_SOURCE) $(GRADE_SDC_DIR)/iqi_func.sdc \
 	  $(GRADE_SETTINGS) $(GRADE_PERIOD) $@
 
 # the flow's stages in the grade's folder, with its settings and constraints
@@ -180,7 +180,7 @@ grade-digest: grade-layout
 # Each runs even when an earlier one fails, and make fails if any did.
 signoff-92m:
 	$(MAKE) flow-clean
-	rm -rf $(ECO_BUILD) $(SPARE_BUILD) $(REVISION_BUILD) $(GRADE_BUILD)
+	rm -rf $(ECO_BUILD) $(SPARE_BUILD) $(REVISION_BUILD) $(MEND_BUILD) $(GRADE_BUILD)
 	$(MAKE) spare-plan
 	$(MAKE) grade-start grade-pins
 	$(MAKE) grade-layout grade-synth grade-picture
