@@ -71,7 +71,7 @@ Lanes
 Lane word format
 ~~~~~~~~~~~~~~~~
 
-Each lane delivers one 16-bit word per lane clock. ``lane_ctrlN[1]`` flags the upper byte (``lane_dataN[15:8]``) as a control character and ``lane_ctrlN[0]`` the lower byte. A data word has ``lane_ctrlN`` = 0. Three control words are defined, each with ``lane_ctrlN`` = 3.
+Each lane delivers one 16-bit word per lane clock. ``lane_ctrlN[1]`` flags the upper byte (``lane_dataN[15:8]``) as a control character and ``lane_ctrlN[0]`` the lower byte. A data word has ``lane_ctrlN`` = 0. Three control words are defined, each with ``lane_ctrlN`` = 3. Every other word, whatever its flags, is treated as a data word.
 
 =======  ==============  =======================================
 word     ``lane_dataN``  meaning
@@ -120,9 +120,9 @@ With skews spread over the full 4 words this is S from T0 + 9 to T0 + 14. The no
 Re-arming the link
 ~~~~~~~~~~~~~~~~~~
 
-The link is re-armed as a whole. It re-arms after a core reset, after a reset of any lane, when a lane receives RESTART while aligned, and after a buffer overflow or underflow. Re-arming stops the reads (``sample_valid`` falls 9 core cycles after the last read), clears all buffers and returns every lane to marker search. The engine then starts the link again as above.
+The link is re-armed as a whole. It re-arms after a core reset, after a reset of any lane, when a lane receives RESTART while aligned, and after a buffer overflow or underflow. Re-arming stops the reads (``sample_valid`` falls 9 core cycles after the last read), clears all buffers and returns every lane to marker search. The engine then starts the link again as above. After an overflow or underflow the engine restarts the link as after a RESTART.
 
-The engine must send the MARKER no earlier than 128 lane words after the first RESTART word of the restart, and no earlier than 128 lane words after the end of any reset of the core or of a lane. RESTART words after the first may fill part of the gap. This covers the stop, the clearing of every pointer, the acknowledge from each lane and the new arming. A MARKER sent earlier may be missed, in which case the strobe is refused.
+The engine must send the MARKER no earlier than 128 lane words after the first RESTART word of the restart, and no earlier than 128 lane words after the end of any reset of the core or of a lane. RESTART words after the first may fill part of the gap. This covers the stop, the clearing of every pointer, the acknowledge from each lane and the new arming. The 128 words are counted at the engine, from the word in which it sends the first RESTART on any lane. A MARKER sent earlier may be missed, in which case the strobe is refused.
 
 A lane that is not aligned ignores RESTART. Every word received while aligned is stored like a data word, RESTART included, so the last pairs before ``sample_valid`` falls can carry RESTART words.
 
@@ -136,16 +136,16 @@ The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` a
 
 Every address is acknowledged. Reads of unused addresses and of stages that are not built return 0, and writes to them have no effect.
 
-No transfer is accepted while the register port or the core is in reset, or within 16 ``reg_clk`` cycles after either reset ends. A request made then is held by the host and is carried out once both sides are ready. Exactly one acknowledge is given for each transfer, never one without a request.
+No transfer is accepted while the register port or the core is in reset, or within 16 ``reg_clk`` cycles after either reset ends. A request made then is held by the host and is carried out once both sides are ready. The 32 cycles count from the later of the request and the end of that wait. Exactly one acknowledge is given for each transfer, never one without a request.
 
 A core reset reaches the register side at once. No acknowledge rises after ``core_rst_n`` falls, and an acknowledge that is already high in that cycle belongs to a transfer carried out before the reset. A transfer still waiting for its acknowledge is carried out again after the core reset and then acknowledged once. A register reset abandons the transfer in flight. If the host still holds its request after the register reset, the request counts as a new transfer, so a write can be carried out twice with the same address and data.
 
 Register map
 ~~~~~~~~~~~~
 
-==================  ======================  ======  ==============  =======================================
+==================  ======================  ======  ==============  ==================================================================================================
 address             register                access  reset           fields
-==================  ======================  ======  ==============  =======================================
+==================  ======================  ======  ==============  ==================================================================================================
 ``0x000``           ID                      RO      ``0x495101RS``  R = revision, S = number of noise stages
 ``0x001``           CONTROL                 RW      0               [0] NOISE_ENABLE, [1] OFFSET_BINARY
 ``0x002``           STATUS                  RW1C    0               see below
@@ -157,9 +157,9 @@ address             register                access  reset           fields
 ``0x00A``           NOISE_SEED              RW      1               [31:0] seed of the uniform generator
 ``0x010 + K``       STAGE_K                 RW      ``0x30``        [3:0] IIR_SHIFT, [5:4] RATIO (K >= 1)
 ``0x400-0x7FF``     TABLE                   RW      unknown         entry i at ``0x400 + i``
-``0x800 + 0x200K``  COEFFICIENT of stage K  RW      unknown         256 words, tap j at offset j
+``0x800 + 0x200K``  COEFFICIENT of stage K  RW      unknown         256 words of 32 bits, tap j at offset j, every bit stored and read back; the filter uses bits 15:0
 ``0x900 + 0x200K``  HISTORY of stage K      RO      zero            256 words, word j at offset j
-==================  ======================  ======  ==============  =======================================
+==================  ======================  ======  ==============  ==================================================================================================
 
 Bits that no field names read as 0 and ignore writes.
 
@@ -196,7 +196,7 @@ bits   field           access  meaning
 21:20  LINK_STATE      RO      0 STOP, 1 ARM, 2 ARMED, 3 RUNNING
 =====  ==============  ======  ========================================================================
 
-Writing 1 to a RW1C bit clears it. A bit that is set by an event in the same core cycle as the clearing write stays set. When the link leaves RUNNING, one cause is recorded for the whole link: LOST for every lane that lost alignment or was reset, otherwise OVERFLOW for the lanes that overflowed, otherwise UNDERFLOW for the lanes found empty. With E the core edge at which LINK_STATE leaves RUNNING, the event bits read set from core edge E + 2 (release 1.1: E + 1).
+Writing 1 to a RW1C bit clears it. A bit that is set by an event in the same core cycle as the clearing write stays set. When the link leaves RUNNING, one cause is recorded for the whole link: LOST for every lane that lost alignment or was reset, otherwise OVERFLOW for the lanes that overflowed, otherwise UNDERFLOW for the lanes found empty. With E the core edge at which LINK_STATE leaves RUNNING, the event bits read set from core edge E + 2 (release 1.1: E + 1). The last read is at edge E - 1, so the last valid pair is driven after edge E + 7. STROBE_REFUSED reads set from core edge S + 2.
 
 The link states are: STOP (the lanes are told to stop and the pointers are cleared), ARM (the lanes search for the marker), ARMED (all lanes aligned, waiting for the strobe) and RUNNING (buffers are read every core cycle).
 
@@ -249,7 +249,7 @@ The noise path runs from a release while ``CONTROL.NOISE_ENABLE`` is set, and st
 
 Stage K is due in frame f when f is a multiple of P(K), with P(0) = 1 and P(K) = P(K-1) * R(K), where R(K) = 2^(RATIO+1) of register STAGE_K.
 
-Uniform source. A 32-bit state x starts at NOISE_SEED (1 if NOISE_SEED is 0). One draw sets x = x ^ (x << 13), then x = x ^ (x >> 17), then x = x ^ (x << 5), all logical shifts on 32 bits, and returns the new x. In each frame the due stages draw in order of rising K.
+Uniform source. A 32-bit state x starts at NOISE_SEED (1 if NOISE_SEED is 0), taken at the release that starts a noise run. One draw sets x = x ^ (x << 13), then x = x ^ (x >> 17), then x = x ^ (x << 5), all logical shifts on 32 bits, and returns the new x. In each frame the due stages draw in order of rising K.
 
 Gaussian sample. From a draw x, i = x[31:22] and t = x[21:6] (unsigned). The TABLE entry i holds BASE in bits 15:0 and SLOPE in bits 31:16, both signed. The sample is g = sat16(BASE + ((SLOPE * t) >>> 16)).
 
@@ -269,23 +269,23 @@ Every state (w_prev, d1_prev, i1, i2, u, s) starts at 0. Pairs j < 768 get n0 = 
 Memories at the register port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-TABLE and COEFFICIENT words must be written through the register port after every core reset and before noise is enabled: a core reset can disturb the macros, so their contents are undefined after it. HISTORY is cleared after every core reset and at the start of each noise run, and reads of it wait for the clearing pass. The table, the coefficients and the history can be read at any time, including while their stage is idle.
+TABLE and COEFFICIENT words must be written through the register port after every core reset and before noise is enabled: a core reset can disturb the macros, so their contents are undefined after it. HISTORY is cleared after every core reset and at the start of each noise run, and keeps its words when the noise path stops, until the next clearing pass. Reads of it wait for the clearing pass. The table, the coefficients and the history can be read at any time, including while their stage is idle.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-===============================================================================  ===================================================================================================================================================
-case                                                                             outcome
-===============================================================================  ===================================================================================================================================================
-TABLE or COEFFICIENT write while the noise path runs                             Each read by the noise path returns either the old or the new word (the order is free). The noise run is then not repeatable. Load before enabling.
-noise-path read and register write of the same word in one core cycle            The noise path reads the new word.
-HISTORY read and the stage's own history write in one core cycle                 The history write goes first, and the read returns the new word.
-HISTORY read during a clearing pass                                              Waits for the end of the pass, then returns 0.
-writes to MATRIX_I, MATRIX_Q, OFFSET, FREQUENCY, NOISE_SHIFT while samples flow  Each takes effect whole from one pair on, in the order written. Which pair is first is free.
-write to STAGE_K while NOISE_ENABLE is set                                       Ignored.
-clearing NOISE_ENABLE while noise runs                                           Noise stops at once, every stage state is cleared, n0 = n1 = 0 from then on.
-STATUS clear and a new event in one core cycle                                   The bit stays set.
-===============================================================================  ===================================================================================================================================================
+======================================================================================================  ==========================================================================================================================================================================================================================================================================================================================
+case                                                                                                    outcome
+======================================================================================================  ==========================================================================================================================================================================================================================================================================================================================
+TABLE or COEFFICIENT write while the noise path runs                                                    Each read by the noise path returns either the old or the new word (the order is free). The noise run is then not repeatable. Load before enabling.
+noise-path read and register write of the same word in one core cycle                                   The noise path reads the new word.
+HISTORY read and the stage's own history write in one core cycle                                        The history write goes first, and the read returns the new word.
+HISTORY read during a clearing pass                                                                     Waits for the end of the pass, then returns 0.
+writes to MATRIX_I, MATRIX_Q, OFFSET, FREQUENCY, NOISE_SHIFT, CONTROL.OFFSET_BINARY while samples flow  Each takes effect whole from one pair on, in the order written, and that order holds across all of these registers. For FREQUENCY and NOISE_SHIFT the pair is the pair j whose increments first use the new value. Which pair is first is free. Every pair read from the buffers after the acknowledge uses the new value.
+write to STAGE_K while NOISE_ENABLE is set                                                              Ignored.
+clearing NOISE_ENABLE while noise runs                                                                  Noise stops at once, every stage state is cleared, n0 = n1 = 0 from then on.
+STATUS clear and a new event in one core cycle                                                          The bit stays set.
+======================================================================================================  ==========================================================================================================================================================================================================================================================================================================================
 
 Resets
 ------
