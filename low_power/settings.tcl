@@ -7,6 +7,14 @@
 set core_size {2430.64 1944.80}
 set pin_table grade_92m/pins.tsv
 
+# clock trees
+# Legalizing put the lane trees' buffers outside their fences, up to 306 um from their loads, and
+# lane 2's tree came out 0.6 ns longer than the others behind its mux. In shift its test input
+# then wanted a tap before the core tree's root, and the read-pointer bits of lane 2 missed hold
+# by 0.095 ns at the fast corner on nets that repair must leave alone. Clock buffers whose loads
+# all lie in one fence join it, as in the four-stage derivative.
+set fence_clock_buffers 1
+
 # eco
 # The revision's ECO downsizes cells on paths with slack after the spares are in, down to 0.65 ns
 # of setup slack at the slow corner (5% of the period). It aims 0.05 ns above that, and the
