@@ -7,12 +7,16 @@
 set core_size {2430.64 1944.80}
 set pin_table grade_92m/pins.tsv
 
+# placement
+# Lane 2's tree behind its mux came out as long as the core tree, so in shift its test input
+# wanted a tap ahead of the core tree's root, and lane 2's read-pointer bits missed hold at the
+# fast corner by 0.095 ns on nets that repair must leave alone. Every read-pointer bit takes two
+# delay cells, 0.35 ns more at the fast corner and about 1 ns more at the slow one.
+set gray_sync_cells {sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd3_1}
+
 # clock trees
-# Legalizing put the lane trees' buffers outside their fences, up to 306 um from their loads, and
-# lane 2's tree came out 0.6 ns longer than the others behind its mux. In shift its test input
-# then wanted a tap before the core tree's root, and the read-pointer bits of lane 2 missed hold
-# by 0.095 ns at the fast corner on nets that repair must leave alone. Clock buffers whose loads
-# all lie in one fence join it, as in the four-stage derivative.
+# Legalizing put the lane trees' buffers outside their fences, up to 306 um from their loads. Clock
+# buffers whose loads all lie in one fence join it, as in the four-stage derivative.
 set fence_clock_buffers 1
 
 # eco
