@@ -41,6 +41,13 @@ lappend clock_dont_use sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_s
 # a clock driver whose pin reads over 0.22 ns at the slow corner takes the next size.
 set eco_clock_pin_slew 0.22
 
+# On the mended copy the core tree had 0.619 ns of skew against 0.6 at the slow corner with OCV,
+# 0.688 ns before the common-path credit, from stage 2's history read register (late) to stage
+# 0's coefficient read register (early). As in release 2.0, each leaf whose registers come more
+# than 0.62 ns (before the credit) ahead of the latest gets a clkbuf_2 ahead of it.
+set eco_clock_skew {core_clk 0.62}
+set eco_clock_delay_cell sky130_fd_sc_hd__clkbuf_2
+
 # antennas
 # OpenROAD's antenna check counts only the met4 above an SRAM's met4 input pin, and read a 19 um
 # stub there at twice the side-area limit, where the layout tool counts the whole net. Each pin

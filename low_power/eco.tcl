@@ -78,7 +78,7 @@ proc reroute {before} {
   extract_corners $::timing_corners $::eco_dir
 }
 
-# The reset trees, which a 6.5 ns bound holds, and the clock trees stay as they are.
+# The reset trees, which a 6.5 ns bound holds, and the clock trees take no smaller cells.
 set reset_pins [concat [get_pins -quiet -hierarchical */RESET_B] [get_pins -quiet -hierarchical */SET_B]]
 set kept {}
 foreach cell [concat [get_fanin -to $reset_pins -flat -only_cells] [get_cells -quiet {clkbuf_* clkload* scan_lockup_*}] \
@@ -102,6 +102,10 @@ set start [cells]
 set before $start
 global_route -start_incremental
 repair_timing -recover_power 100 -setup_margin [expr {$power_recovery_floor + $power_recovery_reserve}]
+
+# A reset bound can come out of the flow under the floor (0.26 ns in shift on the mended copy), so
+# repair may work on the reset trees from here on.
+unset_dont_touch $kept
 repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin
 reroute $before
@@ -120,7 +124,6 @@ while {([worst_slack -max] < $power_recovery_floor || [worst_slack -min] < 0 || 
   repair_timing -hold -hold_margin $hold_margin
   reroute $before
 }
-unset_dont_touch $kept
 
 set resized 0
 dict for {name now} [cells] {
