@@ -4,6 +4,12 @@ patched_cover patched cover
 patched_bmc patched bmc
 released_prove released prove
 released_bmc released bmc
+mend_prove mend prove
+mend_cover mend cover
+mend_bmc mend bmc
+low_prove low prove
+low_cover low cover
+low_bmc low bmc
 
 [options]
 prove: mode prove
@@ -20,6 +26,8 @@ smtbmc yices
 
 [script]
 patched: read_slang -D RECORDED deskew.sv lane_receiver.sv elastic_buffer.sv reset_synchronizer.sv synchronizer.sv free_bits.sv lane_reset_check.sv --blackboxed-module free_bits --top lane_reset_check
+mend: read_slang -D RECORDED deskew.sv lane_receiver.sv elastic_buffer.sv reset_synchronizer.sv synchronizer.sv free_bits.sv lane_reset_check.sv --blackboxed-module free_bits --top lane_reset_check
+low: read_slang -D RECORDED -D GATED_STORAGE deskew.sv lane_receiver.sv elastic_buffer.sv clock_gate.sv clock_gate_cell.sv reset_synchronizer.sv synchronizer.sv free_bits.sv lane_reset_check.sv --blackboxed-module free_bits --top lane_reset_check
 released: read_slang deskew.sv lane_receiver.sv elastic_buffer.sv reset_synchronizer.sv synchronizer.sv free_bits.sv lane_reset_check.sv --blackboxed-module free_bits --top lane_reset_check
 read_verilog -formal -sv free_bits.sv
 prove: read_verilog -formal -sv lane_reset_proof.sv
@@ -39,6 +47,16 @@ released: rtl/deskew.sv
 released: rtl/lane_receiver.sv
 released: rtl/elastic_buffer.sv
 released: rtl/reset_synchronizer.sv
+mend: build/mend/source/rtl/deskew.sv
+mend: build/mend/source/rtl/lane_receiver.sv
+mend: build/mend/source/rtl/elastic_buffer.sv
+mend: build/mend/source/rtl/reset_synchronizer.sv
+low: build/low_power/source/rtl/deskew.sv
+low: build/low_power/source/rtl/lane_receiver.sv
+low: build/low_power/source/rtl/elastic_buffer.sv
+low: build/low_power/source/rtl/clock_gate.sv
+low: build/low_power/source/rtl/reset_synchronizer.sv
+low: formal/clock_gate_cell.sv
 formal/synchronizer.sv
 formal/free_bits.sv
 formal/lane_reset_check.sv

@@ -81,6 +81,9 @@ module lane_reset_check (
     );
 
     lane_receiver u_lane (
+`ifdef GATED_STORAGE
+      .scan_en      (1'b0),
+`endif
       .lane_clock   (lane_clock[k]),
       .lane_reset_n (lane_reset_n[k]),
       .lane_data    (lane_data[k]),
@@ -353,7 +356,11 @@ module lane_reset_check (
 
       always_comb begin
         if (before_reset && first_word[k] && {2'd0, distance} < occupancy) begin
+`ifdef GATED_STORAGE
+          assert (g_lane[k].u_lane.u_buffer.storage[e].word[0] == (words_read + {2'd0, distance} == watched));
+`else
           assert (g_lane[k].u_lane.u_buffer.storage[e][0] == (words_read + {2'd0, distance} == watched));
+`endif
         end
       end
     end

@@ -11,6 +11,10 @@
 // domain). In that model each bit that changed since the previous edge may keep its old value for
 // one more edge.
 //
+// In release 4.0's copy every buffer entry is written through a clock gate, and the kit cell is
+// replaced by a latch model. Its enable latch is open while the lane clock is low, its output is the
+// lane clock ANDed with the latch, and scan_en is held at 0.
+//
 // A step is half a core cycle, and the core clock toggles at every step. The lane clocks have the
 // core frequency and their edges fall midway between core edges. Since any synchronizer bit may
 // resolve late at any edge, this placement stands for every fixed phase, coincident edges

@@ -178,8 +178,8 @@ ci-four-flow: four-place
 
 # Release 3.0 from a clean build: releases 1.1 to 1.4 rebuilt to their digests, the derivative's
 # synthesis, flow, spares and hand-off, the sign-off command, the view reading, the own checks on
-# its layout and the property check. Each runs even when an earlier one fails, and make fails if
-# any did.
+# its layout and the property check on the mended copy. Each runs even when an earlier one fails,
+# and make fails if any did.
 signoff-4stage:
 	$(MAKE) flow-clean
 	rm -rf $(ECO_BUILD) $(SPARE_BUILD) $(REVISION_BUILD) $(MEND_BUILD) $(FOUR_BUILD)
@@ -191,5 +191,5 @@ signoff-4stage:
 	$(MAKE) four-signoff-run || status=1; \
 	$(MAKE) four-handoff-read || status=1; \
 	$(MAKE) four-own-checks || status=1; \
-	$(MAKE) proof || status=1; \
+	$(MAKE) proof-mend || status=1; \
 	exit $$status

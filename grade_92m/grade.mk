@@ -147,10 +147,11 @@ grade-picture: grade-layout
 	  PICTURE_PNG=$(GRADE_BUILD)/layout.png $(call picture_recipe,flow/picture.tcl))
 
 # CI: the grade's function checks on its copy, and its flow through placement with the floorplan
-# check against release 1.4's pin table and the early sign-off run on the placed layout
+# check against release 1.4's pin table and the early sign-off run on the placed layout, and the
+# property check on the mended copy
 .PHONY: ci-grade ci-grade-function ci-grade-flow
 
-ci-grade: ci-grade-function ci-grade-flow
+ci-grade: ci-grade-function ci-grade-flow proof-mend
 
 ci-grade-function: grade-source
 	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/grade_function
@@ -176,8 +177,8 @@ grade-digest: grade-layout
 
 # Release 2.0 from a clean build: releases 1.1 to 1.4 rebuilt to their digests, the pin table
 # compared with release 1.4, the grade's flow and spares to their own digest, the hand-off, the
-# sign-off command, the view reading, the own checks on the grade's layout and the property check.
-# Each runs even when an earlier one fails, and make fails if any did.
+# sign-off command, the view reading, the own checks on the grade's layout and the property check
+# on the mended copy. Each runs even when an earlier one fails, and make fails if any did.
 signoff-92m:
 	$(MAKE) flow-clean
 	rm -rf $(ECO_BUILD) $(SPARE_BUILD) $(REVISION_BUILD) $(MEND_BUILD) $(GRADE_BUILD)
@@ -191,5 +192,5 @@ signoff-92m:
 	$(MAKE) grade-signoff-run || status=1; \
 	$(MAKE) grade-handoff-read || status=1; \
 	$(MAKE) grade-own-checks || status=1; \
-	$(MAKE) proof || status=1; \
+	$(MAKE) proof-mend || status=1; \
 	exit $$status

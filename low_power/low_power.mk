@@ -49,10 +49,10 @@ low-route: low-source
 low-final: low-source
 	$(low_make) final
 
-# CI: the revision's function checks on its copy
+# CI: the revision's function checks on its copy and the property check on its sources
 .PHONY: ci-low ci-low-function ci-low-flow
 
-ci-low: ci-low-function ci-low-flow
+ci-low: ci-low-function ci-low-flow low-proof
 
 ci-low-function: low-source
 	$(SIGNOFF) run $(LOW_SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/low_function
@@ -169,7 +169,8 @@ low-picture: low-layout
 # Release 4.0 from a clean build: releases 1.1 to 1.4 rebuilt to their digests, the pin table
 # compared with release 1.4, the revision's synthesis, flow, spares and hand-off, the sign-off
 # command, the view reading, the output comparison with release 1.4, the own checks on its layout
-# and the property check. Each runs even when an earlier one fails, and make fails if any did.
+# and the property check on its sources. Each runs even when an earlier one fails, and make fails if
+# any did.
 signoff-lowpower:
 	$(MAKE) flow-clean
 	rm -rf $(ECO_BUILD) $(SPARE_BUILD) $(REVISION_BUILD) $(MEND_BUILD) $(LOW_BUILD)
@@ -183,5 +184,5 @@ signoff-lowpower:
 	$(MAKE) low-handoff-read || status=1; \
 	$(MAKE) compare-outputs || status=1; \
 	$(MAKE) low-own-checks || status=1; \
-	$(MAKE) proof || status=1; \
+	$(MAKE) low-proof || status=1; \
 	exit $$status

@@ -90,9 +90,9 @@ to_ns = "steady_end_ns"
 
 [[fault]]
 name = "released_status_logic"
-patch = "eco/lane_reset_status/faults/released_status.patch"
-build = "make eco-source"
-command = "make proof-trace"
+patch = "mend/faults/released_status.patch"
+build = "make mend-source"
+command = "make proof-mend-trace"
 says = "DONE (FAIL"
 
 [[fault]]
