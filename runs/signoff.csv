@@ -66,19 +66,19 @@ iqi-92m,bench_restart_latency_spread_cycles,0
 iqi-92m,bench_samples_per_cycle,2
 iqi-92m,bench_steady_end_ns,492383
 iqi-92m,bench_steady_start_ns,432855
-iqi-92m,cell_area_um2,503704
+iqi-92m,cell_area_um2,483121
 iqi-92m,core_area_um2,4.72711e+06
 iqi-92m,die_area_um2,4.83428e+06
-iqi-92m,excepted_endpoints,3112
+iqi-92m,excepted_endpoints,3182
 iqi-92m,exceptions,26
-iqi-92m,hold_slack_ns,0.057547
+iqi-92m,hold_slack_ns,0.042328
 iqi-92m,max_delays_ns,6.5
 iqi-92m,period_ns,10.85
-iqi-92m,power_mw,150.489
-iqi-92m,setup_slack_ns,0.783335
-iqi-92m,synth_cells,40030
-iqi-92m,timed_endpoints,32028
-iqi-92m,wire_length_um,2.93089e+06
+iqi-92m,power_mw,147.843
+iqi-92m,setup_slack_ns,0.69032
+iqi-92m,synth_cells,39742
+iqi-92m,timed_endpoints,32083
+iqi-92m,wire_length_um,2.8697e+06
 iqi-eco,bench_cycles,41504
 iqi-eco,bench_eb_to_output_cycles,9
 iqi-eco,bench_link_restarts,27
