@@ -46,19 +46,19 @@ iqi-4stage,bench_restart_latency_spread_cycles,0
 iqi-4stage,bench_samples_per_cycle,2
 iqi-4stage,bench_steady_end_ns,606943
 iqi-4stage,bench_steady_start_ns,535662
-iqi-4stage,cell_area_um2,512981
-iqi-4stage,core_area_um2,5.66457e+06
-iqi-4stage,die_area_um2,5.78182e+06
-iqi-4stage,excepted_endpoints,2958
+iqi-4stage,cell_area_um2,540810
+iqi-4stage,core_area_um2,5.66359e+06
+iqi-4stage,die_area_um2,5.78083e+06
+iqi-4stage,excepted_endpoints,3318
 iqi-4stage,exceptions,26
-iqi-4stage,hold_slack_ns,0.090465
+iqi-4stage,hold_slack_ns,0.032067
 iqi-4stage,max_delays_ns,6.5
 iqi-4stage,period_ns,13.02
-iqi-4stage,power_mw,137.727
-iqi-4stage,setup_slack_ns,1.59222
-iqi-4stage,synth_cells,39482
-iqi-4stage,timed_endpoints,34505
-iqi-4stage,wire_length_um,3.27627e+06
+iqi-4stage,power_mw,140.541
+iqi-4stage,setup_slack_ns,1.27884
+iqi-4stage,synth_cells,39545
+iqi-4stage,timed_endpoints,34705
+iqi-4stage,wire_length_um,3.24982e+06
 iqi-92m,bench_cycles,45393
 iqi-92m,bench_eb_to_output_cycles,9
 iqi-92m,bench_link_restarts,27
