@@ -6,12 +6,8 @@
 # delay cell ahead of the synchronizer. Both nets at the flop are kept from repair.
 # In test capture the lane flops are clocked about 0.37 ns after the core flops of their tile
 # at the fast corner, so a plain buffer missed hold there by 0.07 ns.
-# A part whose trees leave more than that between the two sides names more delay cells for every
-# bit (gray_sync_cells in its settings).
 set gray_fanout_buffer sky130_fd_sc_hd__buf_4
-if {![info exists gray_sync_cells]} {
-  set gray_sync_cells {sky130_fd_sc_hd__dlygate4sd3_1}
-}
+set gray_sync_buffer sky130_fd_sc_hd__dlygate4sd3_1
 
 # make_cell, make_net and driver_of come from flow/scan_stitch.tcl, which runs first
 set first_stages [dict create]
@@ -35,20 +31,12 @@ foreach lane {0 1 2 3} {
     }
     set pointer [$driver getInst]
 
-    # the pointer flop and the buffers stand in the synchronizer flop's row, to its east
+    # the pointer flop and both buffers stand in the synchronizer flop's row, to its east
     set box [$sync getBBox]
     set x [$box xMax]
     set y [$box yMin]
-    set sync_buffers {}
-    foreach cell $gray_sync_cells {
-      set name u_lane${lane}_read_pointer_sync_buffer_$bit
-      if {[llength $sync_buffers] > 0} {
-        append name _[llength $sync_buffers]
-      }
-      set sync_buffer [make_cell $cell $name [list $x $y]]
-      lappend sync_buffers $sync_buffer
-      set x [[$sync_buffer getBBox] xMax]
-    }
+    set sync_buffer [make_cell $gray_sync_buffer u_lane${lane}_read_pointer_sync_buffer_$bit [list $x $y]]
+    set x [[$sync_buffer getBBox] xMax]
     $pointer setLocation $x $y
     set x [expr {$x + [[$pointer getMaster] getWidth]}]
     set fanout_buffer [make_cell $gray_fanout_buffer u_lane${lane}_read_pointer_fanout_buffer_$bit [list $x $y]]
@@ -58,9 +46,7 @@ foreach lane {0 1 2 3} {
     if {$group eq "NULL"} {
       error "gray pointers: [$pointer getName] is not held in its lane tile"
     }
-    foreach sync_buffer $sync_buffers {
-      $group addInst $sync_buffer
-    }
+    $group addInst $sync_buffer
     $group addInst $fanout_buffer
 
     set fanout_net [make_net u_lane${lane}_read_pointer_fanout_$bit]
@@ -76,28 +62,14 @@ foreach lane {0 1 2 3} {
     if {[llength [$net getBTerms]] > 0} {
       error "gray pointers: lane $lane read pointer bit $bit reaches a port"
     }
-    # the chain runs from the buffer beside the pointer flop to the one beside the synchronizer
-    set chain [lreverse $sync_buffers]
-    set kept [list $net $sync_net]
-    set input $net
-    foreach sync_buffer [lrange $chain 0 end-1] {
-      set step [make_net [$sync_buffer getName]_out]
-      [$sync_buffer findITerm A] connect $input
-      [$sync_buffer findITerm X] connect $step
-      lappend kept $step
-      set input $step
-    }
-    set sync_buffer [lindex $chain end]
-    [$sync_buffer findITerm A] connect $input
+    [$sync_buffer findITerm A] connect $net
     [$sync_buffer findITerm X] connect $sync_net
     [$fanout_buffer findITerm A] connect $net
     [$fanout_buffer findITerm X] connect $fanout_net
-    foreach net_kept $kept {
-      $net_kept setDoNotTouch 1
+    foreach kept [list $net $sync_net] {
+      $kept setDoNotTouch 1
     }
-    foreach sync_buffer $sync_buffers {
-      $sync_buffer setDoNotTouch 1
-    }
+    $sync_buffer setDoNotTouch 1
     incr moved
   }
 }

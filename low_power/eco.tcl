@@ -78,7 +78,7 @@ proc reroute {before} {
   extract_corners $::timing_corners $::eco_dir
 }
 
-# The reset trees, which a 6.5 ns bound holds, and the clock trees take no smaller cells.
+# The reset trees, which a 6.5 ns bound holds, and the clock trees stay as they are.
 set reset_pins [concat [get_pins -quiet -hierarchical */RESET_B] [get_pins -quiet -hierarchical */SET_B]]
 set kept {}
 foreach cell [concat [get_fanin -to $reset_pins -flat -only_cells] [get_cells -quiet {clkbuf_* clkload* scan_lockup_*}] \
@@ -95,36 +95,6 @@ proc limit_misses {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
-# Every endpoint keeps power_recovery_floor of setup slack, except one that the flow left under it
-# (a reset bound through the test bypass in shift, 0.26 ns on the mended copy), which keeps what
-# the flow left, less power_recovery_tolerance for the wires routed again around it.
-proc under_floor {} {
-  set slacks [dict create]
-  foreach path_end [find_timing_paths -path_delay max -slack_max $::power_recovery_floor -group_path_count 10000 \
-      -endpoint_path_count 1] {
-    set pin [get_full_name [get_property $path_end endpoint]]
-    set slack [get_property $path_end slack]
-    if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} {
-      dict set slacks $pin $slack
-    }
-  }
-  return $slacks
-}
-
-proc setup_misses {} {
-  set misses 0
-  dict for {pin slack} [under_floor] {
-    if {![dict exists $::left_under $pin] || $slack < [dict get $::left_under $pin] - $::power_recovery_tolerance} {
-      incr misses
-    }
-  }
-  return $misses
-}
-
-set left_under [under_floor]
-puts [format "eco: %d endpoints under the floor before the recovery, each held to its own slack less %.3f ns" \
-  [dict size $left_under] $power_recovery_tolerance]
-
 # Cells on paths with slack take smaller sizes down to power_recovery_floor of setup slack at the
 # slow corner with the constraints' derates. Slew and load limits and hold are repaired again to
 # the flow's margins, since smaller drivers left hold buffers on long wires over the slew limit.
@@ -132,10 +102,6 @@ set start [cells]
 set before $start
 global_route -start_incremental
 repair_timing -recover_power 100 -setup_margin [expr {$power_recovery_floor + $power_recovery_reserve}]
-
-# A reset bound can come out of the flow under the floor (0.26 ns in shift on the mended copy), so
-# repair may work on the reset trees from here on.
-unset_dont_touch $kept
 repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin
 reroute $before
@@ -143,9 +109,10 @@ reroute $before
 # Wires routed again can take a path below the floor or a net over its limits, so these are
 # repaired in rounds.
 set round 0
-while {([setup_misses] > 0 || [worst_slack -min] < 0 || [limit_misses] > 0) && [incr round] <= $eco_rounds} {
-  puts [format "eco: round %d from setup %.3f ns with %d endpoints under the floor, hold %.3f ns, %d slew and capacitance violations" \
-    $round [worst_slack -max] [setup_misses] [worst_slack -min] [limit_misses]]
+while {([worst_slack -max] < $power_recovery_floor || [worst_slack -min] < 0 || [limit_misses] > 0)
+    && [incr round] <= $eco_rounds} {
+  puts [format "eco: round %d from setup %.3f ns, hold %.3f ns, %d slew and capacitance violations" $round \
+    [worst_slack -max] [worst_slack -min] [limit_misses]]
   set before [cells]
   global_route -start_incremental
   repair_design -slew_margin $slew_margin
@@ -153,6 +120,7 @@ while {([setup_misses] > 0 || [worst_slack -min] < 0 || [limit_misses] > 0) && [
   repair_timing -hold -hold_margin $hold_margin
   reroute $before
 }
+unset_dont_touch $kept
 
 set resized 0
 dict for {name now} [cells] {
@@ -168,11 +136,10 @@ global_connect
 check_placement -verbose
 
 set setup [worst_slack -max]
-set misses [setup_misses]
 set hold [worst_slack -min]
 set limits [limit_misses]
-puts [format "eco: setup %.3f ns, %d endpoints under a floor of %.2f ns, hold %.3f ns, %d slew and capacitance violations" \
-  $setup $misses $power_recovery_floor $hold $limits]
+puts [format "eco: setup %.3f ns against a floor of %.2f ns, hold %.3f ns, %d slew and capacitance violations" \
+  $setup $power_recovery_floor $hold $limits]
 report_checks -path_delay max -group_path_count 3 > $eco_dir/paths.txt
 report_checks -path_delay min -group_path_count 3 > $eco_dir/hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/electrical.txt
@@ -181,6 +148,6 @@ write_db $final_dir/$design.odb
 write_def $final_dir/$design.def
 write_verilog -remove_cells $fill_cells $final_dir/$design.v
 write_abstract_lef -bloat_occupied_layers $final_dir/$design.lef
-if {$setup < 0 || $misses > 0 || $hold < 0 || $limits > 0} {
+if {$setup < $power_recovery_floor || $hold < 0 || $limits > 0} {
   error "eco: setup, hold or the slew and load limits missed after routing"
 }

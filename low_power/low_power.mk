@@ -18,15 +18,15 @@ low-source: $(LOW_DESIGN_JSON)
 # release 1.4's patched copy with the revision's patch on top; its description changes only paths
 # and settings, as the derivative's does, so the derivative's script writes it
 $(LOW_BUILD)/source.sha256: flow-inputs
-	$(call flow_inputs,$(wildcard rtl/*.sv tb/*.sv tb/models/*.v) $(ECO_PATCHES) $(REVISION_PATCHES) $(MEND_PATCHES) $(LOW_PATCHES) \
+	$(call flow_inputs,$(wildcard rtl/*.sv tb/*.sv tb/models/*.v) $(ECO_PATCHES) $(REVISION_PATCHES) $(LOW_PATCHES) \
 	  $(FOUR_DIR)/design.py,patch -p1,patch --version | head -1)
 
-$(LOW_DESIGN_JSON): $(LOW_BUILD)/source.sha256 $(MEND_DESIGN_JSON)
+$(LOW_DESIGN_JSON): $(LOW_BUILD)/source.sha256 $(REVISION_DESIGN_JSON)
 	rm -rf $(LOW_SOURCE)
 	mkdir -p $(LOW_SOURCE)
-	cp -r $(MEND_SOURCE)/rtl $(MEND_SOURCE)/tb $(LOW_SOURCE)/
+	cp -r $(REVISION_SOURCE)/rtl $(REVISION_SOURCE)/tb $(LOW_SOURCE)/
 	for file in $(LOW_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(LOW_SOURCE) < $$file || exit 1; done
-	python3 $(FOUR_DIR)/design.py $(MEND_DESIGN_JSON) $(MEND_SOURCE) $(LOW_SOURCE) $(LOW_SETTINGS) $@
+	python3 $(FOUR_DIR)/design.py $(REVISION_DESIGN_JSON) $(REVISION_SOURCE) $(LOW_SOURCE) $(LOW_SETTINGS) $@
 
 # the flow's stages in the revision's folder, with its settings and release 1.4's constraints
 low_make = $(MAKE) FLOW_BUILD=$(LOW_BUILD) DESIGN_JSON=$(LOW_DESIGN_JSON) FLOW_SETTINGS=$(LOW_SETTINGS)
@@ -173,7 +173,7 @@ low-picture: low-layout
 # any did.
 signoff-lowpower:
 	$(MAKE) flow-clean
-	rm -rf $(ECO_BUILD) $(SPARE_BUILD) $(REVISION_BUILD) $(MEND_BUILD) $(LOW_BUILD)
+	rm -rf $(ECO_BUILD) $(SPARE_BUILD) $(REVISION_BUILD) $(LOW_BUILD)
 	$(MAKE) spare-plan
 	$(MAKE) grade-start grade-pins
 	$(MAKE) low-layout low-synth low-picture

@@ -90,7 +90,7 @@ to_ns = "steady_end_ns"
 
 [[fault]]
 name = "released_status_logic"
-patch = "mend/faults/released_status.patch"
+patch = "eco/lane_reset_status/faults/released_status.patch"
 build = "make low-source"
 command = "make low-proof-trace"
 says = "DONE (FAIL"
