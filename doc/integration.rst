@@ -7,7 +7,7 @@ Release 1.4 replaces release 1.3 in place. It is release 1.3's layout changed in
 
 Release 1.3 replaces release 1.2 in place. It adds 59 clusters of spare cells to release 1.2's layout and changes no function, so the ports behave exactly as in release 1.2. Its abstract and pin plan are the same files, and its GDS, netlist, parasitics and timing views are new, together with the spare list. From release 1.3 on, the block's base layers (diffusion, poly and the cells' own layers) are the ones the chip tapes out with, and a later change to the block is planned as a change of metal and via layers on the spares.
 
-Release 2.0 is the 92.16 MHz grade of release 1.4, a new tape-out of the block for a chip whose DAC runs at 184.32 MS/s. It drops into release 1.4's slot: the outline, the die and every signal and supply pin have release 1.4's shapes and places, and its abstract equals release 1.4's in outline and pins. Its function, registers, ID value and latencies in cycles are release 1.4's. The chip changes the block's clocks, its power and its timing views, as given in Release 2.0 below, and every other layer of the block is new.
+Release 2.0 is the 92.16 MHz grade of release 1.4, a new tape-out of the block for a chip whose DAC runs at 184.32 MS/s. It drops into release 1.4's slot: the outline, the die and every signal and supply pin have release 1.4's shapes and places, and its abstract equals release 1.4's in outline and pins. Its function, registers, ID value and latencies in cycles are release 1.4's. The chip changes the block's clocks, its power and its timing views, as given in Release 2.0 below, and every other layer of the block is new. Release 2.0 is now delivered as laid out again with the mend of the link status and the register port (the interface document, STATUS and Transfer): its abstract still equals release 1.4's in outline and pins, and its GDS, netlist, parasitics and timing views are new. Releases 1.4 and 4.0 carry both faults.
 
 Release 1.2 replaced release 1.1 in place. Its abstract and pin plan are the same files, so a floorplan built on release 1.1 stands, and its GDS, netlist, parasitics and timing views are new. At the ports it differs only in the STATUS event bits LOST, OVERFLOW and UNDERFLOW, which appear one core cycle later (the interface document, STATUS), and in a lane reset while the link runs, which now always sets LOST and never UNDERFLOW for that lane. Software that waits for the event bits after seeing LINK_STATE leave RUNNING must allow one more core cycle.
 
@@ -69,12 +69,12 @@ clocks        ``clocks_MODE_ss_100C_1v60.rpt``              slow-corner clock re
 spares        ``iqi_spares.tsv``                            the grade's own spare cells
 ============  ============================================  ===========================================================================================
 
-The power of the sustained workload at 10.85 ns is 150.5 mW at tt_025C_1v80, against 122.7 mW for release 1.4 at 13.02 ns; it is an estimate, since the SRAMs are counted by their typical-only views and 6.0 mW each for IR. The block's static IR drop with ideal sources at its met5 pins is 0.054% (0.98 mV) per rail, so the chip's grid must keep its own drop to those pins within 3% less that. The clock reports of the grade give ``core_clk`` 3.133 ns latest and 2.415 ns earliest latency at ss_100C_1v60 and the lane clocks 1.46 to 2.02 ns, and the clock-tree check, with the common-path credit, 3.134 ns of insertion and 0.540 ns of skew for ``core_clk``. The views must be used with propagated clocks at the top, as release 1.4's. Read in an empty top beside flat timing with the sign-off parasitics, every data port group of the grade's views was within 0.005 ns (``make grade-handoff-read``); the resets are the same exception as below.
+The power of the sustained workload at 10.85 ns is 147.8 mW at tt_025C_1v80, against 122.7 mW for release 1.4 at 13.02 ns; it is an estimate, since the SRAMs are counted by their typical-only views and 6.0 mW each for IR. The block's static IR drop with ideal sources at its met5 pins is 0.054% (0.98 mV) per rail, so the chip's grid must keep its own drop to those pins within 3% less that. The clock reports of the grade give ``core_clk`` 3.036 ns latest and 2.302 ns earliest latency at ss_100C_1v60 and the lane clocks 1.29 to 1.79 ns, and the clock-tree check, with the common-path credit, 3.036 ns of insertion and 0.556 ns of skew for ``core_clk``. The views must be used with propagated clocks at the top, as release 1.4's. Read in an empty top beside flat timing with the sign-off parasitics, every data port group of the grade's views was within 0.003 ns (``make grade-handoff-read``); the resets are the same exception as below.
 
 Release 3.0
 -----------
 
-Release 3.0 is the four-stage derivative of release 1.4, a new tape-out for another ASIC, with an outline of its own: a die of 2,687.32 by 2,151.52 um (5.782 mm2) around a core of 2,659.72 by 2,129.76 um. Its pins stand on release 1.4's edges and in release 1.4's order along each edge, placed from the new outline: the lane groups on the west edge at the middle of each lane tile (pitch 124 um), the samples on the east edge, ``capture_out`` over the capture channel and the register port east of it on the north edge, and ``capture_in``, ``core_clk`` and ``core_rst_n`` under the gap between stages 2 and 1, and the test ports on the south edge. The clocks, the port budgets in ns and the modes are release 1.4's (Clocks, Timing budgets at the ports).
+Release 3.0 is the four-stage derivative of release 1.4, a new tape-out for another ASIC, with an outline of its own: a die of 2,686.86 by 2,151.52 um (5.781 mm2) around a core of 2,659.26 by 2,129.76 um. It is delivered as laid out again with the mend of the link status and the register port, and its outline follows the derivative's sizing rule from the mended netlist. The first delivery's die was 0.46 um wider, and 166 pins (the samples on the east edge, the register port on the north edge, the clock, reset and test ports on the south edge) stand 0.46 um further west than there, so the chip must take the new abstract. Its pins stand on release 1.4's edges and in release 1.4's order along each edge, placed from the new outline: the lane groups on the west edge at the middle of each lane tile (pitch 124 um), the samples on the east edge, ``capture_out`` over the capture channel and the register port east of it on the north edge, and ``capture_in``, ``core_clk`` and ``core_rst_n`` under the gap between stages 2 and 1, and the test ports on the south edge. The clocks, the port budgets in ns and the modes are release 1.4's (Clocks, Timing budgets at the ports).
 
 ``make four-layout`` builds the layout into ``build/four_stage/antenna/final`` and ``make four-handoff`` the package into ``build/four_stage/antenna/handoff``, with the same views as release 1.4's (Hand-off views):
 
@@ -82,7 +82,7 @@ Release 3.0 is the four-stage derivative of release 1.4, a new tape-out for anot
 view          file                                          contents
 ============  ============================================  ===========================================================================================
 layout        ``iqi.gds``                                   the derivative's layout, ten SRAM layouts merged
-abstract      ``iqi.lef``                                   outline 2,687.32 by 2,151.52 um, 537 pins on their edges, supply pins on met5
+abstract      ``iqi.lef``                                   outline 2,686.86 by 2,151.52 um, 537 pins on their edges, supply pins on met5
 netlist       ``iqi.v``                                     routed netlist with scan, without fill and taps
 timing views  ``iqi_MODE_CORNER_late.lib``, ``_early.lib``  as release 1.4's, each stating the clock periods of its mode
 parasitics    ``iqi_CORNER.spef``                           extraction of the derivative's final layout, as at sign-off
@@ -91,12 +91,12 @@ clocks        ``clocks_MODE_ss_100C_1v60.rpt``              slow-corner clock re
 spares        ``iqi_spares.tsv``                            the derivative's own spare cells
 ============  ============================================  ===========================================================================================
 
-The power of the sustained workload at 13.02 ns is 137.7 mW at tt_025C_1v80, against 122.7 mW for release 1.4; it is an estimate, since the ten SRAMs are counted by their typical-only views. The IR check counts each SRAM at 5 mW, and the block's static drop with ideal sources at its met5 pins is 0.045% (0.82 mV) per rail, so the chip's grid must keep its own drop to those pins within 3% less that. The clock reports give ``core_clk`` 3.386 ns latest and 2.702 ns earliest latency at ss_100C_1v60, SRAM clock pins included, and the lane clocks 1.31 to 2.27 ns. The clock-tree check, with the common-path credit, gives 3.371 ns of insertion and 0.587 ns of skew for ``core_clk`` at the registers. The views must be used with propagated clocks at the top, as release 1.4's. Read in an empty top beside flat timing with the sign-off parasitics, every data port group of the derivative's views was within 0.005 ns (``make four-handoff-read``); the resets are the same exception as release 1.4's (Hand-off views).
+The power of the sustained workload at 13.02 ns is 140.5 mW at tt_025C_1v80, against 122.7 mW for release 1.4; it is an estimate, since the ten SRAMs are counted by their typical-only views. The IR check counts each SRAM at 5 mW, and the block's static drop with ideal sources at its met5 pins is 0.045% (0.82 mV) per rail, so the chip's grid must keep its own drop to those pins within 3% less that. The clock reports give ``core_clk`` 3.365 ns latest and 2.651 ns earliest latency at ss_100C_1v60, SRAM clock pins included, and the lane clocks 1.28 to 2.40 ns. The clock-tree check, with the common-path credit, gives 3.364 ns of insertion and 0.541 ns of skew for ``core_clk`` at the registers. The views must be used with propagated clocks at the top, as release 1.4's. Read in an empty top beside flat timing with the sign-off parasitics, every data port group of the derivative's views was within 0.003 ns (``make four-handoff-read``); the resets are the same exception as release 1.4's (Hand-off views).
 
 Release 4.0
 -----------
 
-Release 4.0 is the low-power revision of release 1.4, a new tape-out of the block for the same slot of the same ASIC. It drops into release 1.4's slot: the outline, the die and every signal and supply pin have release 1.4's shapes and places, and its abstract equals release 1.4's in outline and pins. Its function, registers, ID value, latencies in cycles, clocks, port budgets and constraints of both modes are release 1.4's. The chip changes the block's power and its timing views.
+Release 4.0 is the low-power revision of release 1.4, a new tape-out of the block for the same slot of the same ASIC. It drops into release 1.4's slot: the outline, the die and every signal and supply pin have release 1.4's shapes and places, and its abstract equals release 1.4's in outline and pins. Its function, registers, ID value, latencies in cycles, clocks, port budgets and constraints of both modes are release 1.4's. The chip changes the block's power and its timing views. It was not laid out again with the mend and carries both faults of release 1.4.
 
 ``make low-layout`` builds the layout into ``build/low_power/recovery/final`` and ``make low-handoff`` the package into ``build/low_power/recovery/handoff``, with the same views as release 1.4's (Hand-off views):
 
@@ -203,19 +203,8 @@ The port budgets of the constraints are the chip's: lane inputs 5.2 ns, sample o
 Gray-bus report
 ---------------
 
-Each lane passes its Gray write pointer to ``core_clk`` and takes its Gray read pointer back, five bits each way into two-flop synchronizers. The project's Gray-bus check reports every bus at every corner with the constraints' derates: the late delay of each bit from its launching clock pin to its first synchronizer flop, against 6.5 ns, and the skew between the bits, the latest late arrival less the earliest early arrival less the common path of the launch clocks, against 1.0 ns. The limits are judged at ss_100C_1v60. From run 22, the release's sign-off run (worst bit delay and skew in ns):
+Each lane passes its Gray write pointer to ``core_clk`` and takes its Gray read pointer back, five bits each way into two-flop synchronizers. The project's Gray-bus check reports every bus at every corner with the constraints' derates: the late delay of each bit from its launching clock pin to its first synchronizer flop, against 6.5 ns, and the skew between the bits, the latest late arrival less the earliest early arrival less the common path of the launch clocks, against 1.0 ns. The limits are judged at ss_100C_1v60. The table of each delivered layout below is written by ``scripts/gray_table.py`` from that layout's Gray-bus check with its sign-off parasitics, and names the run (worst bit delay and skew of each bus in ns).
 
-======================  ================  ================  ================  ======
-bus                     ss_100C_1v60      tt_025C_1v80      ff_n40C_1v95      result
-======================  ================  ================  ================  ======
-lane 0 write pointer    0.998, 0.205      0.523, 0.121      0.341, 0.084      pass
-lane 0 read pointer     1.993, 0.385      0.966, 0.156      0.623, 0.083      pass
-lane 1 write pointer    1.336, 0.557      0.697, 0.297      0.446, 0.193      pass
-lane 1 read pointer     2.014, 0.367      0.977, 0.146      0.629, 0.075      pass
-lane 2 write pointer    0.979, 0.160      0.517, 0.106      0.340, 0.078      pass
-lane 2 read pointer     2.009, 0.390      0.974, 0.155      0.626, 0.083      pass
-lane 3 write pointer    0.975, 0.231      0.516, 0.137      0.340, 0.099      pass
-lane 3 read pointer     1.984, 0.365      0.961, 0.148      0.620, 0.079      pass
-======================  ================  ================  ================  ======
+.. include:: gray_buses.rst
 
 The read-pointer bits include a delay cell of one size in every bit, which keeps hold in test capture, so their delay is about 2.0 ns at ss.
