@@ -526,3 +526,79 @@ The plan for the low-power revision (release 4.0) and its limits were reviewed b
      - The ECO repairs the slew and load limits after the downsizing and in every round, and fails when a net is over its limits at the end.
      - Runs 59 and 61 (the miss), trial L4 and run 62 (sign-off ``electrical`` on the mended layout).
      - mended: ``electrical`` 19 of 19 in runs 62 and 63
+
+Mend review
+-----------
+
+MS1 and MS2 are faults found in releases 1.4 to 4.0 after their sign-off, and MS3 and MS4 gaps in what the documents gave for the delivered layouts. The mend of MS1 and MS2 is a patch on release 1.4's patched copy (``mend/rtl.patch``, with the test patch ``mend/tb.patch``), from which releases 2.0, 3.0 and 4.0 are built and laid out again. Release 1.4 is not laid out again and carries both faults. MF1 to MF6 are faults and weaknesses found while laying out the three releases again. Runs are those of runs/runs.rst and the record runs/21_link_status_and_register_port_mend.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - MS1
+     - An overflow that stops the link while it is ARM or ARMED records nothing, since the deskew unit's status pulses are qualified by RUNNING. With lane skews of 0, 1, 0 and 4 words and no strobe until T0 + 42, lanes 0 and 2 overflow at about T0 + 18 in ARMED, the link re-arms, and STATUS reads ``0x00100001`` (STROBE_REFUSED, LINK_STATE ARM) with no OVERFLOW bit, so software can't tell a late strobe from an early one.
+     - serious
+     - An overflow that stops the link in ARM or ARMED records OVERFLOW for the lanes that overflowed, in a register of its own that joins the recorded cause, so release 1.2's recording stage never adds LOST for lanes that ARM has not aligned yet. Other exits from ARM and ARMED record nothing (interface document, STATUS).
+     - ``window``: skews 0, 1, 0 and 4 with the strobe at T0 + 42 and with none. ``test_mode``: the refused early strobe, after which the other lanes overflow in ARMED.
+     - mended in releases 2.0, 3.0 and 4.0: both runs fail on release 1.4's copy with the test patch (``STATUS 0x00100001``, expected OVERFLOW ``0x5``) and pass on the mended copies; open in release 1.4
+   * - MS2
+     - A register reset while a HISTORY read waits for the clearing pass leaves the core side busy until the pass ends, because the noise stage holds the read and the register side takes a request only once the core is seen idle. An ID read 16 ``reg_clk`` cycles after the reset is acknowledged 125 to 145 cycles later, against the 32 of the interface document.
+     - serious
+     - A read still waiting when the register side's ready level is seen low (only its reset lowers it) is dropped, and ``access_drop`` makes each noise stage drop its waiting HISTORY read, so the late answer never meets a later transfer. A write is answered within a few cycles and is carried out whole.
+     - ``resets``: a HISTORY read at the strobe plus 10 cycles, a register reset of 8 cycles 2 to 8 cycles after it, then an ID read, a TABLE read and a MATRIX_Q write, each within 32 cycles and with its data.
+     - mended in releases 2.0, 3.0 and 4.0: the run fails on release 1.4's copy with the test patch (ID acknowledged after 141 register cycles) and passes on the mended copies; open in release 1.4
+   * - MS3
+     - The property check of the lane-reset status read release 1.2's copy of the link logic for every release, and its data invariant named the old storage array. Release 4.0's buffer writes each entry through a clock gate and its lane receiver changed, so its properties were unproved.
+     - serious
+     - The proof runs on each release's own sources: the mended copy for releases 2.0 and 3.0, and release 4.0's copy with a latch model of the clock-gate cell and the invariant naming the gated storage. Each release's sign-off make runs its own proof, and its ``released_status_logic`` fault undoes the lane-reset fix in those sources.
+     - ``make proof-mend``, ``make low-proof`` and the faults of ``iqi-92m``, ``iqi-4stage`` and ``iqi-lowpower``.
+     - passes: k-induction and every cover on both copies, and each fault gives ``DONE (FAIL``
+   * - MS4
+     - The integration notes gave the eight Gray buses at three corners for release 1.1's layout (run 22) only. The later layouts were reported by their worst bus, and release 4.0's lane 2 read pointer read 0.572 ns of skew where the table showed 0.390 ns.
+     - minor
+     - The integration notes give the table of every delivered layout, written by ``scripts/gray_table.py`` from its Gray-bus check, with the run that made it.
+     - The Gray-bus check of each delivered layout.
+     - stated
+   * - MS5
+     - A mutant of the mend survives in releases 2.0 and 3.0 (mutants 104 and 107): ``access_done`` stuck at 0 where it clears ``waiting``. The wait then stays set after the first SRAM window access, and a register reset drops it with ``core_busy`` already low or about to fall, while the register side stays not ready until the core is seen idle.
+     - minor
+     - None: by reasoning from the RTL no port sees the difference, since ``finish`` and the read data still take ``access_done`` and no answer comes without a request. A test can't tell it apart, so none was added.
+     - Sign-off ``mutants`` on releases 2.0 and 3.0 (runs 71 and 72).
+     - open, listed: 29 of 30 and 16 of 20 in release 2.0, 29 of 30 and 18 of 20 in release 3.0
+   * - MF1
+     - Release 3.0's core tree on the mended copy had 0.619 ns of skew against 0.6 ns at ss with OCV, 0.688 ns before the common-path credit, from stage 2's history read register (late) to stage 0's coefficient read register (early). The first delivery's tree had 0.587 ns.
+     - serious
+     - As in release 2.0, the ECO stage puts a clkbuf_2 ahead of each core leaf more than 0.62 ns (before the credit) ahead of the latest (157 leaves).
+     - The clock-tree check on release 3.0's layout (runs 68 and 72).
+     - mended: 3.364 ns and 0.541 ns
+   * - MF2
+     - The derivative sizes its outline from its netlist, and the mended netlist's cells take 511 um2 less, so the core came out 0.46 um narrower than the first delivery's and 166 pins moved 0.46 um west. A layout with the first delivery's core (trial D15), whose die and 537 pins then equal the first delivery's, gave a core tree of 3.26 to 3.69 ns at the tree step, which 471 delay buffers in the ECO stage did not mend.
+     - minor
+     - None that held. The outline follows the sizing rule, and the chip takes release 3.0's new abstract.
+     - Trial D15 and the pin tables of both floorplans.
+     - open, listed
+   * - MF3
+     - Release 4.0 on the mended copy (trial M1): lane 2's tree behind its mux came out as long as the core tree, so in shift its test input wanted a tap ahead of the core tree's root, and lane 2's read-pointer bits missed hold by 0.095 ns at ff on the nets that the Gray layout keeps from repair. The flow's ECO stage stopped on them (RSZ-3017).
+     - serious
+     - A second delay cell in every read-pointer bit cleared the hold miss (trial M3), but raised the read-pointer skew to 0.63 to 0.88 ns with OCV (trial M6).
+     - Trials M1 to M8 (runs 69, 73 and 74).
+     - open: release 4.0 not laid out again
+   * - MF4
+     - Release 4.0 on the mended copy: the core reset reaches the register port's read data through the reset synchronizer's bypass in test mode, a 6.5 ns bound that the flow left at 0.26 to 0.69 ns, under the power recovery's floor of 0.65 ns. The recovery keeps the reset trees, so it stopped with the floor missed, and with the worst path under its 0.70 ns aim it resized 49 to 104 cells, against 4,631 on the first delivery.
+     - serious
+     - Tried: each endpoint that the flow left under the floor is held to its own slack less 0.01 ns, and the logic that the reset ports reach keeps its cells (trials M4 to M8). The last trial still had 3 to 12 endpoints under the floor.
+     - Trials M4 to M8.
+     - open: release 4.0 not laid out again
+   * - MF5
+     - Release 4.0's lane and core trees on the mended copy: with the lane buffers joined to their fences, lanes 1 and 2 had 0.84 and 0.70 ns of skew against 0.5 ns and the core 0.676 ns against 0.6 (run 69); without the weakest clock cells the core tree's insertion was 3.686 ns against 3.5 and lane 2's write-pointer bits 1.051 ns of skew against 1.0 (run 73); with the first settings and the core's leaf buffers, lane 1 had 0.502 ns and lane 2's registers in shift 1.565 ns of port skew against 1.5 (run 74). The builder balances the 16 entry gates of a lane against its free branches coarsely, and the first delivery had lane 3 at 0.491 ns (LF3).
+     - serious
+     - Tried: leaf buffers ahead of the early lane drivers before the power recovery and a test tap buffer every 800 um (trial M8), which moved the register port's bounds under the recovery's floor. Release 4.0 was not laid out again, so it stays the first delivery with both faults.
+     - Runs 69, 73 and 74 and trial M8.
+     - open: release 4.0 not laid out again

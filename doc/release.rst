@@ -1,10 +1,46 @@
 Releases
 ========
 
+Mend of releases 2.0 and 3.0
+----------------------------
+
+Releases 2.0 and 3.0 are delivered again, laid out from release 1.4's patched copy with the mend of the link status and the register port (``mend/``, design review MS1 and MS2): an overflow that stops the link in ARM or ARMED now sets OVERFLOW, and a register reset drops a HISTORY read that waits for the clearing pass, so later transfers are acknowledged within 32 ``reg_clk`` cycles. Release 2.0 is built from commit a4cb5c1 and release 3.0 from a27b57e, each with its first configuration, locked limits and constraints. The first layouts (5760f66, adf4003) carry both faults. Releases 1.4 and 4.0 were not laid out again and carry both faults (record 21).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - run
+     - verdict line
+   * - run 71: ``make signoff-92m`` in a clean clone at a4cb5c1 with an empty build folder
+     - ``SIGNOFF PASS iqi-92m: 32 passed; not applicable: rebuilt, levels`` (runs/excerpts/run71_signoff.txt), in 72 minutes with the rebuild of releases 1.1 to 1.4 to their digests; DEF 1b990c30, the digest that make checks; the abstract comparison, the view reading, every own check and the property check on the mended copy passed
+   * - run 75: ``signoff run signoff/iqi_92m.toml -j 8 --release`` on the build of run 71
+     - ``SIGNOFF PASS iqi-92m: 32 passed; not applicable: rebuilt, levels``, the report marked as a release (runs/excerpts/run75_release.txt)
+   * - run 72: ``make signoff-4stage`` in a clean clone at a27b57e with an empty build folder
+     - ``SIGNOFF PASS iqi-4stage: 32 passed; not applicable: rebuilt, levels`` (runs/excerpts/run72_signoff.txt), in 76 minutes; DEF 5b691feb; the view reading, every own check and the property check on the mended copy passed
+   * - run 77: ``signoff run signoff/iqi_4stage.toml -j 8 --release`` on the build of run 72
+     - ``SIGNOFF PASS iqi-4stage: 32 passed; not applicable: rebuilt, levels``, the report marked as a release (runs/excerpts/run77_release.txt)
+
+===========================================  ================  ================  ================  ================
+figure                                       2.0 (run 42)      2.0 (run 71)      3.0 (run 53)      3.0 (run 72)
+===========================================  ================  ================  ================  ================
+setup slack, at ss_100C_1v60                 +0.783 ns         +0.690 ns         +1.592 ns         +1.279 ns
+hold slack                                   +0.058 ns         +0.042 ns         +0.090 ns         +0.032 ns
+``core_clk`` insertion, skew (ss, OCV)       3.134, 0.540 ns   3.036, 0.556 ns   3.371, 0.587 ns   3.364, 0.541 ns
+Gray buses, worst delay and skew             2.05, 0.584 ns    2.03, 0.442 ns    2.03, 0.585 ns    2.02, 0.411 ns
+power, sustained workload                    150.5 mW          147.8 mW          137.7 mW          140.5 mW
+die                                          4.834 mm2         4.834 mm2         5.782 mm2         5.781 mm2
+cells in the sign-off count                  47,618            48,182            47,571            48,647
+spare cells                                  741               767               806               832
+mutants caught                               29, 17            29, 16            29, 18            29, 18
+===========================================  ================  ================  ================  ================
+
+Release 2.0 keeps release 1.4's outline, pins and abstract. Release 3.0's outline follows its sizing rule from the mended netlist, a core 0.46 um narrower than the first delivery's, with 166 pins 0.46 um further west (design review MF2), and the chip takes its new abstract. Its settings now put a buffer ahead of each early core leaf in the ECO stage (MF1). Hand-off: ``make grade-handoff`` and ``make four-handoff``, as below. The Gray-bus tables of both layouts are in the integration notes.
+
 Release 4.0
 -----------
 
-Release 4.0 of Carvel-IQI is the block ``iqi`` built from commit 4d770be, the low-power revision of release 1.4 for the same slot of the same ASIC. It is release 1.4's function, registers, ID value (``0x49510183``), latencies, clocks and port budgets, with clock gates on the SRAM ports, the elastic-buffer entries and the configuration registers, and power recovery after routing. Its sign-off configuration is ``signoff/iqi_lowpower.toml`` (name ``iqi-lowpower``), which includes the revision's locked limits (release 1.4's and a goal of ``power_mw`` at most 105.0), and its flow settings are ``low_power/settings.tcl``, read after the flow's own. It reads release 1.4's constraints of both modes. It is **signed off**: ``make signoff-lowpower`` in a clean clone at 4d770be gave SIGNOFF PASS (run 64), and the release bars passed on the same build (run 65). Later commits change the tools' table and documents only, none of which the build reads.
+Release 4.0 of Carvel-IQI is the block ``iqi`` built from commit 4d770be, the low-power revision of release 1.4 for the same slot of the same ASIC. It is release 1.4's function, registers, ID value (``0x49510183``), latencies, clocks and port budgets, with clock gates on the SRAM ports, the elastic-buffer entries and the configuration registers, and power recovery after routing. Its sign-off configuration is ``signoff/iqi_lowpower.toml`` (name ``iqi-lowpower``), which includes the revision's locked limits (release 1.4's and a goal of ``power_mw`` at most 105.0), and its flow settings are ``low_power/settings.tcl``, read after the flow's own. It reads release 1.4's constraints of both modes. It is **signed off**: ``make signoff-lowpower`` in a clean clone at 4d770be gave SIGNOFF PASS (run 64), and the release bars passed on the same build (run 65). It was not laid out again with the mend and carries both faults of release 1.4 (design review MS1, MS2). Its property check now reads its own link logic, with the buffer entries behind their clock gates (MS3). Run 76, ``make signoff-lowpower`` in a clean clone at 9bb2548, rebuilt the same DEF (7ac3dfd2) and gave ``SIGNOFF PASS iqi-lowpower: 32 passed; not applicable: rebuilt, levels`` with that proof in make and its fault (runs/excerpts/run76_signoff.txt).
 
 Changes from 1.4
 ~~~~~~~~~~~~~~~~
@@ -63,7 +99,7 @@ Hand-off: ``make low-handoff`` into ``build/low_power/recovery/handoff`` (integr
 Release 3.0
 -----------
 
-Release 3.0 of Carvel-IQI is the block ``iqi`` built from commit adf4003, the four-stage derivative of release 1.4 for another ASIC. It is release 1.4's function with a fourth noise stage (``NOISE_STAGES = 4``), ten SRAMs and an outline of its own, at release 1.4's clocks. Its sign-off configuration is ``signoff/iqi_4stage.toml`` (name ``iqi-4stage``), which includes the derivative's locked limits, and its flow settings are ``four_stage/settings.tcl``, read after the flow's own. It reads release 1.4's constraints of both modes. It is **signed off**: ``make signoff-4stage`` in a clean clone at adf4003 gave SIGNOFF PASS (run 53), and the release bars passed on the same build (run 55). The commits from 690a329 to adf4003 changed the tools' table, the picture rule, the tree trials' files, a make target's place in its file and documents, none of which the derivative's build reads, and adf4003 built the same final DEF (914a6934) as 690a329; later commits add run records, excerpts and documents only.
+Release 3.0 of Carvel-IQI is the block ``iqi`` built from commit adf4003, the four-stage derivative of release 1.4 for another ASIC. It is release 1.4's function with a fourth noise stage (``NOISE_STAGES = 4``), ten SRAMs and an outline of its own, at release 1.4's clocks. Its sign-off configuration is ``signoff/iqi_4stage.toml`` (name ``iqi-4stage``), which includes the derivative's locked limits, and its flow settings are ``four_stage/settings.tcl``, read after the flow's own. It reads release 1.4's constraints of both modes. Its first layout is **signed off**: ``make signoff-4stage`` in a clean clone at adf4003 gave SIGNOFF PASS (run 53), and the release bars passed on the same build (run 55). It is delivered again as laid out with the mend at a27b57e (Mend of releases 2.0 and 3.0), and the figures below are the first layout's. The commits from 690a329 to adf4003 changed the tools' table, the picture rule, the tree trials' files, a make target's place in its file and documents, none of which the derivative's build reads, and adf4003 built the same final DEF (914a6934) as 690a329; later commits add run records, excerpts and documents only.
 
 Changes from 1.4
 ~~~~~~~~~~~~~~~~
@@ -121,7 +157,7 @@ Hand-off: ``make four-handoff`` into ``build/four_stage/antenna/handoff`` (integ
 Release 2.0
 -----------
 
-Release 2.0 of Carvel-IQI is the block ``iqi`` built from commit 5760f66, the 92.16 MHz grade of release 1.4. Later commits add the grade's steps to the tools' table (7eeb71e), the documents of the release, and a stricter view reading at bc5b127, which fails on a shift view that states no test clock period (the grade's reading repeated unchanged); none changes what the build reads. It is a new layout of release 1.4's function with ``core_clk`` and the lane clocks at 10.85 ns, in release 1.4's outline, die and pins. Its sign-off configuration is ``signoff/iqi_92m.toml`` (name ``iqi-92m``), which includes the grade's locked limits, and its flow settings are ``grade_92m/settings.tcl``, read after the flow's own.
+Release 2.0 of Carvel-IQI is the block ``iqi`` first built from commit 5760f66, the 92.16 MHz grade of release 1.4, and delivered again as laid out with the mend at a4cb5c1 (Mend of releases 2.0 and 3.0); the figures below are the first layout's. Later commits add the grade's steps to the tools' table (7eeb71e), the documents of the release, and a stricter view reading at bc5b127, which fails on a shift view that states no test clock period (the grade's reading repeated unchanged); none changes what the build reads. It is a new layout of release 1.4's function with ``core_clk`` and the lane clocks at 10.85 ns, in release 1.4's outline, die and pins. Its sign-off configuration is ``signoff/iqi_92m.toml`` (name ``iqi-92m``), which includes the grade's locked limits, and its flow settings are ``grade_92m/settings.tcl``, read after the flow's own.
 
 Changes from 1.4
 ~~~~~~~~~~~~~~~~
@@ -180,7 +216,7 @@ Release 1.4's hand-off built at c0f6c57 equals the one built at d2578e7 file by 
 Release 1.4
 -----------
 
-Release 1.4 of Carvel-IQI is the block ``iqi`` built from commit a803b56. Later commits renew the record rows (8b7e06a), change documents, and at 1d667e9 mend three things found in the review of the change: the query ranks clusters by their centres and states the reach left without each, the floorplan case moves pins with one step, and the spare check's summary says that its count of complete clusters is as placed. None of them changes the layout. The sign-off run calls only the spare check among them, in three faults, and that changed only in its summary line. The sign-off run was not repeated after the mend, and ``make revision-query``, ``make floorplan-spare-case``, ``make spare-cases`` and the spare check on the 1.4 layout were run after the mend. It is release 1.3 (commit 9544cf5) with the ID register's revision field set, made by the block's first metal-only change: two spares of cluster c07 connected in metal and via layers alone. The chip keeps the block's outline, pins, abstract and base layers, and makes the eight masks from mcon to met4 again.
+Release 1.4 of Carvel-IQI is the block ``iqi`` built from commit a803b56. It was not laid out again with the mend and carries both faults (design review MS1, MS2). Later commits renew the record rows (8b7e06a), change documents, and at 1d667e9 mend three things found in the review of the change: the query ranks clusters by their centres and states the reach left without each, the floorplan case moves pins with one step, and the spare check's summary says that its count of complete clusters is as placed. None of them changes the layout. The sign-off run calls only the spare check among them, in three faults, and that changed only in its summary line. The sign-off run was not repeated after the mend, and ``make revision-query``, ``make floorplan-spare-case``, ``make spare-cases`` and the spare check on the 1.4 layout were run after the mend. It is release 1.3 (commit 9544cf5) with the ID register's revision field set, made by the block's first metal-only change: two spares of cluster c07 connected in metal and via layers alone. The chip keeps the block's outline, pins, abstract and base layers, and makes the eight masks from mcon to met4 again.
 
 Changes from 1.3
 ~~~~~~~~~~~~~~~~

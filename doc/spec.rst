@@ -444,7 +444,7 @@ Clock trees, hold and scan
 
 The trees are built as in release 1.4: the core tree aims at 0.18 ns slew, the lane and register trees at 0.16 ns, with leaves of at most 16 registers and a skew bound of 0.3 ns. The limits are 0.6 ns of skew and 3.5 ns of insertion delay for ``core_clk``, and 0.5 ns and 3.0 ns for each lane clock, at ss_100C_1v60 with OCV (the constraints' 5% derates).
 
-At 10.85 ns the tree builder spends skew on the data paths, and the first grade tree had 0.660 ns of skew at 3.143 ns of insertion. A tighter skew bound met the skew but took insertion to 3.55 ns, so the grade keeps the bound and balances the core tree in the ECO stage. The tree may not use low-power clock inverters (``clkinvlp``), a clock driver whose pin reads over 0.22 ns of slew at the slow corner (about 0.13 ns at the typical one, against the 0.15 ns limit there) takes the next size, and every core-tree leaf whose registers come more than 0.62 ns, before the common-path credit, ahead of the latest register gets a ``clkbuf_2`` ahead of it (about 0.16 ns). The released tree has 37 such buffers, 3.134 ns of insertion and 0.540 ns of skew. Hold is repaired at ff_n40C_1v95 with a 0.1 ns margin in both modes. Scan keeps eight chains stitched by location, with lockup latches where a chain passes between trees, and shift at 20 MHz (50 ns) with port budgets of 40% of the test period.
+At 10.85 ns the tree builder spends skew on the data paths, and the first grade tree had 0.660 ns of skew at 3.143 ns of insertion. A tighter skew bound met the skew but took insertion to 3.55 ns, so the grade keeps the bound and balances the core tree in the ECO stage. The tree may not use low-power clock inverters (``clkinvlp``), a clock driver whose pin reads over 0.22 ns of slew at the slow corner (about 0.13 ns at the typical one, against the 0.15 ns limit there) takes the next size, and every core-tree leaf whose registers come more than 0.62 ns, before the common-path credit, ahead of the latest register gets a ``clkbuf_2`` ahead of it (about 0.16 ns). The tree of the layout with the mend has 11 such buffers, 3.036 ns of insertion and 0.556 ns of skew (the first layout: 37, 3.134 ns and 0.540 ns). Hold is repaired at ff_n40C_1v95 with a 0.1 ns margin in both modes. Scan keeps eight chains stitched by location, with lockup latches where a chain passes between trees, and shift at 20 MHz (50 ns) with port budgets of 40% of the test period.
 
 Spares
 ~~~~~~
@@ -488,7 +488,7 @@ The sign-off configuration's ``cells`` of 77,000 is read by the sign-off command
 Outline
 ~~~~~~~
 
-The outline follows release 1.0's rule, a core 1.25 times as wide as tall at 45% utilization at sizing, with cells, taps and macros counted against the whole core. 0.393 mm2 of cells, 2.095 mm2 of macros (two tables of 683.1 x 416.54 um and eight stage SRAMs of 479.78 x 397.5 um) and taps at one per 28 um of row give a core of 2,659.72 x 2,129.76 um and, with release 1.4's margins of 13.8 and 10.88 um, a die of 2,687.32 x 2,151.52 um (5.782 mm2, ratio 1.249), inside the goal of 5.62 to 5.96 mm2.
+The outline follows release 1.0's rule, a core 1.25 times as wide as tall at 45% utilization at sizing, with cells, taps and macros counted against the whole core. 0.393 mm2 of cells, 2.095 mm2 of macros (two tables of 683.1 x 416.54 um and eight stage SRAMs of 479.78 x 397.5 um) and taps at one per 28 um of row give a core of 2,659.72 x 2,129.76 um and, with release 1.4's margins of 13.8 and 10.88 um, a die of 2,687.32 x 2,151.52 um (5.782 mm2, ratio 1.249), inside the goal of 5.62 to 5.96 mm2. The mended copy's cells take 0.392 mm2, so the release laid out with the mend has a core of 2,659.26 x 2,129.76 um and a die of 2,686.86 x 2,151.52 um (5.781 mm2).
 
 Floorplan
 ~~~~~~~~~
@@ -525,7 +525,7 @@ Arrangement B lengthened the tables' port-1 nets to 1,098 um and the stage-to-st
 Clock trees, hold and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core clock enters at the south edge under the gap between stages 2 and 1 (x 1,586 um), near mid-width, and the pin script finds that gap by stage number. The farthest sinks are the north corners, about 8% farther than in release 1.4, so the insertion delay at the slow corner with OCV is budgeted as 1.6 ns of trunk (1.5 ns in release 1.4), 1.5 ns of distribution and 0.4 ns of clock gating against 3.5 ns, with 0.6 ns of skew. It keeps release 1.4's settings (core slew aim 0.18 ns, leaves of 16 registers, skew bound 0.3 ns). With every buffer and inverter of the kit the tree step gave 3.00 to 3.10 ns before routing, and the clock-tree check 3.540 ns of insertion and 0.587 ns of skew on the routed layout, over the limit. Its latest branch ran through ten levels, one of them an ``inv_2`` at a fanout of one (0.26 ns) and others small buffers on long nets. Without ``inv_1``, ``inv_2``, ``buf_1``, ``buf_2``, ``clkbuf_1``, ``clkinv_1`` and the low-power clock inverters the tree step gave 2.47 to 2.59 ns, and the routed layout 3.153 ns of insertion but 0.793 ns of skew: a ``buf_4`` on a long level-5 net (0.14 pF) put 0.60 ns of slew on two branches of stage 3, whose registers came 0.6 ns after the earliest ones. The tree therefore takes only buffers and inverters of size 8 and up, and the clock-tree check gives 3.368 ns and 0.587 ns on the routed layout before spares. A skew bound of 0.2 ns took the tree step to 3.51 to 3.64 ns, and a slew aim of 0.20 ns or forbidding skew on purpose gave no better tree step, so no ECO balancing is used. The skew is within 0.013 ns of its limit. Each lane clock enters beside its tile, against 3.0 ns and 0.5 ns.
+The core clock enters at the south edge under the gap between stages 2 and 1 (x 1,586 um), near mid-width, and the pin script finds that gap by stage number. The farthest sinks are the north corners, about 8% farther than in release 1.4, so the insertion delay at the slow corner with OCV is budgeted as 1.6 ns of trunk (1.5 ns in release 1.4), 1.5 ns of distribution and 0.4 ns of clock gating against 3.5 ns, with 0.6 ns of skew. It keeps release 1.4's settings (core slew aim 0.18 ns, leaves of 16 registers, skew bound 0.3 ns). With every buffer and inverter of the kit the tree step gave 3.00 to 3.10 ns before routing, and the clock-tree check 3.540 ns of insertion and 0.587 ns of skew on the routed layout, over the limit. Its latest branch ran through ten levels, one of them an ``inv_2`` at a fanout of one (0.26 ns) and others small buffers on long nets. Without ``inv_1``, ``inv_2``, ``buf_1``, ``buf_2``, ``clkbuf_1``, ``clkinv_1`` and the low-power clock inverters the tree step gave 2.47 to 2.59 ns, and the routed layout 3.153 ns of insertion but 0.793 ns of skew: a ``buf_4`` on a long level-5 net (0.14 pF) put 0.60 ns of slew on two branches of stage 3, whose registers came 0.6 ns after the earliest ones. The tree therefore takes only buffers and inverters of size 8 and up, and the clock-tree check gives 3.368 ns and 0.587 ns on the routed layout before spares. A skew bound of 0.2 ns took the tree step to 3.51 to 3.64 ns, and a slew aim of 0.20 ns or forbidding skew on purpose gave no better tree step. On the mended copy the same tree had 0.619 ns of skew, so, as in release 2.0, every core-tree leaf whose registers come more than 0.62 ns, before the common-path credit, ahead of the latest register gets a ``clkbuf_2`` ahead of it in the ECO stage. The released tree has 157 such buffers, 3.364 ns of insertion and 0.541 ns of skew. Each lane clock enters beside its tile, against 3.0 ns and 0.5 ns.
 
 The lane tiles are wider than release 1.4's (359 against 250 um). Clock buffers join no fence, so legalizing put the lane trees' leaves at the tiles' east edges, up to 250 um from their registers, and 146 of lane 0's clock pins read up to 0.28 ns of slew at the slow corner (0.17 ns at the typical one, against 0.15 ns). With ``fence_clock_buffers``, a clock buffer whose loads all lie in one fence joins it and moves to the centre of its loads before legalizing, leaves first. As in release 2.0, a clock driver whose pin reads over 0.22 ns at the slow corner takes the next size in the ECO stage.
 

@@ -13,7 +13,7 @@ FOUR_SIGNOFF_NAME := iqi-4stage
 
 four-source: $(FOUR_DESIGN_JSON)
 
-# release 1.4's patched copy with the derivative's patches on top, and its design description
+# release 1.4's mended copy with the derivative's patches on top, and its design description
 $(FOUR_BUILD)/source.sha256: flow-inputs
 	$(call flow_inputs,$(wildcard rtl/*.sv tb/*.sv tb/models/*.v) $(ECO_PATCHES) $(REVISION_PATCHES) $(MEND_PATCHES) $(FOUR_PATCHES) \
 	  $(FOUR_DIR)/design.py,patch -p1,patch --version | head -1)

@@ -14,7 +14,7 @@ GRADE_PINS := $(GRADE_DIR)/pins.tsv
 
 grade-source: $(GRADE_DESIGN_JSON)
 
-# release 1.4's patched copy with the grade's timing patches on top, and its design description
+# release 1.4's mended copy with the grade's timing patches on top, and its design description
 $(GRADE_BUILD)/source.sha256: flow-inputs
 	$(call flow_inputs,$(wildcard rtl/*.sv tb/*.sv tb/models/*.v) $(ECO_PATCHES) $(REVISION_PATCHES) $(MEND_PATCHES) $(GRADE_PATCHES) \
 	  $(GRADE_DIR)/design.py,patch -p1,patch --version | head -1)
