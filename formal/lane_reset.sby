@@ -1,12 +1,12 @@
 [tasks]
-patched_prove patched prove
-patched_cover patched cover
-patched_bmc patched bmc
+patched_prove patched recorded prove
+patched_cover patched recorded cover
+patched_bmc patched recorded bmc
 released_prove released prove
 released_bmc released bmc
-mend_prove mend prove
-mend_cover mend cover
-mend_bmc mend bmc
+mend_prove mend recorded prove
+mend_cover mend recorded cover
+mend_bmc mend recorded bmc
 low_prove low prove
 low_cover low cover
 low_bmc low bmc
@@ -25,8 +25,7 @@ timeout 1800
 smtbmc yices
 
 [script]
-patched: read_slang -D RECORDED deskew.sv lane_receiver.sv elastic_buffer.sv reset_synchronizer.sv synchronizer.sv free_bits.sv lane_reset_check.sv --blackboxed-module free_bits --top lane_reset_check
-mend: read_slang -D RECORDED deskew.sv lane_receiver.sv elastic_buffer.sv reset_synchronizer.sv synchronizer.sv free_bits.sv lane_reset_check.sv --blackboxed-module free_bits --top lane_reset_check
+recorded: read_slang -D RECORDED deskew.sv lane_receiver.sv elastic_buffer.sv reset_synchronizer.sv synchronizer.sv free_bits.sv lane_reset_check.sv --blackboxed-module free_bits --top lane_reset_check
 low: read_slang -D RECORDED -D GATED_STORAGE deskew.sv lane_receiver.sv elastic_buffer.sv clock_gate.sv clock_gate_cell.sv reset_synchronizer.sv synchronizer.sv free_bits.sv lane_reset_check.sv --blackboxed-module free_bits --top lane_reset_check
 released: read_slang deskew.sv lane_receiver.sv elastic_buffer.sv reset_synchronizer.sv synchronizer.sv free_bits.sv lane_reset_check.sv --blackboxed-module free_bits --top lane_reset_check
 read_verilog -formal -sv free_bits.sv
