@@ -16,6 +16,7 @@ include mend/mend.mk
 include grade_92m/grade.mk
 include four_stage/four_stage.mk
 include low_power/low_power.mk
+include mend/low.mk
 include formal/formal.mk
 include tests/cases/cases.mk
 
@@ -27,7 +28,7 @@ help:
 	@echo "make place      synthesis, floorplan and placement"
 	@echo "make final      through routing to GDS"
 	@echo "make signoff    release 1.4: releases 1.1 to 1.3 from a clean build, the metal-only ID revision, the sign-off command and own checks"
-	@echo "make signoff-lowpower   release 4.0, the low-power revision: release 1.4 rebuilt, the revision's flow, hand-off, sign-off command, output comparison and own checks"
+	@echo "make signoff-lowpower   release 4.0, the low-power revision: release 1.4 rebuilt, the revision's flow, the mend's ECO, hand-off, sign-off command, output comparison and own checks"
 	@echo "make signoff-4stage   release 3.0, the four-stage derivative: release 1.4 rebuilt, the derivative's flow, hand-off, sign-off command and own checks"
 	@echo "make signoff-92m   release 2.0, the 92.16 MHz grade: release 1.4 rebuilt, the grade's flow, hand-off, sign-off command and own checks"
 	@echo "make signoff-release-1.3   release 1.3, on its own sign-off configuration"

@@ -30,11 +30,11 @@ proof-mend-trace: mend-source
 	@mkdir -p $(FORMAL_BUILD)
 	$(formal_run) mend_bmc
 
-# release 4.0's copy, whose buffer entries are each written through a clock gate
-low-proof: low-source
+# release 4.0's mended copy, whose buffer entries are each written through a clock gate
+low-proof: low-mend-source
 	@mkdir -p $(FORMAL_BUILD)
 	$(formal_run) low_prove low_cover
 
-low-proof-trace: low-source
+low-proof-trace: low-mend-source
 	@mkdir -p $(FORMAL_BUILD)
 	$(formal_run) low_bmc

@@ -50,11 +50,11 @@ mend: build/mend/source/rtl/deskew.sv
 mend: build/mend/source/rtl/lane_receiver.sv
 mend: build/mend/source/rtl/elastic_buffer.sv
 mend: build/mend/source/rtl/reset_synchronizer.sv
-low: build/low_power/source/rtl/deskew.sv
-low: build/low_power/source/rtl/lane_receiver.sv
-low: build/low_power/source/rtl/elastic_buffer.sv
-low: build/low_power/source/rtl/clock_gate.sv
-low: build/low_power/source/rtl/reset_synchronizer.sv
+low: build/low_power/mend/source/rtl/deskew.sv
+low: build/low_power/mend/source/rtl/lane_receiver.sv
+low: build/low_power/mend/source/rtl/elastic_buffer.sv
+low: build/low_power/mend/source/rtl/clock_gate.sv
+low: build/low_power/mend/source/rtl/reset_synchronizer.sv
 low: formal/clock_gate_cell.sv
 formal/synchronizer.sv
 formal/free_bits.sv

@@ -1,6 +1,6 @@
 # included after scripts/checks.mk, whose models and time-out it uses
-COMPARE_REFERENCE ?= build/eco/id_revision/design.json
-COMPARE_REVISION ?= build/low_power/design.json
+COMPARE_REFERENCE ?= build/mend/design.json
+COMPARE_REVISION ?= build/low_power/mend/design.json
 COMPARE_OUT ?= build/low_power/compare
 COMPARE_TESTS ?= workload restart
 COMPARE_SEED ?= $(CHECK_SEED)

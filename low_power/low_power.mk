@@ -54,7 +54,7 @@ low-final: low-source
 
 ci-low: ci-low-function ci-low-flow low-proof
 
-ci-low-function: low-source
+ci-low-function: low-mend-source
 	$(SIGNOFF) run $(LOW_SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/low_function
 	$(SIGNOFF) validate $(LOW_SIGNOFF_CONFIG)
 
@@ -125,21 +125,24 @@ $(LOW_LAYOUT)/$(FLOW_DESIGN).gds: $(LOW_LAYOUT)/gds.sha256
 
 low-layout: $(LOW_LAYOUT)/$(FLOW_DESIGN).gds
 
-# later steps reuse the flow's rules on the recovery's folder, with its final files given as made
-LOW_MADE = $(foreach type,odb def v lef gds,-o $(LOW_LAYOUT)/$(FLOW_DESIGN).$(type))
-low_layout_make = $(MAKE) FLOW_BUILD=$(LOW_RECOVERY) DESIGN_JSON=$(LOW_DESIGN_JSON) FLOW_SETTINGS=$(LOW_SETTINGS) \
+# The delivered layout is this one with the mend of the link status and the register port, put in
+# by an ECO (mend/low.mk). Later steps reuse the flow's rules on the mend's folder, with its final
+# files given as made.
+LOW_DELIVERED = $(LOW_MEND_FINAL)
+LOW_MADE = $(foreach type,odb def v lef gds,-o $(LOW_DELIVERED)/$(FLOW_DESIGN).$(type))
+low_layout_make = $(MAKE) FLOW_BUILD=$(LOW_MEND_BUILD) DESIGN_JSON=$(LOW_MEND_DESIGN_JSON) FLOW_SETTINGS=$(LOW_SETTINGS) \
   HANDOFF_SDC_RESOLVED=1 $(LOW_MADE)
 LOW_SYNTH = $(LOW_BUILD)/synth/$(FLOW_DESIGN).v
-LOW_CHECKS = CHECK_DB=$(LOW_LAYOUT)/$(FLOW_DESIGN).odb CHECK_DEF=$(LOW_LAYOUT)/$(FLOW_DESIGN).def \
-  CHECK_SPEF=build/signoff/$(LOW_SIGNOFF_NAME)/parasitics/CORNER.spef RESET_X_NETLIST=$(LOW_LAYOUT)/$(FLOW_DESIGN).v \
+LOW_CHECKS = CHECK_DB=$(LOW_DELIVERED)/$(FLOW_DESIGN).odb CHECK_DEF=$(LOW_DELIVERED)/$(FLOW_DESIGN).def \
+  CHECK_SPEF=build/signoff/$(LOW_SIGNOFF_NAME)/parasitics/CORNER.spef RESET_X_NETLIST=$(LOW_DELIVERED)/$(FLOW_DESIGN).v \
   CHECK_NETLIST=$(LOW_SYNTH) GRAY_LIMITS=signoff/iqi_lowpower.limits.toml PIN_TABLE=$(GRADE_PINS) \
-  SPARE_LIST=$(LOW_RECOVERY)/handoff/$(FLOW_DESIGN)_spares.tsv
+  SPARE_LIST=$(LOW_MEND_BUILD)/handoff/$(FLOW_DESIGN)_spares.tsv
 
 .PHONY: low-check low-handoff low-handoff-read low-own-checks low-signoff-run low-picture low-lef
 
 # the spare list goes into the hand-off beside the views
-low-check: low-layout
-	$(low_layout_make) check-spares CHECK_DEF=$(LOW_LAYOUT)/$(FLOW_DESIGN).def SPARE_LIST=$(LOW_RECOVERY)/handoff/$(FLOW_DESIGN)_spares.tsv
+low-check: low-mend-layout
+	$(low_layout_make) check-spares CHECK_DEF=$(LOW_DELIVERED)/$(FLOW_DESIGN).def SPARE_LIST=$(LOW_MEND_BUILD)/handoff/$(FLOW_DESIGN)_spares.tsv
 
 low-handoff: low-check
 	$(low_layout_make) handoff
@@ -148,35 +151,35 @@ low-handoff-read: low-handoff
 	$(low_layout_make) handoff-read READ_PARASITICS=build/signoff/$(LOW_SIGNOFF_NAME)/parasitics
 
 # every own check on the revision's layout, the floorplan check with the netlist that sized it and the pin table
-low-own-checks: low-layout
+low-own-checks: low-mend-layout
 	$(low_layout_make) -k check-floorplan check-gray check-clock-tree check-scan check-reset-x check-spares $(LOW_CHECKS)
 
-low-signoff-run: low-layout low-synth
+low-signoff-run: low-mend-layout low-mend-synth
 	$(SIGNOFF) run $(LOW_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
 # the revision's abstract keeps release 1.4's outline and pins; obstructions may differ and are listed
-low-lef: low-layout revision-layout
+low-lef: low-mend-layout revision-layout
 	$(call flow_run,low-power abstract,$(LOW_BUILD)/lef.log,python3 $(GRADE_DIR)/lef_compare.py $(REVISION_FINAL)/$(FLOW_DESIGN).lef \
-	  $(LOW_LAYOUT)/$(FLOW_DESIGN).lef $(LOW_BUILD)/lef.txt)
+	  $(LOW_DELIVERED)/$(FLOW_DESIGN).lef $(LOW_BUILD)/lef.txt)
 
-low-picture: low-layout
-	$(call flow_run,low-power picture,$(LOW_BUILD)/picture.log,BUILD_DIR=$(LOW_RECOVERY) PICTURE_DEF=$(LOW_LAYOUT)/$(FLOW_DESIGN).def \
+low-picture: low-mend-layout
+	$(call flow_run,low-power picture,$(LOW_BUILD)/picture.log,BUILD_DIR=$(LOW_MEND_BUILD) PICTURE_DEF=$(LOW_DELIVERED)/$(FLOW_DESIGN).def \
 	  PICTURE_PNG=$(LOW_BUILD)/layout.png $(call picture_recipe,flow/picture.tcl))
 
 # The frozen start is release 1.4's final layout, rebuilt by make to its signed-off digest.
 .PHONY: signoff-lowpower
 
 # Release 4.0 from a clean build: releases 1.1 to 1.4 rebuilt to their digests, the pin table
-# compared with release 1.4, the revision's synthesis, flow, spares and hand-off, the sign-off
-# command, the view reading, the output comparison with release 1.4, the own checks on its layout
-# and the property check on its sources. Each runs even when an earlier one fails, and make fails if
+# compared with release 1.4, the revision's synthesis, flow, spares and power recovery, the mend's
+# ECO on that layout and its hand-off, the sign-off command, the view reading, the output comparison
+# with release 1.4's mended copy, the own checks on its layout and the property check on its sources. Each runs even when an earlier one fails, and make fails if
 # any did.
 signoff-lowpower:
 	$(MAKE) flow-clean
-	rm -rf $(ECO_BUILD) $(SPARE_BUILD) $(REVISION_BUILD) $(LOW_BUILD)
+	rm -rf $(ECO_BUILD) $(SPARE_BUILD) $(REVISION_BUILD) $(MEND_BUILD) $(LOW_BUILD)
 	$(MAKE) spare-plan
 	$(MAKE) grade-start grade-pins
-	$(MAKE) low-layout low-synth low-picture
+	$(MAKE) low-mend-layout low-mend-synth low-picture
 	status=0; \
 	$(MAKE) low-handoff || status=1; \
 	$(MAKE) low-lef || status=1; \

@@ -106,19 +106,19 @@ iqi-lowpower,bench_restart_latency_spread_cycles,0
 iqi-lowpower,bench_samples_per_cycle,2
 iqi-lowpower,bench_steady_end_ns,540223
 iqi-lowpower,bench_steady_start_ns,468934
-iqi-lowpower,cell_area_um2,475684
+iqi-lowpower,cell_area_um2,476357
 iqi-lowpower,core_area_um2,4.72711e+06
 iqi-lowpower,die_area_um2,4.83428e+06
-iqi-lowpower,excepted_endpoints,2642
+iqi-lowpower,excepted_endpoints,2650
 iqi-lowpower,exceptions,26
 iqi-lowpower,hold_slack_ns,0.103846
 iqi-lowpower,max_delays_ns,6.5
 iqi-lowpower,period_ns,13.02
-iqi-lowpower,power_mw,102.047
-iqi-lowpower,setup_slack_ns,0.733618
-iqi-lowpower,synth_cells,35233
-iqi-lowpower,timed_endpoints,32065
-iqi-lowpower,wire_length_um,2.85161e+06
+iqi-lowpower,power_mw,102.078
+iqi-lowpower,setup_slack_ns,0.733723
+iqi-lowpower,synth_cells,35401
+iqi-lowpower,timed_endpoints,32089
+iqi-lowpower,wire_length_um,2.87213e+06
 iqi-spares,bench_cycles,41504
 iqi-spares,bench_eb_to_output_cycles,9
 iqi-spares,bench_link_restarts,27

@@ -1,11 +1,11 @@
 include = "signoff/iqi_lowpower.limits.toml"
-design = "build/low_power/design.json"
+design = "build/low_power/mend/design.json"
 name = "iqi-lowpower"
 
 [files]
-synth = "build/low_power/synth/iqi.v"
-def = "build/low_power/recovery/final/iqi.def"
-gds = "build/low_power/recovery/final/iqi.gds"
+synth = "build/low_power/mend/synth/iqi.v"
+def = "build/low_power/mend/final/iqi.def"
+gds = "build/low_power/mend/final/iqi.gds"
 
 [frozen]
 start = "build/eco/id_revision/final/iqi.def"
@@ -90,28 +90,28 @@ to_ns = "steady_end_ns"
 
 [[fault]]
 name = "released_status_logic"
-patch = "eco/lane_reset_status/faults/released_status.patch"
-build = "make low-source"
+patch = "mend/faults/released_status.patch"
+build = "make low-mend-source"
 command = "make low-proof-trace"
 says = "DONE (FAIL"
 
 [[fault]]
 name = "spare_cluster_removed"
-build = "python3 tests/cases/spares/damage.py build/low_power/recovery/final/iqi.def remove-cluster"
-command = "make check-spares FLOW_BUILD=build/low_power/recovery CHECK_DEF=build/low_power/recovery/final/iqi.def"
-needs = ["build/low_power/recovery/final/iqi.def"]
+build = "python3 tests/cases/spares/damage.py build/low_power/mend/final/iqi.def remove-cluster"
+command = "make check-spares FLOW_BUILD=build/low_power/mend CHECK_DEF=build/low_power/mend/final/iqi.def"
+needs = ["build/low_power/mend/final/iqi.def"]
 says = "spares: fail"
 
 [[fault]]
 name = "spare_input_floating"
-build = "python3 tests/cases/spares/damage.py build/low_power/recovery/final/iqi.def float-input"
-command = "make check-spares FLOW_BUILD=build/low_power/recovery CHECK_DEF=build/low_power/recovery/final/iqi.def"
-needs = ["build/low_power/recovery/final/iqi.def"]
+build = "python3 tests/cases/spares/damage.py build/low_power/mend/final/iqi.def float-input"
+command = "make check-spares FLOW_BUILD=build/low_power/mend CHECK_DEF=build/low_power/mend/final/iqi.def"
+needs = ["build/low_power/mend/final/iqi.def"]
 says = "spares: fail"
 
 [[fault]]
 name = "spare_connected_unlisted"
-build = "python3 tests/cases/spares/damage.py build/low_power/recovery/final/iqi.def connect-unlisted"
-command = "make check-spares FLOW_BUILD=build/low_power/recovery CHECK_DEF=build/low_power/recovery/final/iqi.def"
-needs = ["build/low_power/recovery/final/iqi.def"]
+build = "python3 tests/cases/spares/damage.py build/low_power/mend/final/iqi.def connect-unlisted"
+command = "make check-spares FLOW_BUILD=build/low_power/mend CHECK_DEF=build/low_power/mend/final/iqi.def"
+needs = ["build/low_power/mend/final/iqi.def"]
 says = "spares: fail"
