@@ -61,3 +61,10 @@ $(LOW_MEND_FINAL)/$(FLOW_DESIGN).gds: $(LOW_MEND_FINAL)/gds.sha256
 	$(call flow_run,mend gds,$(LOW_MEND_FINAL)/gds.log,BUILD_DIR=$(LOW_MEND_BUILD) $(call gds_recipe,flow/gds.py))
 
 low-mend-layout: $(LOW_MEND_FINAL)/$(FLOW_DESIGN).gds
+
+# the mend's cells highlighted in the area that they span, by release 1.2's close-up script
+.PHONY: low-mend-picture
+
+low-mend-picture: low-mend-layout
+	$(call flow_run,mend close-up,$(LOW_MEND_BUILD)/closeup.log,BUILD_DIR=$(LOW_MEND_BUILD) PICTURE_DEF=$(LOW_MEND_FINAL)/$(FLOW_DESIGN).def \
+	  PICTURE_PNG=$(LOW_MEND_BUILD)/closeup.png PICTURE_CELLS=$(LOW_MEND_BUILD)/eco/added.txt $(call picture_recipe,$(ECO_DIR)/closeup.tcl))
