@@ -489,7 +489,7 @@ The plan for the low-power revision (release 4.0) and its limits were reviewed b
      - minor
      - Register gating is kept to the configuration registers, whose wrong loads reach the outputs. The SRAM port gates stay for their saving, and each survivor among them is listed with its reason and the margin left.
      - Sign-off ``mutants`` on the revision and its survivors' record.
-     - passes with one such survivor (mutant 9, ``select0_held`` inverted in stage 2's coefficient SRAM: the macro's clock then runs in every cycle but the one after a select, and that port serves register access alone, so no run sees the missing edge): 28 of 30 against 26 and 18 of 20 against 14 in run 62, survivors 1, 9, 91 and 105; mutants 10 and 27 in the SRAM wrappers were set aside by the command's rule
+     - passes with one such survivor (mutant 9, ``select0_held`` inverted in stage 2's coefficient SRAM: the macro's clock then runs in every cycle but the one after a select, and that port serves register access alone, so no run sees the missing edge): 28 of 30 against 26 and 18 of 20 against 14 in run 62, survivors 1, 9, 91 and 105; mutants 10 and 27 in the SRAM wrappers were set aside by the command's rule. On the mended copy (run 80) mutant 27, ``select0_held`` stuck at 1 in table high's wrapper, which keeps that port's clock running, was drawn and survives for the same reason: 27 of 30 and 17 of 20, survivors 1, 9, 27, 91, 104 (design review MS5) and 106 (mutant 105 of the first copy, renumbered)
    * - LF1
      - The registers, resets, noise and ratio runs failed on the first revision RTL: the testbench's two-state simulator gives the internal core reset no falling edge at time 0, so the gated configuration registers, whose clocks are stopped in reset, kept zero in place of their reset values. The four-state simulator of the project's own checks passed the same runs.
      - serious
@@ -530,7 +530,7 @@ The plan for the low-power revision (release 4.0) and its limits were reviewed b
 Mend review
 -----------
 
-MS1 and MS2 are faults found in releases 1.4 to 4.0 after their sign-off, and MS3 and MS4 gaps in what the documents gave for the delivered layouts. The mend of MS1 and MS2 is a patch on release 1.4's patched copy (``mend/rtl.patch``, with the test patch ``mend/tb.patch``), from which releases 2.0, 3.0 and 4.0 are built and laid out again. Release 1.4 is not laid out again and carries both faults. MF1 to MF6 are faults and weaknesses found while laying out the three releases again. Runs are those of runs/runs.rst and the record runs/21_link_status_and_register_port_mend.rst.
+MS1 and MS2 are faults found in releases 1.4 to 4.0 after their sign-off, and MS3 and MS4 gaps in what the documents gave for the delivered layouts. The mend of MS1 and MS2 is a patch on release 1.4's patched copy (``mend/rtl.patch``, with the test patch ``mend/tb.patch``). Releases 2.0 and 3.0 are built from the mended copy and were laid out again; release 4.0's mended copy is put into its first layout by an ECO (``mend/README.rst``, Release 4.0). Release 1.4 is not laid out again and carries both faults. MF1 to MF5 are faults and weaknesses found while laying out the three releases again, and ME1 to ME3 points of release 4.0's ECO. Runs are those of runs/runs.rst and the records runs/21_link_status_and_register_port_mend.rst and runs/22_release_4_0_mend_eco.rst.
 
 .. list-table::
    :header-rows: 1
@@ -547,17 +547,17 @@ MS1 and MS2 are faults found in releases 1.4 to 4.0 after their sign-off, and MS
      - serious
      - An overflow that stops the link in ARM or ARMED records OVERFLOW for the lanes that overflowed, in a register of its own that joins the recorded cause, so release 1.2's recording stage never adds LOST for lanes that ARM has not aligned yet. Other exits from ARM and ARMED record nothing (interface document, STATUS).
      - ``window``: skews 0, 1, 0 and 4 with the strobe at T0 + 42 and with none. ``test_mode``: the refused early strobe, after which the other lanes overflow in ARMED.
-     - mended in releases 2.0, 3.0 and 4.0: both runs fail on release 1.4's copy with the test patch (``STATUS 0x00100001``, expected OVERFLOW ``0x5``) and pass on the mended copies; open in release 1.4
+     - mended in releases 2.0, 3.0 and 4.0: both runs fail on release 1.4's copy with the test patch (``STATUS 0x00100001``, expected OVERFLOW ``0x5``) and pass on the mended copies and, in sign-off ``gatesim``, on their final netlists (release 4.0: run 80); open in release 1.4
    * - MS2
      - A register reset while a HISTORY read waits for the clearing pass leaves the core side busy until the pass ends, because the noise stage holds the read and the register side takes a request only once the core is seen idle. An ID read 16 ``reg_clk`` cycles after the reset is acknowledged 125 to 145 cycles later, against the 32 of the interface document.
      - serious
      - A read still waiting when the register side's ready level is seen low (only its reset lowers it) is dropped, and ``access_drop`` makes each noise stage drop its waiting HISTORY read, so the late answer never meets a later transfer. A write is answered within a few cycles and is carried out whole.
      - ``resets``: a HISTORY read at the strobe plus 10 cycles, a register reset of 8 cycles 2 to 8 cycles after it, then an ID read, a TABLE read and a MATRIX_Q write, each within 32 cycles and with its data.
-     - mended in releases 2.0, 3.0 and 4.0: the run fails on release 1.4's copy with the test patch (ID acknowledged after 141 register cycles) and passes on the mended copies; open in release 1.4
+     - mended in releases 2.0, 3.0 and 4.0: the run fails on release 1.4's copy with the test patch (ID acknowledged after 141 register cycles) and passes on the mended copies and, in sign-off ``gatesim``, on their final netlists (release 4.0: run 80); open in release 1.4
    * - MS3
      - The property check of the lane-reset status read release 1.2's copy of the link logic for every release, and its data invariant named the old storage array. Release 4.0's buffer writes each entry through a clock gate and its lane receiver changed, so its properties were unproved.
      - serious
-     - The proof runs on each release's own sources: the mended copy for releases 2.0 and 3.0, and release 4.0's copy with a latch model of the clock-gate cell and the invariant naming the gated storage. Each release's sign-off make runs its own proof, and its ``released_status_logic`` fault undoes the lane-reset fix in those sources.
+     - The proof runs on each release's own sources: the mended copy for releases 2.0 and 3.0, and release 4.0's mended copy with a latch model of the clock-gate cell and the invariant naming the gated storage. Each release's sign-off make runs its own proof, and its ``released_status_logic`` fault undoes the lane-reset fix in those sources.
      - ``make proof-mend``, ``make low-proof`` and the faults of ``iqi-92m``, ``iqi-4stage`` and ``iqi-lowpower``.
      - passes: k-induction and every cover on both copies, and each fault gives ``DONE (FAIL``
    * - MS4
@@ -567,11 +567,11 @@ MS1 and MS2 are faults found in releases 1.4 to 4.0 after their sign-off, and MS
      - The Gray-bus check of each delivered layout.
      - stated
    * - MS5
-     - A mutant of the mend survives in releases 2.0 and 3.0 (mutants 104 and 107): ``access_done`` stuck at 0 where it clears ``waiting``. The wait then stays set after the first SRAM window access, and a register reset drops it with ``core_busy`` already low or about to fall, while the register side stays not ready until the core is seen idle.
+     - A mutant of the mend survives in releases 2.0, 3.0 and 4.0 (mutants 104, 107 and 104): ``access_done`` stuck at 0 where it clears ``waiting``. The wait then stays set after the first SRAM window access, and a register reset drops it with ``core_busy`` already low or about to fall, while the register side stays not ready until the core is seen idle.
      - minor
      - None: by reasoning from the RTL no port sees the difference, since ``finish`` and the read data still take ``access_done`` and no answer comes without a request. A test can't tell it apart, so none was added.
-     - Sign-off ``mutants`` on releases 2.0 and 3.0 (runs 71 and 72).
-     - open, listed: 29 of 30 and 16 of 20 in release 2.0, 29 of 30 and 18 of 20 in release 3.0
+     - Sign-off ``mutants`` on releases 2.0, 3.0 and 4.0 (runs 71, 72 and 80).
+     - open, listed: 29 of 30 and 16 of 20 in release 2.0, 29 of 30 and 18 of 20 in release 3.0, 27 of 30 and 17 of 20 in release 4.0
    * - MF1
      - Release 3.0's core tree on the mended copy had 0.619 ns of skew against 0.6 ns at ss with OCV, 0.688 ns before the common-path credit, from stage 2's history read register (late) to stage 0's coefficient read register (early). The first delivery's tree had 0.587 ns.
      - serious
@@ -589,16 +589,34 @@ MS1 and MS2 are faults found in releases 1.4 to 4.0 after their sign-off, and MS
      - serious
      - A second delay cell in every read-pointer bit cleared the hold miss (trial M3), but raised the read-pointer skew to 0.63 to 0.88 ns with OCV (trial M6).
      - Trials M1 to M8 (runs 69, 73 and 74).
-     - open: release 4.0 not laid out again
+     - left: release 4.0 takes the mend by an ECO on its first layout (ME1), which keeps its trees and recovery
    * - MF4
      - Release 4.0 on the mended copy: the core reset reaches the register port's read data through the reset synchronizer's bypass in test mode, a 6.5 ns bound that the flow left at 0.26 to 0.69 ns, under the power recovery's floor of 0.65 ns. The recovery keeps the reset trees, so it stopped with the floor missed, and with the worst path under its 0.70 ns aim it resized 49 to 104 cells, against 4,631 on the first delivery.
      - serious
      - Tried: each endpoint that the flow left under the floor is held to its own slack less 0.01 ns, and the logic that the reset ports reach keeps its cells (trials M4 to M8). The last trial still had 3 to 12 endpoints under the floor.
      - Trials M4 to M8.
-     - open: release 4.0 not laid out again
+     - left: release 4.0 takes the mend by an ECO on its first layout (ME1), which keeps its trees and recovery
    * - MF5
      - Release 4.0's lane and core trees on the mended copy: with the lane buffers joined to their fences, lanes 1 and 2 had 0.84 and 0.70 ns of skew against 0.5 ns and the core 0.676 ns against 0.6 (run 69); without the weakest clock cells the core tree's insertion was 3.686 ns against 3.5 and lane 2's write-pointer bits 1.051 ns of skew against 1.0 (run 73); with the first settings and the core's leaf buffers, lane 1 had 0.502 ns and lane 2's registers in shift 1.565 ns of port skew against 1.5 (run 74). The builder balances the 16 entry gates of a lane against its free branches coarsely, and the first delivery had lane 3 at 0.491 ns (LF3).
      - serious
-     - Tried: leaf buffers ahead of the early lane drivers before the power recovery and a test tap buffer every 800 um (trial M8), which moved the register port's bounds under the recovery's floor. Release 4.0 was not laid out again, so it stays the first delivery with both faults.
+     - Tried: leaf buffers ahead of the early lane drivers before the power recovery and a test tap buffer every 800 um (trial M8), which moved the register port's bounds under the recovery's floor. A new layout of release 4.0 was given up for the ECO of ME1.
      - Runs 69, 73 and 74 and trial M8.
-     - open: release 4.0 not laid out again
+     - left: release 4.0 takes the mend by an ECO on its first layout (ME1), which keeps its trees and recovery
+   * - ME1
+     - A new layout of release 4.0 from its mended copy did not close its lane and core trees with the power recovery (MF3 to MF5), though the mend's logic is a few dozen cells.
+     - serious
+     - The mend goes into release 4.0's signed-off routed database by an ECO: four new registers, new cones for nine registers and 63 gates, with every start cell locked and only the 154 changed nets routed again (``mend/``, Release 4.0). The start layout is checked against its signed-off digest first.
+     - Runs 78 to 81: sign-off ``equiv`` against the mended copy's synthesis, ``rtl``, ``gatesim``, ``slack``, ``clocks``, ``frozen`` and the own checks on the result.
+     - mended: core tree 3.449 and 0.549 ns and lane trees as before, setup +0.734 ns, hold +0.104 ns, 102.08 mW
+   * - ME2
+     - The list of registers whose next state the mend changes (``mend/low_changed.txt``) was read from the patch. A register that it missed would keep release 1.4's function in the ECO's netlist.
+     - serious
+     - Sign-off ``equiv`` proves the final netlist equal to the synthesis of release 4.0's mended copy register by register, and ``rtl`` to the mended RTL, so a missed register fails there.
+     - Sign-off ``equiv`` and ``rtl`` (runs 78 and 80).
+     - passes: equal, 6 of 6 items
+   * - ME3
+     - The four new registers add flops to one scan chain and sinks to one core leaf (``clknet_leaf_123_core_clk``), which could move the signed-off tree's skew, the leaf's clock-pin slew and the chains' balance.
+     - minor
+     - Each new register follows the ``overflow_recorded`` bit that it feeds in that bit's chain, on its reset and scan enable, so the eight chains hold 889 to 893 flops.
+     - ``check-scan`` (8 chains shifted), ``check-clock-tree`` and sign-off ``clocks`` (runs 78 and 80).
+     - passes: chain 3 holds 893 flops, the trees' insertion and skew equal the first layout's, and the worst register clock-pin slew at tt is 127 ps against 124 ps

@@ -7,7 +7,7 @@ Release 1.4 replaces release 1.3 in place. It is release 1.3's layout changed in
 
 Release 1.3 replaces release 1.2 in place. It adds 59 clusters of spare cells to release 1.2's layout and changes no function, so the ports behave exactly as in release 1.2. Its abstract and pin plan are the same files, and its GDS, netlist, parasitics and timing views are new, together with the spare list. From release 1.3 on, the block's base layers (diffusion, poly and the cells' own layers) are the ones the chip tapes out with, and a later change to the block is planned as a change of metal and via layers on the spares.
 
-Release 2.0 is the 92.16 MHz grade of release 1.4, a new tape-out of the block for a chip whose DAC runs at 184.32 MS/s. It drops into release 1.4's slot: the outline, the die and every signal and supply pin have release 1.4's shapes and places, and its abstract equals release 1.4's in outline and pins. Its function, registers, ID value and latencies in cycles are release 1.4's. The chip changes the block's clocks, its power and its timing views, as given in Release 2.0 below, and every other layer of the block is new. Release 2.0 is now delivered as laid out again with the mend of the link status and the register port (the interface document, STATUS and Transfer): its abstract still equals release 1.4's in outline and pins, and its GDS, netlist, parasitics and timing views are new. Releases 1.4 and 4.0 carry both faults.
+Release 2.0 is the 92.16 MHz grade of release 1.4, a new tape-out of the block for a chip whose DAC runs at 184.32 MS/s. It drops into release 1.4's slot: the outline, the die and every signal and supply pin have release 1.4's shapes and places, and its abstract equals release 1.4's in outline and pins. Its function, registers, ID value and latencies in cycles are release 1.4's. The chip changes the block's clocks, its power and its timing views, as given in Release 2.0 below, and every other layer of the block is new. Release 2.0 is now delivered as laid out again with the mend of the link status and the register port (the interface document, STATUS and Transfer): its abstract still equals release 1.4's in outline and pins, and its GDS, netlist, parasitics and timing views are new. Release 4.0 carries the mend too, and release 1.4 carries both faults.
 
 Release 1.2 replaced release 1.1 in place. Its abstract and pin plan are the same files, so a floorplan built on release 1.1 stands, and its GDS, netlist, parasitics and timing views are new. At the ports it differs only in the STATUS event bits LOST, OVERFLOW and UNDERFLOW, which appear one core cycle later (the interface document, STATUS), and in a lane reset while the link runs, which now always sets LOST and never UNDERFLOW for that lane. Software that waits for the event bits after seeing LINK_STATE leave RUNNING must allow one more core cycle.
 
@@ -96,9 +96,9 @@ The power of the sustained workload at 13.02 ns is 140.5 mW at tt_025C_1v80, aga
 Release 4.0
 -----------
 
-Release 4.0 is the low-power revision of release 1.4, a new tape-out of the block for the same slot of the same ASIC. It drops into release 1.4's slot: the outline, the die and every signal and supply pin have release 1.4's shapes and places, and its abstract equals release 1.4's in outline and pins. Its function, registers, ID value, latencies in cycles, clocks, port budgets and constraints of both modes are release 1.4's. The chip changes the block's power and its timing views. It was not laid out again with the mend and carries both faults of release 1.4.
+Release 4.0 is the low-power revision of release 1.4, a new tape-out of the block for the same slot of the same ASIC. It drops into release 1.4's slot: the outline, the die and every signal and supply pin have release 1.4's shapes and places, and its abstract equals release 1.4's in outline and pins. Its function, registers, ID value, latencies in cycles, clocks, port budgets and constraints of both modes are release 1.4's. The chip changes the block's power and its timing views. It is delivered with the mend of the link status and the register port (the interface document, STATUS and Transfer), put into its first layout by an ECO that kept every start cell in place: its abstract is unchanged, and its GDS, netlist, parasitics and timing views are new.
 
-``make low-layout`` builds the layout into ``build/low_power/recovery/final`` and ``make low-handoff`` the package into ``build/low_power/recovery/handoff``, with the same views as release 1.4's (Hand-off views):
+``make low-mend-layout`` builds the layout into ``build/low_power/mend/final`` and ``make low-handoff`` the package into ``build/low_power/mend/handoff``, with the same views as release 1.4's (Hand-off views):
 
 ============  ============================================  ===========================================================================================
 view          file                                          contents
@@ -113,7 +113,7 @@ clocks        ``clocks_MODE_ss_100C_1v60.rpt``              slow-corner clock re
 spares        ``iqi_spares.tsv``                            the revision's own spare cells
 ============  ============================================  ===========================================================================================
 
-The power of the sustained workload at 13.02 ns is 102.0 mW at tt_025C_1v80, against 122.7 mW for release 1.4; it is an estimate, since the SRAMs are counted by their typical-only views and 5 mW each. The block's static IR drop with ideal sources at its met5 pins is 0.028% (0.50 mV) per rail, so the chip's grid must keep its own drop to those pins within 3% less that. The clock gates inside the block change no timing at its ports: the clock reports give ``core_clk`` 3.481 ns latest and 2.833 ns earliest latency at ss_100C_1v60, SRAM clock pins included, and the lane clocks 1.55 to 2.60 ns, and the clock-tree check, with the common-path credit, 3.449 ns of insertion and 0.549 ns of skew for ``core_clk`` at the registers. The views must be used with propagated clocks at the top, as release 1.4's. Read in an empty top beside flat timing with the sign-off parasitics, every data port group of the revision's views was within 0.004 ns (``make low-handoff-read``); the resets are the same exception as release 1.4's (Hand-off views), and the reading's table in the hand-off folder gives their flat figures.
+The power of the sustained workload at 13.02 ns is 102.1 mW at tt_025C_1v80, against 122.7 mW for release 1.4; it is an estimate, since the SRAMs are counted by their typical-only views and 5 mW each. The block's static IR drop with ideal sources at its met5 pins is 0.028% (0.50 mV) per rail, so the chip's grid must keep its own drop to those pins within 3% less that. The clock gates inside the block change no timing at its ports: the clock reports give ``core_clk`` 3.481 ns latest and 2.833 ns earliest latency at ss_100C_1v60, SRAM clock pins included, and the lane clocks 1.55 to 2.60 ns, and the clock-tree check, with the common-path credit, 3.449 ns of insertion and 0.549 ns of skew for ``core_clk`` at the registers. The views must be used with propagated clocks at the top, as release 1.4's. Read in an empty top beside flat timing with the sign-off parasitics, every data port group of the revision's views was within 0.005 ns (``make low-handoff-read``); the resets are the same exception as release 1.4's (Hand-off views), and the reading's table in the hand-off folder gives their flat figures.
 
 Pins and floorplan
 ------------------

@@ -5,7 +5,7 @@ Carvel-IQI takes baseband samples from the waveform engine over four lanes, appl
 
 It describes release 1.4, whose RTL is the frozen release 1.1 RTL with the lane-reset status change of release 1.2 and the ID revision of release 1.4 applied. The lane-reset status change makes the STATUS event bits LOST, OVERFLOW and UNDERFLOW appear one core cycle later than in release 1.1, and a lane reset while the link runs always sets LOST, never UNDERFLOW, for the reset lane. The ID revision sets the revision field of the ID register, so that software can tell the releases apart.
 
-Releases 2.0 and 3.0 are built from release 1.4's RTL with a mend of the link status and the register port. An overflow that stops the link while it is ARM or ARMED sets ``STATUS.OVERFLOW`` (STATUS), and a register reset that abandons a HISTORY read waiting for the clearing pass no longer holds later transfers past 32 ``reg_clk`` cycles (Transfer). The layouts of releases 1.4 and 4.0 were not made again, so these two releases carry both faults. The ID register reads the same value with and without the mend.
+Releases 2.0, 3.0 and 4.0 are built from release 1.4's RTL with a mend of the link status and the register port. An overflow that stops the link while it is ARM or ARMED sets ``STATUS.OVERFLOW`` (STATUS), and a register reset that abandons a HISTORY read waiting for the clearing pass no longer holds later transfers past 32 ``reg_clk`` cycles (Transfer). Release 1.4's layout was not made again, so release 1.4 carries both faults. The ID register reads the same value with and without the mend.
 
 Release 2.0 is the same function at 92.16 MHz, for a DAC at 184.32 MS/s. Its registers, ID value (``0x49510183``), latencies in core cycles, register port and pins are release 1.4's, and only the clock periods differ (Clocks). Each lane still carries two complex samples per core cycle.
 
@@ -134,7 +134,7 @@ Register port
 Transfer
 ~~~~~~~~
 
-The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds all four unchanged until it samples ``reg_ack`` high at a ``reg_clk`` edge. ``reg_ack`` is high for exactly one cycle per transfer. For a read, ``reg_rdata`` holds the data in that cycle. ``reg_rdata`` is zero in every other cycle. In the cycle after the acknowledge the host may drop ``reg_req`` or present the next transfer. A transfer is acknowledged within 32 ``reg_clk`` cycles, except a history read during a clearing pass, which waits for the pass (up to 300 ``reg_clk`` cycles). A register reset drops such a waiting read, so the transfers after it are not held by the pass (releases 1.4 and 4.0: they wait for the end of the pass).
+The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds all four unchanged until it samples ``reg_ack`` high at a ``reg_clk`` edge. ``reg_ack`` is high for exactly one cycle per transfer. For a read, ``reg_rdata`` holds the data in that cycle. ``reg_rdata`` is zero in every other cycle. In the cycle after the acknowledge the host may drop ``reg_req`` or present the next transfer. A transfer is acknowledged within 32 ``reg_clk`` cycles, except a history read during a clearing pass, which waits for the pass (up to 300 ``reg_clk`` cycles). A register reset drops such a waiting read, so the transfers after it are not held by the pass (release 1.4: they wait for the end of the pass).
 
 Every address is acknowledged. Reads of unused addresses and of stages that are not built return 0, and writes to them have no effect.
 
@@ -198,7 +198,7 @@ bits   field           access  meaning
 21:20  LINK_STATE      RO      0 STOP, 1 ARM, 2 ARMED, 3 RUNNING
 =====  ==============  ======  ========================================================================
 
-Writing 1 to a RW1C bit clears it. A bit that is set by an event in the same core cycle as the clearing write stays set. When the link leaves RUNNING, one cause is recorded for the whole link: LOST for every lane that lost alignment or was reset, otherwise OVERFLOW for the lanes that overflowed, otherwise UNDERFLOW for the lanes found empty. With E the core edge at which LINK_STATE leaves RUNNING, the event bits read set from core edge E + 2 (release 1.1: E + 1). The last read is at edge E - 1, so the last valid pair is driven after edge E + 7. STROBE_REFUSED reads set from core edge S + 2. An overflow that stops the link in ARM or ARMED sets OVERFLOW for the lanes that overflowed, read set two core edges after LINK_STATE leaves ARM or ARMED, and other exits from ARM and ARMED set no event bit (releases 1.4 and 4.0: none of these exits sets one).
+Writing 1 to a RW1C bit clears it. A bit that is set by an event in the same core cycle as the clearing write stays set. When the link leaves RUNNING, one cause is recorded for the whole link: LOST for every lane that lost alignment or was reset, otherwise OVERFLOW for the lanes that overflowed, otherwise UNDERFLOW for the lanes found empty. With E the core edge at which LINK_STATE leaves RUNNING, the event bits read set from core edge E + 2 (release 1.1: E + 1). The last read is at edge E - 1, so the last valid pair is driven after edge E + 7. STROBE_REFUSED reads set from core edge S + 2. An overflow that stops the link in ARM or ARMED sets OVERFLOW for the lanes that overflowed, read set two core edges after LINK_STATE leaves ARM or ARMED, and other exits from ARM and ARMED set no event bit (release 1.4: none of these exits sets one).
 
 The link states are: STOP (the lanes are told to stop and the pointers are cleared), ARM (the lanes search for the marker), ARMED (all lanes aligned, waiting for the strobe) and RUNNING (buffers are read every core cycle).
 

@@ -1,10 +1,10 @@
 Releases
 ========
 
-Mend of releases 2.0 and 3.0
-----------------------------
+Mend of releases 2.0, 3.0 and 4.0
+---------------------------------
 
-Releases 2.0 and 3.0 are delivered again, laid out from release 1.4's patched copy with the mend of the link status and the register port (``mend/``, design review MS1 and MS2): an overflow that stops the link in ARM or ARMED now sets OVERFLOW, and a register reset drops a HISTORY read that waits for the clearing pass, so later transfers are acknowledged within 32 ``reg_clk`` cycles. Release 2.0 is built from commit a4cb5c1 and release 3.0 from a27b57e, each with its first configuration, locked limits and constraints. The first layouts (5760f66, adf4003) carry both faults. Releases 1.4 and 4.0 were not laid out again and carry both faults (record 21).
+Releases 2.0 and 3.0 are delivered again, laid out from release 1.4's patched copy with the mend of the link status and the register port (``mend/``, design review MS1 and MS2): an overflow that stops the link in ARM or ARMED now sets OVERFLOW, and a register reset drops a HISTORY read that waits for the clearing pass, so later transfers are acknowledged within 32 ``reg_clk`` cycles. Release 2.0 is built from commit a4cb5c1 and release 3.0 from a27b57e, each with its first configuration, locked limits and constraints. The first layouts (5760f66, adf4003) carry both faults. Release 4.0 is delivered again with the mend put into its first layout by an ECO, built from commit 0d55c52 (Release 4.0). Release 1.4 was not laid out again and carries both faults (record 21).
 
 .. list-table::
    :header-rows: 1
@@ -40,17 +40,18 @@ Release 2.0 keeps release 1.4's outline, pins and abstract. Release 3.0's outlin
 Release 4.0
 -----------
 
-Release 4.0 of Carvel-IQI is the block ``iqi`` built from commit 4d770be, the low-power revision of release 1.4 for the same slot of the same ASIC. It is release 1.4's function, registers, ID value (``0x49510183``), latencies, clocks and port budgets, with clock gates on the SRAM ports, the elastic-buffer entries and the configuration registers, and power recovery after routing. Its sign-off configuration is ``signoff/iqi_lowpower.toml`` (name ``iqi-lowpower``), which includes the revision's locked limits (release 1.4's and a goal of ``power_mw`` at most 105.0), and its flow settings are ``low_power/settings.tcl``, read after the flow's own. It reads release 1.4's constraints of both modes. It is **signed off**: ``make signoff-lowpower`` in a clean clone at 4d770be gave SIGNOFF PASS (run 64), and the release bars passed on the same build (run 65). It was not laid out again with the mend and carries both faults of release 1.4 (design review MS1, MS2). Its property check now reads its own link logic, with the buffer entries behind their clock gates (MS3). Run 76, ``make signoff-lowpower`` in a clean clone at 9bb2548, rebuilt the same DEF (7ac3dfd2) and gave ``SIGNOFF PASS iqi-lowpower: 32 passed; not applicable: rebuilt, levels`` with that proof in make and its fault (runs/excerpts/run76_signoff.txt).
+Release 4.0 of Carvel-IQI is the block ``iqi`` built from commit 0d55c52, the low-power revision of release 1.4 for the same slot of the same ASIC, with the mend of the link status and the register port. It is release 1.4's function, registers, ID value (``0x49510183``), latencies, clocks and port budgets, with clock gates on the SRAM ports, the elastic-buffer entries and the configuration registers, and power recovery after routing. Its sign-off configuration is ``signoff/iqi_lowpower.toml`` (name ``iqi-lowpower``), which includes the revision's locked limits (release 1.4's and a goal of ``power_mw`` at most 105.0), and its flow settings are ``low_power/settings.tcl``, read after the flow's own. It reads release 1.4's constraints of both modes. It is **signed off**: ``make signoff-lowpower`` in a clean clone at 0d55c52 gave SIGNOFF PASS (run 80), and the release bars passed on the same build (run 81). Its first layout, built from commit 4d770be and signed off by runs 64 and 65 (and again by run 76 at 9bb2548, DEF 7ac3dfd2), carries both faults of release 1.4 (design review MS1, MS2); the delivered layout is that layout with the mend added by an ECO on its routed database (design review ME1, ``mend/README.rst``). Its property check reads its own mended link logic, with the buffer entries behind their clock gates (MS3).
 
 Changes from 1.4
 ~~~~~~~~~~~~~~~~
 
 - Ten SRAM port clock gates, open for the select cycle and the one after it, on port 0 of every SRAM and port 1 of the two tables; 64 elastic-buffer entry gates in place of the hold multiplexers; five gates on the 32-bit configuration registers, open in reset. Every gate is the ``clock_gate`` wrapper with its test enable on ``scan_en`` (``low_power/rtl.patch``).
-- The outputs of the workload and restart runs are equal to release 1.4's at every clock edge (``make compare-outputs``), and release 1.4's bench passes with release 1.4's figures.
+- The outputs of the workload and restart runs are equal to release 1.4's at every clock edge (``make compare-outputs``, now against release 1.4's mended copy), and release 1.4's bench passes with release 1.4's figures.
 - Every layer is new. Outline, ports, pin shapes, pin order and supply pins equal release 1.4's (sign-off ``frozen``, the pin table).
 - After the spares are in, cells on paths with slack are downsized to 0.65 ns of setup slack at the slow corner (``low_power/eco.tcl``).
-- Spares of its own, 780 in 56 clusters, placed by release 1.3's planner and ECO step. No spare is used.
-- Power on the sustained workload 102.0 mW at 13.02 ns, against 122.7 mW.
+- Spares of its own, 780 in 60 clusters, placed by release 1.3's planner and ECO step. No spare is used.
+- Power on the sustained workload 102.1 mW at 13.02 ns, against 122.7 mW.
+- The mend of the link status and the register port (interface document, STATUS and Transfer), put into the layout after the power recovery by an ECO: four new registers and the new cones of nine, 96 cells in and 12 out, 154 nets routed again, with every other cell in place (``mend/``). The outputs of the workload and restart runs equal those of release 1.4's mended copy.
 
 Sign-off
 ~~~~~~~~
@@ -75,25 +76,36 @@ Sign-off
      - ``SIGNOFF PASS iqi-lowpower: 32 passed; not applicable: rebuilt, levels`` (runs/excerpts/run64_signoff.txt), in 83 minutes with the rebuild of releases 1.1 to 1.4 to their digests; DEF 7ac3dfd2; the output comparison, the abstract comparison, the view reading, every own check and the property check passed
    * - run 65: ``signoff run signoff/iqi_lowpower.toml -j 8 --release`` on the build of run 64
      - ``SIGNOFF PASS iqi-lowpower: 32 passed; not applicable: rebuilt, levels``, the report marked as a release (runs/excerpts/run65_release.txt), in 31 minutes
+   * - run 76: ``make signoff-lowpower`` in a clean clone at 9bb2548, the first layout again
+     - ``SIGNOFF PASS iqi-lowpower: 32 passed; not applicable: rebuilt, levels`` (runs/excerpts/run76_signoff.txt); DEF 7ac3dfd2, with the property check and its fault on the first layout's own sources
+   * - run 78: the mend's ECO on the working build of run 76, then ``signoff run signoff/iqi_lowpower.toml -j 8 --only`` the checks of the design, layout, equivalence, timing and power
+     - ``SIGNOFF FAIL``: 19 checks passed, ``goals`` gave ERROR for want of the bench's figures, which ``--only`` left out (runs/excerpts/run78_signoff.txt); DEF 73c8e9a8; every own check, the view reading and the output comparison passed
+   * - run 79: ``--record`` on the checks that give the recorded figures, same layout
+     - ``SIGNOFF PARTIAL``, 14 checks passing, 20 figures written (runs/excerpts/run79_record.txt); these are the rows that later runs are held to
+   * - run 80: ``make signoff-lowpower`` in a clean clone at 0d55c52 with an empty build folder
+     - ``SIGNOFF PASS iqi-lowpower: 32 passed; not applicable: rebuilt, levels`` (runs/excerpts/run80_signoff.txt), in 58 minutes with the rebuild of releases 1.1 to 1.4 and release 4.0's first layout to their digests; DEF 73c8e9a8; the output comparison, the abstract comparison, the view reading, every own check and the property check passed
+   * - run 81: ``signoff run signoff/iqi_lowpower.toml -j 8 --release`` on the build of run 80
+     - ``SIGNOFF PASS iqi-lowpower: 32 passed; not applicable: rebuilt, levels``, the report marked as a release (runs/excerpts/run81_release.txt), in 29 minutes
 
-The configuration freezes ports, pins, pin order and outline against release 1.4's final DEF, rebuilt by make (a3e3f9f5), because release 4.0 must drop into release 1.4's slot; every cell, route and layer may change. Its faults are the lane-reset property fault and release 1.4's three spare faults on the revision's DEF. The rows of ``iqi-lowpower`` in ``runs/signoff.csv`` were first written by run 58, the first revision layout to pass every other check, and renewed by run 63 on the final layout, whose power recovery had moved setup slack past the record's tolerance.
+The configuration freezes ports, pins, pin order and outline against release 1.4's final DEF, rebuilt by make (a3e3f9f5), because release 4.0 must drop into release 1.4's slot; every cell, route and layer may change. Its faults are the lane-reset property fault on the mended copy and release 1.4's three spare faults on the delivered DEF. The rows of ``iqi-lowpower`` in ``runs/signoff.csv`` were first written by run 58, the first revision layout to pass every other check, renewed by run 63 on the first layout, whose power recovery had moved setup slack past the record's tolerance, and renewed by run 79 on the mended layout, whose mended synthesis changed the synthesized cells and timed endpoints.
 
-==========================================  ===============  ===============
-figure                                      1.4 (run 36)     4.0 (run 64)
-==========================================  ===============  ===============
-power, sustained workload                   122.7 mW         102.0 mW
-setup slack, func at ss_100C_1v60           +1.617 ns        +0.734 ns
-setup slack, shift at ss_100C_1v60          +0.345 ns        +1.028 ns
-hold slack                                  +0.087 ns        +0.104 ns
-``core_clk`` insertion, skew (ss, OCV)      2.84, 0.420 ns   3.449, 0.549 ns
-IR drop per rail                            0.045%           0.028%
-utilization at sizing                       45.0%            44.8%
-cells in the sign-off count                 45,452           44,505
-spare cells                                 767              780
-mutants caught                              29, 18           28, 18
-==========================================  ===============  ===============
+==========================================  ===============  ===============  ===============
+figure                                      1.4 (run 36)     4.0 (run 64)     4.0 (run 80)
+==========================================  ===============  ===============  ===============
+power, sustained workload                   122.7 mW         102.0 mW         102.1 mW
+setup slack, func at ss_100C_1v60           +1.617 ns        +0.734 ns        +0.734 ns
+setup slack, shift at ss_100C_1v60          +0.345 ns        +1.028 ns        +1.023 ns
+hold slack                                  +0.087 ns        +0.104 ns        +0.104 ns
+``core_clk`` insertion, skew (ss, OCV)      2.84, 0.420 ns   3.449, 0.549 ns  3.449, 0.549 ns
+IR drop per rail                            0.045%           0.028%           0.028%
+utilization at sizing                       45.0%            44.8%            44.8%
+cells in the sign-off count                 45,452           44,505           44,591
+spare cells                                 767              780              780
+mutants caught                              29, 18           28, 18           27, 17
+DEF                                         a3e3f9f5         7ac3dfd2         73c8e9a8
+==========================================  ===============  ===============  ===============
 
-Hand-off: ``make low-handoff`` into ``build/low_power/recovery/handoff`` (integration notes, Release 4.0).
+Hand-off: ``make low-handoff`` into ``build/low_power/mend/handoff`` (integration notes, Release 4.0).
 
 
 Release 3.0

@@ -89,7 +89,7 @@ ARMED    Waits for the strobe. Accepts it when every buffer is not empty, else r
 RUNNING  Reads one entry of every buffer per cycle.
 =======  ==============================================================================================================================================================================================================================================================================================================================
 
-From ARM, ARMED or RUNNING the machine returns to STOP when a lane's ``ack`` rises again (lane reset), when a lane is not aligned (RESTART or lane reset), when a lane reports overflow, or, in RUNNING, when a buffer is empty at a read. The cycle that leaves RUNNING takes the cause for the whole link: LOST for every lane that is not aligned or whose ``ack`` is high, otherwise OVERFLOW for the lanes that overflowed, otherwise UNDERFLOW for the empty lanes. The cause is recorded one cycle later, adding LOST for every lane that is seen not aligned or acknowledging in that cycle, and a lane so added clears the OVERFLOW and UNDERFLOW bits of the cause. An overflow that stops the link in ARM or ARMED records OVERFLOW for the lanes that overflowed, in a register of its own that joins the recorded cause in the same cycle, so the lanes that ARM has not yet aligned are never taken for lost. Releases 1.4 and 4.0 record nothing for these exits. A core reset enters STOP. In ARM a lane that is not yet aligned is normal. ARM stops on an ``ack`` that rises again after all were seen low, on an overflow, and on a buffer that fills while its lane is not aligned (a lane that aligned and then received RESTART before the others aligned). The read is suppressed in the cycle in which a fault is seen, so the last pair read is the last good one. The settle wait is 8 consecutive cycles with every ``ack`` high and every read pointer at 0. A lane raises ``ack`` one lane cycle after its write pointer reaches 0, and leaves STOPPED only when ``run`` is high.
+From ARM, ARMED or RUNNING the machine returns to STOP when a lane's ``ack`` rises again (lane reset), when a lane is not aligned (RESTART or lane reset), when a lane reports overflow, or, in RUNNING, when a buffer is empty at a read. The cycle that leaves RUNNING takes the cause for the whole link: LOST for every lane that is not aligned or whose ``ack`` is high, otherwise OVERFLOW for the lanes that overflowed, otherwise UNDERFLOW for the empty lanes. The cause is recorded one cycle later, adding LOST for every lane that is seen not aligned or acknowledging in that cycle, and a lane so added clears the OVERFLOW and UNDERFLOW bits of the cause. An overflow that stops the link in ARM or ARMED records OVERFLOW for the lanes that overflowed, in a register of its own that joins the recorded cause in the same cycle, so the lanes that ARM has not yet aligned are never taken for lost. Release 1.4 records nothing for these exits. A core reset enters STOP. In ARM a lane that is not yet aligned is normal. ARM stops on an ``ack`` that rises again after all were seen low, on an overflow, and on a buffer that fills while its lane is not aligned (a lane that aligned and then received RESTART before the others aligned). The read is suppressed in the cycle in which a fault is seen, so the last pair read is the last good one. The settle wait is 8 consecutive cycles with every ``ack`` high and every read pointer at 0. A lane raises ``ack`` one lane cycle after its write pointer reaches 0, and leaves STOPPED only when ``run`` is high.
 
 Each Gray pointer bus changes at most one bit per cycle of its source clock, outside the source's reset. Clearing by forward steps keeps this true, and the far side ignores the bus while the lane is stopped, so a reset jump of a pointer is never used.
 
@@ -122,7 +122,7 @@ The register port crosses from ``reg_clk`` to ``core_clk`` with a four-phase han
 * Core side. When the synchronized ``request`` rises and the core is ready, ``core_busy`` rises, the transfer is carried out on the held values, the read data is loaded, and ``core_ack`` rises. Both fall when ``request`` is seen low.
 * Each side has a ready level, low during its reset and until the other side's levels have been seen idle after it. The register side restarts a request whose ``core_ack`` never came when it sees the core's ready level fall, and the core side accepts nothing while the register side is not ready.
 * The holding flip-flops change only in IDLE with the core seen idle, so a reset of either side never presents the core with a mixed address or data. After a register-side reset, that side waits until the core's busy and acknowledge levels are seen low before it takes a new request.
-* The register side's ready level falls only in its reset, so a transfer whose core side still waits for ``access_done`` while that level is seen low has been abandoned. A read is then dropped, and the core falls idle. ``access_drop`` tells the units while the level is low, and each noise stage drops a HISTORY read that waits for the clearing pass, so its answer never meets a later transfer. A write is answered within a few cycles and is carried out whole. Releases 1.4 and 4.0 keep the abandoned read until the pass ends.
+* The register side's ready level falls only in its reset, so a transfer whose core side still waits for ``access_done`` while that level is seen low has been abandoned. A read is then dropped, and the core falls idle. ``access_drop`` tells the units while the level is low, and each noise stage drops a HISTORY read that waits for the clearing pass, so its answer never meets a later transfer. A write is answered within a few cycles and is carried out whole. Release 1.4 keeps the abandoned read until the pass ends.
 
 The minimum reset lengths in the interface document (16 core cycles, 8 register cycles) are at least three cycles of the other side's clock plus the reset synchronizer, so every reset is seen by the other side before it ends.
 
@@ -549,7 +549,7 @@ Power is taken from the workload test at 13.02 ns. The IR check counts each of t
 Low-power revision (release 4.0)
 --------------------------------
 
-Release 4.0 is release 1.4's function at lower power, laid out again in release 1.4's slot of the ASIC. Its ports, registers, ID (``0x49510183``), latencies in cycles, clocks, modes, port budgets and constraints of both modes (``constraints/iqi_func.sdc`` and ``iqi_shift.sdc``) are release 1.4's, and release 1.4's testbench with the patches of releases 1.2 and 1.4 judges it unchanged. The goal is a sustained-workload power of at most 105.0 mW at 13.02 ns (sign-off ``power`` at tt_025C_1v80), 14% under release 1.4's 122.7 mW. The sign-off figure adds 5 mW for each of the eight SRAMs to what the views give, so the goal asks for 65 mW or less from the rest, against release 1.4's 82.7 mW. The RTL is release 1.4's patched copy with ``low_power/rtl.patch``, and the layout starts from synthesis with the revision's settings (``low_power/settings.tcl``).
+Release 4.0 is release 1.4's function at lower power, laid out again in release 1.4's slot of the ASIC. Its ports, registers, ID (``0x49510183``), latencies in cycles, clocks, modes, port budgets and constraints of both modes (``constraints/iqi_func.sdc`` and ``iqi_shift.sdc``) are release 1.4's, and release 1.4's testbench with the patches of releases 1.2 and 1.4 judges it unchanged. The goal is a sustained-workload power of at most 105.0 mW at 13.02 ns (sign-off ``power`` at tt_025C_1v80), 14% under release 1.4's 122.7 mW. The sign-off figure adds 5 mW for each of the eight SRAMs to what the views give, so the goal asks for 65 mW or less from the rest, against release 1.4's 82.7 mW. The RTL is release 1.4's mended copy with ``low_power/rtl.patch``. The layout starts from synthesis of release 1.4's patched copy with that patch and the revision's settings (``low_power/settings.tcl``), and takes the mend by an ECO at the end (Mend by ECO).
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -641,3 +641,8 @@ Floorplan, spares and IR
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The revision takes release 1.4's core (2,430.64 x 1,944.80 um) and die and its pin shapes from ``grade_92m/pins.tsv``, as release 2.0 does. The hold multiplexers that the gates replace leave the synthesized cells 9,500 um2 smaller than release 1.4's, and the floorplan check reads 44.8% at sizing against its band of 45% +- 0.5%. Spares follow release 1.3's rules, placed by release 1.3's planner and ECO step on the revision's final layout before the power recovery, which keeps them as they are. IR is checked on release 1.4's grid with each of the eight SRAMs at 5 mW.
+
+Mend by ECO
+~~~~~~~~~~~
+
+Release 4.0 carries the mend of the link status and the register port (Lane receivers and link control, Register port handshake), put into its final layout by an ECO as release 1.2's change was put into release 1.1's. The start is the layout after power recovery, rebuilt by make and matched to its signed-off DEF by its SHA-256 digest. The mended copy is synthesized with the revision's settings, and its four new registers (``overflow_armed``) and the fan-in cones of the nine registers whose next state the mend changes (``mend/low_changed.txt``) are copied into the routed database; the start's gates that then drive nothing are removed. Each new register is a scan flip-flop after the ``overflow_recorded`` bit that it feeds, on that bit's chain, reset and scan enable, and joins the core tree at its nearest leaf. Repair of the new nets, placement into filler, routing of the changed nets, antennas and fill follow release 1.2's ECO with every start cell locked, so the clock trees, Gray buses, spares and recovered sizes stay as signed off. Sign-off ``equiv`` holds the final netlist to the mended copy's synthesis, register by register.
