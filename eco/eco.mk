@@ -57,7 +57,7 @@ ECO_KIT_FILES = $(patsubst $(KIT)/%,$(ECO_BUILD)/kit/%,$(KIT_FILES))
 
 $(ECO_FINAL)/inputs.sha256: $(ECO_BUILD)/cones.tcl flow-inputs
 	$(call flow_inputs,$(ECO_START)/$(FLOW_DESIGN).odb $(ECO_BUILD)/cones.tcl $(ECO_KIT_FILES) $(FLOW_SDC) constraints/$(FLOW_DESIGN)_shift.sdc \
-	  flow/settings.tcl flow/timing.tcl flow/parasitics.tcl flow/extract.tcl $(ECO_DIR)/layout.tcl,$(call layout_recipe,$(ECO_DIR)/layout.tcl),$(layout_extract_version))
+	  flow/settings.tcl flow/timing.tcl flow/parasitics.tcl flow/extract.tcl flow/eco_start.tcl flow/eco_finish.tcl $(ECO_DIR)/layout.tcl,$(call layout_recipe,$(ECO_DIR)/layout.tcl),$(layout_extract_version))
 
 $(ECO_FINAL)/$(FLOW_DESIGN).odb $(ECO_FINAL)/$(FLOW_DESIGN).def $(ECO_FINAL)/$(FLOW_DESIGN).v $(ECO_FINAL)/$(FLOW_DESIGN).lef &: $(ECO_FINAL)/inputs.sha256
 	$(call flow_run,eco layout,$(ECO_FINAL)/layout.log,$(layout_environment) BUILD_DIR=$(ECO_BUILD) \

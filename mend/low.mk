@@ -48,7 +48,7 @@ $(LOW_MEND_BUILD)/cones.tcl: $(LOW_MEND_BUILD)/cones.sha256
 $(LOW_MEND_FINAL)/inputs.sha256: $(LOW_MEND_BUILD)/cones.tcl flow-inputs
 	$(call flow_inputs,$(LOW_LAYOUT)/$(FLOW_DESIGN).odb $(LOW_MEND_BUILD)/cones.tcl $(LOW_MEND_KIT_FILES) constraints/iqi_func.sdc \
 	  constraints/iqi_shift.sdc flow/settings.tcl $(LOW_SETTINGS) flow/timing.tcl flow/parasitics.tcl flow/extract.tcl \
-	  $(MEND_DIR)/layout.tcl,$(call layout_recipe,$(MEND_DIR)/layout.tcl),$(layout_extract_version))
+	  flow/eco_start.tcl flow/eco_finish.tcl $(MEND_DIR)/layout.tcl,$(call layout_recipe,$(MEND_DIR)/layout.tcl),$(layout_extract_version))
 
 $(LOW_MEND_FINAL)/$(FLOW_DESIGN).odb $(LOW_MEND_FINAL)/$(FLOW_DESIGN).def $(LOW_MEND_FINAL)/$(FLOW_DESIGN).v $(LOW_MEND_FINAL)/$(FLOW_DESIGN).lef &: $(LOW_MEND_FINAL)/inputs.sha256
 	$(call flow_run,mend layout,$(LOW_MEND_FINAL)/layout.log,$(low_environment) BUILD_DIR=$(LOW_MEND_BUILD) \
