@@ -172,8 +172,8 @@ low-picture: low-mend-layout
 # Release 4.0 from a clean build: releases 1.1 to 1.4 rebuilt to their digests, the pin table
 # compared with release 1.4, the revision's synthesis, flow, spares and power recovery, the mend's
 # ECO on that layout and its hand-off, the sign-off command, the view reading, the output comparison
-# with release 1.4's mended copy, the own checks on its layout and the property check on its sources. Each runs even when an earlier one fails, and make fails if
-# any did.
+# with release 1.4's mended copy, the own checks on its layout and the property check on its
+# sources. Each runs even when an earlier one fails, and make fails if any did.
 signoff-lowpower:
 	$(MAKE) flow-clean
 	rm -rf $(ECO_BUILD) $(SPARE_BUILD) $(REVISION_BUILD) $(MEND_BUILD) $(LOW_BUILD)
