@@ -38,7 +38,7 @@ The bad inputs of the script were tried by hand on the working build: a changed-
 Runs
 ----
 
-Run 78 is the ECO in the working clone on release 4.0's build of run 76, then the sign-off command's design, size, structure, crossings, equiv, rtl, frozen, layout, timing, power and constraint checks on its result (``--only``; ``goals`` failed because the bench was not among them), every own check, the hand-off with its view reading, the abstract comparison, the output comparison with release 1.4's mended copy and the property check on release 4.0's mended copy. Run 79 is ``--record`` on the checks that give the recorded figures, on the same layout, and its 20 figures renewed the rows of ``iqi-lowpower`` in ``runs/signoff.csv`` (runs/excerpts/run79_record.txt). Run 80 is ``make signoff-lowpower`` in a clean clone at 0d55c52 with an empty build folder: it rebuilt releases 1.1 to 1.4 and release 4.0's first layout to their digests, made the same DEF as run 78 (73c8e9a8) and gave ``SIGNOFF PASS iqi-lowpower: 32 passed; not applicable: rebuilt, levels`` in 58 minutes, with the abstract comparison, the view reading, the output comparison, every own check and the property check passing (runs/excerpts/run80_signoff.txt). Run 81, the release bars on its build, passed in 29 minutes (runs/excerpts/run81_release.txt). The local CI run at 0d55c52 (``.ci/run`` with an empty environment and HOME, a fresh clone) passed in 859 s.
+Run 78 is the ECO in the working clone on release 4.0's build of run 76, then the sign-off command's design, size, structure, crossings, equiv, rtl, frozen, layout, timing, power and constraint checks on its result (``--only``; ``goals`` failed because the bench was not among them), every own check, the hand-off with its view reading, the abstract comparison, the output comparison with release 1.4's mended copy and the property check on release 4.0's mended copy. Run 79 is ``--record`` on the checks that give the recorded figures, on the same layout, and its 20 figures renewed the rows of ``iqi-lowpower`` in ``runs/signoff.csv`` (runs/excerpts/run79_record.txt). Run 80 is ``make signoff-lowpower`` in a clean clone at 0d55c52 with an empty build folder: it rebuilt releases 1.1 to 1.4 and release 4.0's first layout to their digests, made the same DEF as run 78 (73c8e9a8) and gave ``SIGNOFF PASS iqi-lowpower: 32 passed; not applicable: rebuilt, levels`` in 58 minutes, with the abstract comparison, the view reading, the output comparison, every own check and the property check passing (runs/excerpts/run80_signoff.txt). Run 81, the release bars on its build, passed in 29 minutes (runs/excerpts/run81_release.txt). The local CI run (``.ci/run`` with an empty environment and HOME, a fresh clone) passed at 0d55c52 in 859 s and at 3bbefd7 in 1026 s. Run 82 is ``make signoff-lowpower`` in a clean clone at 1d537c8, after the shared start and end of the ECO scripts were split out (below): it passed in 71 minutes with the same DEFs (runs/excerpts/run82_signoff.txt).
 
 ==========================================  ====================  ====================
 figure                                      first (run 76)        mended (run 80)
@@ -65,5 +65,5 @@ What was not done
 -----------------
 
 - Release 1.4 was not laid out again and carries both faults; release 4.0 is the mended release of the 76.8 MHz slot.
-- ``mend/layout.tcl`` repeats most of release 1.2's ECO script (``eco/lane_reset_status/layout.tcl``), whose place, route and repair procedures it shares. The two were not merged into one file, since release 1.2's script is an input of its signed-off layout, which make rebuilds to its digest.
+- ``mend/layout.tcl`` was first written as a copy of release 1.2's ECO script with its own register and cone steps. At 1d537c8 the 470 lines that the two shared moved to ``flow/eco_start.tcl`` and ``flow/eco_finish.tcl``, which both scripts source; both ECOs, run again on the working build, gave byte-identical DEFs (release 1.2's 2fc415f4 and release 4.0's 73c8e9a8), and run 82 rebuilt both in a clean clone. ``mend/cones.py`` still repeats 13 lines of release 1.2's ``cones.py`` (the cone walk), since release 1.2's script writes no list of changed registers.
 - The list of changed registers was read from the patch; sign-off ``equiv`` and ``rtl`` are what show that it is whole (design review ME2). No ECO with a register left out of the list was run.
