@@ -47,10 +47,10 @@ eco-start:
 
 # the new registers and their fan-in cones, from the copy's synthesis against the start's netlist
 $(ECO_BUILD)/cones.sha256: eco-synth eco-start flow-inputs
-	$(call flow_inputs,$(ECO_SYNTH) $(ECO_START)/$(FLOW_DESIGN).v $(ECO_DIR)/cones.py,python3 $(ECO_DIR)/cones.py,python3 --version)
+	$(call flow_inputs,$(ECO_SYNTH) $(ECO_START)/$(FLOW_DESIGN).v flow/cones.py,python3 flow/cones.py,python3 --version)
 
 $(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/cones.sha256
-	$(call flow_run,eco cones,$(ECO_BUILD)/cones.log,python3 $(ECO_DIR)/cones.py $(ECO_SYNTH) $(ECO_START)/$(FLOW_DESIGN).v $@)
+	$(call flow_run,eco cones,$(ECO_BUILD)/cones.log,python3 flow/cones.py $(ECO_SYNTH) $(ECO_START)/$(FLOW_DESIGN).v $@)
 
 # the change on the routed database: cells, places, clock, scan, routes and fill
 ECO_KIT_FILES = $(patsubst $(KIT)/%,$(ECO_BUILD)/kit/%,$(KIT_FILES))

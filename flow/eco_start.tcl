@@ -58,16 +58,32 @@ proc pin_net {inst pin} {
   return $net
 }
 
+# a cone's net: a start register's output, an input port's net, or a net of the change, made at
+# its first use
 proc cone_net {reference} {
   lassign $reference kind name
-  if {$kind eq "register"} {
-    return [pin_net [find_cell $name] Q]
+  switch -- $kind {
+    register {
+      return [pin_net [find_cell $name] Q]
+    }
+    port {
+      set bterm [$::block findBTerm $name]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "eco: no connected port $name in the start database"
+      }
+      return [$bterm getNet]
+    }
+    net {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block [database_name $name]]
+      }
+      return $net
+    }
+    default {
+      error "eco: cone reference '$reference' is of no known kind"
+    }
   }
-  set net [$::block findNet $name]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block [database_name $name]]
-  }
-  return $net
 }
 
 proc net_pins {net} {
@@ -97,3 +113,67 @@ proc connect {inst pin net} {
 set touched [dict create]
 set start_pins [dict create]
 set added {}
+
+# the change's gates (master, name, pin and cone reference pairs), each connected to its nets
+proc add_gates {gates} {
+  foreach gate $gates {
+    lassign $gate master name connections
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] [database_name $name]]
+    lappend ::added $inst
+    foreach {pin reference} $connections {
+      connect $inst $pin [cone_net $reference]
+    }
+  }
+}
+
+# The registers named go, then every start cell on a changed net that drives nothing, back through
+# its fan-in, and the nets so left without a pin, with their wires. Spare cells, which drive nothing
+# by design, stay.
+proc remove_unloaded {registers} {
+  set removed {}
+  foreach name $registers {
+    lappend removed $name
+    odb::dbInst_destroy [find_cell $name]
+  }
+  set swept 1
+  while {$swept} {
+    set swept 0
+    foreach net [dict values $::touched] {
+      if {[catch {$net getName}]} continue
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] || [lsearch -exact $::added $inst] >= 0} continue
+        if {[string match spare_* [$inst getName]]} continue
+        set loads 0
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            incr loads [expr {[llength [[$output getNet] getITerms]] + [llength [[$output getNet] getBTerms]] - 1}]
+          }
+        }
+        if {$loads == 0 && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+          lappend removed [$inst getName]
+          foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+              remember [$input getNet]
+            }
+          }
+          odb::dbInst_destroy $inst
+          set swept 1
+          break
+        }
+      }
+    }
+  }
+  puts "eco: [llength $removed] cells removed: [join $removed { }]"
+  set emptied 0
+  foreach name [dict keys $::touched] {
+    set net [dict get $::touched $name]
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      dict unset ::touched $name
+      odb::dbNet_destroy $net
+      incr emptied
+    }
+  }
+  puts "eco: $emptied nets without pins removed"
+  return $removed
+}

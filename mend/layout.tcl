@@ -1,5 +1,5 @@
 # Release 4.0 with the mend, as an ECO on release 4.0's routed database: the registers that the mend
-# adds and the fan-in cones of those whose next state it changes (ECO_CONES, from mend/cones.py) go in
+# adds and the fan-in cones of those whose next state it changes (ECO_CONES, from flow/cones.py) go in
 # with every start cell locked in place, the new registers join the core tree at its nearest leaf
 # and their scan chain after the register that they feed, and only nets with new or other pins are
 # routed again.
@@ -47,14 +47,7 @@ foreach register $eco_registers {
 }
 
 # gates of the new and changed registers' fan-in cones
-foreach gate $eco_gates {
-  lassign $gate master name connections
-  set inst [odb::dbInst_create $block [$db findMaster $master] [database_name $name]]
-  lappend added $inst
-  foreach {pin reference} $connections {
-    connect $inst $pin [cone_net $reference]
-  }
-}
+add_gates $eco_gates
 foreach register $eco_registers {
   lassign $register master name d_reference q_name
   connect [find_cell $name] D [cone_net $d_reference]
@@ -66,54 +59,8 @@ foreach register $eco_changed {
 }
 puts "eco: [llength $new_registers] registers and [expr {[llength $added] - [llength $new_registers]}] gates added, [llength $eco_changed] registers given a new cone"
 
-# Registers that the new netlist lacks go, with the gates that then drive nothing, back through
-# their fan-in; spare cells, which drive nothing by design, stay.
-set removed {}
-foreach name $eco_removed_registers {
-  lappend removed $name
-  odb::dbInst_destroy [find_cell $name]
-}
-set swept 1
-while {$swept} {
-  set swept 0
-  foreach net [dict values $touched] {
-    if {[catch {$net getName}]} continue
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isOutputSignal] || [lsearch -exact $added $inst] >= 0} continue
-      if {[string match spare_* [$inst getName]]} continue
-      set loads 0
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          incr loads [expr {[llength [[$output getNet] getITerms]] + [llength [[$output getNet] getBTerms]] - 1}]
-        }
-      }
-      if {$loads == 0 && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
-        lappend removed [$inst getName]
-        foreach input [$inst getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-            remember [$input getNet]
-          }
-        }
-        odb::dbInst_destroy $inst
-        set swept 1
-        break
-      }
-    }
-  }
-}
-puts "eco: [llength $removed] cells removed: [join $removed { }]"
-# nets that the removed cells left without a pin go, with their wires
-set emptied 0
-foreach name [dict keys $touched] {
-  set net [dict get $touched $name]
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    dict unset touched $name
-    odb::dbNet_destroy $net
-    incr emptied
-  }
-}
-puts "eco: $emptied nets without pins removed"
+# registers that the new netlist lacks, and the old cones' gates that now drive nothing
+remove_unloaded $eco_removed_registers
 
 # the new and changed registers, whose paths the reports give
 set eco_report_cells [concat [lmap register $eco_registers { lindex $register 1 }] [lmap register $eco_changed { lindex $register 0 }]]

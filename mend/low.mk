@@ -37,12 +37,12 @@ low-mend-start: low-layout
 
 # the new registers, the changed registers and their cones, from the mended copy's synthesis
 $(LOW_MEND_BUILD)/cones.sha256: low-mend-synth low-mend-start flow-inputs
-	$(call flow_inputs,$(LOW_MEND_BUILD)/synth/$(FLOW_DESIGN).v $(LOW_LAYOUT)/$(FLOW_DESIGN).v $(MEND_DIR)/cones.py \
-	  $(MEND_DIR)/low_changed.txt,python3 $(MEND_DIR)/cones.py,python3 --version)
+	$(call flow_inputs,$(LOW_MEND_BUILD)/synth/$(FLOW_DESIGN).v $(LOW_LAYOUT)/$(FLOW_DESIGN).v flow/cones.py \
+	  $(MEND_DIR)/low_changed.txt,python3 flow/cones.py --changed,python3 --version)
 
 $(LOW_MEND_BUILD)/cones.tcl: $(LOW_MEND_BUILD)/cones.sha256
-	$(call flow_run,mend cones,$(LOW_MEND_BUILD)/cones.log,python3 $(MEND_DIR)/cones.py $(LOW_MEND_BUILD)/synth/$(FLOW_DESIGN).v \
-	  $(LOW_LAYOUT)/$(FLOW_DESIGN).v $(MEND_DIR)/low_changed.txt $@)
+	$(call flow_run,mend cones,$(LOW_MEND_BUILD)/cones.log,python3 flow/cones.py $(LOW_MEND_BUILD)/synth/$(FLOW_DESIGN).v \
+	  $(LOW_LAYOUT)/$(FLOW_DESIGN).v $@ --changed $(MEND_DIR)/low_changed.txt)
 
 # the mend on the routed database: cells, places, clock, scan, routes and fill
 $(LOW_MEND_FINAL)/inputs.sha256: $(LOW_MEND_BUILD)/cones.tcl flow-inputs

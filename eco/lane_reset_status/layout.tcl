@@ -1,5 +1,5 @@
 # Release 1.2: the lane-reset status change as an ECO on release 1.1's routed database. The new
-# registers and their cones come from cones.py (ECO_CONES); the steps around them are the ECO's
+# registers and their cones come from flow/cones.py (ECO_CONES); the steps around them are the ECO's
 # shared start and end (flow/eco_start.tcl, flow/eco_finish.tcl).
 source flow/eco_start.tcl
 
@@ -39,46 +39,11 @@ foreach register $eco_registers {
 }
 
 # gates of the new registers' fan-in cones
-foreach gate $eco_gates {
-  lassign $gate master name connections
-  set inst [odb::dbInst_create $block [$db findMaster $master] [database_name $name]]
-  lappend added $inst
-  foreach {pin reference} $connections {
-    connect $inst $pin [cone_net $reference]
-  }
-}
+add_gates $eco_gates
 puts "eco: [llength $new_registers] registers and [expr {[llength $added] - [llength $new_registers]}] gates added"
 
-# Registers that the new netlist lacks go, with the gates that then drive nothing.
-set removed {}
-foreach name $eco_removed_registers {
-  lappend removed $name
-  odb::dbInst_destroy [find_cell $name]
-}
-set swept 1
-while {$swept} {
-  set swept 0
-  foreach net [dict values $touched] {
-    if {[catch {$net getName}]} continue
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isOutputSignal] || [lsearch -exact $added $inst] >= 0} continue
-      set loads 0
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          incr loads [expr {[llength [[$output getNet] getITerms]] + [llength [[$output getNet] getBTerms]] - 1}]
-        }
-      }
-      if {$loads == 0 && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
-        lappend removed [$inst getName]
-        odb::dbInst_destroy $inst
-        set swept 1
-        break
-      }
-    }
-  }
-}
-puts "eco: [llength $removed] cells removed"
+# registers that the new netlist lacks, and the gates that then drive nothing
+remove_unloaded $eco_removed_registers
 
 # the change's status registers, whose paths the reports give
 set eco_report_cells {u_deskew.*_recorded*}
