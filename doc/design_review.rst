@@ -606,7 +606,7 @@ MS1 and MS2 are faults found in releases 1.4 to 4.0 after their sign-off, and MS
      - A new layout of release 4.0 from its mended copy did not close its lane and core trees with the power recovery (MF3 to MF5), though the mend's logic is a few dozen cells.
      - serious
      - The mend goes into release 4.0's signed-off routed database by an ECO: four new registers, new cones for nine registers and 63 gates, with every start cell locked and only the 154 changed nets routed again (``mend/``, Release 4.0). The start layout is checked against its signed-off digest first.
-     - Runs 78 to 82: sign-off ``equiv`` against the mended copy's synthesis, ``rtl``, ``gatesim``, ``slack``, ``clocks``, ``frozen`` and the own checks on the result.
+     - Runs 78 to 83: sign-off ``equiv`` against the mended copy's synthesis, ``rtl``, ``gatesim``, ``slack``, ``clocks``, ``frozen`` and the own checks on the result.
      - mended: core tree 3.449 and 0.549 ns and lane trees as before, setup +0.734 ns, hold +0.104 ns, 102.08 mW
    * - ME2
      - The list of registers whose next state the mend changes (``mend/low_changed.txt``) was read from the patch. A register that it missed would keep release 1.4's function in the ECO's netlist.

@@ -88,6 +88,8 @@ Sign-off
      - ``SIGNOFF PASS iqi-lowpower: 32 passed; not applicable: rebuilt, levels``, the report marked as a release (runs/excerpts/run81_release.txt), in 29 minutes
    * - run 82: ``make signoff-lowpower`` in a clean clone at 1d537c8, where the ECO scripts of releases 1.2 and 4.0 source a shared start and end
      - ``SIGNOFF PASS iqi-lowpower: 32 passed; not applicable: rebuilt, levels`` (runs/excerpts/run82_signoff.txt), in 71 minutes; DEF 73c8e9a8 again, and release 1.2's DEF 2fc415f4; every step of the make passed
+   * - run 83: ``make signoff-lowpower`` in a clean clone at 410808b, where both ECOs take one cone script and shared gate and sweep steps
+     - ``SIGNOFF PASS iqi-lowpower: 32 passed; not applicable: rebuilt, levels`` (runs/excerpts/run83_signoff.txt), in 72 minutes; the same two DEFs; every step of the make passed
 
 The configuration freezes ports, pins, pin order and outline against release 1.4's final DEF, rebuilt by make (a3e3f9f5), because release 4.0 must drop into release 1.4's slot; every cell, route and layer may change. Its faults are the lane-reset property fault on the mended copy and release 1.4's three spare faults on the delivered DEF. The rows of ``iqi-lowpower`` in ``runs/signoff.csv`` were first written by run 58, the first revision layout to pass every other check, renewed by run 63 on the first layout, whose power recovery had moved setup slack past the record's tolerance, and renewed by run 79 on the mended layout, whose mended synthesis changed the synthesized cells and timed endpoints.
 

@@ -14,7 +14,7 @@ Method
 The files are in ``mend/`` (``mend/README.rst``, Release 4.0):
 
 - ``make low-mend-source`` copies release 1.4's mended copy and applies release 4.0's patch; ``make low-mend-synth`` synthesizes it with release 4.0's settings. It has 35,401 cells against the first layout's 35,233: synthesis chose other structures elsewhere, so its netlist only lends the mend's cones.
-- ``mend/cones.py`` read that netlist and release 4.0's final netlist: 4 new registers (``u_deskew.overflow_armed[0..3]``), 9 registers with a new cone (``mend/low_changed.txt``), 63 gates in their cones, 66 registers at the cones' inputs, no input port, and no register removed.
+- The cone script (``mend/cones.py`` in runs 78 to 82, ``flow/cones.py`` since b222e96) read that netlist and release 4.0's final netlist: 4 new registers (``u_deskew.overflow_armed[0..3]``), 9 registers with a new cone (``mend/low_changed.txt``), 63 gates in their cones, 66 registers at the cones' inputs, no input port, and no register removed.
 - ``mend/layout.tcl`` ran on release 4.0's final database, rebuilt by make and checked against the signed-off DEF's digest (``mend/low_start.sha256``, 7ac3dfd2).
 
 Its log (run 78):
@@ -65,5 +65,5 @@ What was not done
 -----------------
 
 - Release 1.4 was not laid out again and carries both faults; release 4.0 is the mended release of the 76.8 MHz slot.
-- ``mend/layout.tcl`` was first written as a copy of release 1.2's ECO script with its own register and cone steps. At 1d537c8 the 470 lines that the two shared moved to ``flow/eco_start.tcl`` and ``flow/eco_finish.tcl``, which both scripts source; both ECOs, run again on the working build, gave byte-identical DEFs (release 1.2's 2fc415f4 and release 4.0's 73c8e9a8), and run 82 rebuilt both in a clean clone. ``mend/cones.py`` still repeats 13 lines of release 1.2's ``cones.py`` (the cone walk), since release 1.2's script writes no list of changed registers.
+- ``mend/layout.tcl`` was first written as a copy of release 1.2's ECO script with its own register and cone steps. At 1d537c8 the 470 lines that the two shared moved to ``flow/eco_start.tcl`` and ``flow/eco_finish.tcl``, which both scripts source; both ECOs, run again on the working build, gave byte-identical DEFs (release 1.2's 2fc415f4 and release 4.0's 73c8e9a8), and run 82 rebuilt both in a clean clone. At b222e96 release 1.2's ``cones.py``, whose cone walk the mend's script repeated, gave way to the mend's script as ``flow/cones.py`` (the changed-register list an option), and both ECO scripts call the gate and sweep steps from ``flow/eco_start.tcl``; both ECOs, run again on the working build, gave the same DEFs, and run 83, ``make signoff-lowpower`` in a clean clone at 410808b, rebuilt both to those digests and passed in 72 minutes (runs/excerpts/run83_signoff.txt). Neither ECO has a cone that reaches an input port, so the cone script's port references and the layout's port branch have not run.
 - The list of changed registers was read from the patch; sign-off ``equiv`` and ``rtl`` are what show that it is whole (design review ME2). No ECO with a register left out of the list was run.

@@ -144,6 +144,7 @@ M8   M7, lane leaf buffers, tap step        power recovery failed   +0.54      0
 80   release 4.0 at 0d55c52, clean clone    sign-off                +0.73 (s)  0         +0.104 (s)  not recorded  0, deck 0 (s)    44,591 cells, 47.4%  22
 81   --release on run 80's build            sign-off                +0.73 (s)  0         +0.104 (s)  not recorded  0, deck 0 (s)    44,591 cells, 47.4%  22
 82   release 4.0 at 1d537c8, clean clone    sign-off                +0.73 (s)  0         +0.104 (s)  not recorded  0, deck 0 (s)    44,591 cells, 47.4%  22
+83   release 4.0 at 410808b, clean clone    sign-off                +0.73 (s)  0         +0.104 (s)  not recorded  0, deck 0 (s)    44,591 cells, 47.4%  22
 ===  =====================================  ======================  =========  ========  ==========  ============  ===============  ===================  ======
 
 ``runs/signoff.csv`` is generated: the sign-off command writes it with ``--record``. It holds the main figures of run 16's layout, recorded by a run of the design, bench, size, layout, timing, power and constraint checks on that layout, and the sign-off check ``record`` holds later runs to it within 2%. Runs 17, 18 and 19 rebuilt the same layout in clean clones. The release bars (``signoff run --release``) were applied to the builds of runs 17 and 19 and passed (runs/excerpts/run17_release.txt, run19_release.txt). Runs 20 to 22 have a new layout, since the ECO stage acted on the new parasitics, and the record checks of runs 21 and 22 still held all 22 figures within 2%, so the file was not renewed. The release bars were applied to the builds of runs 21 and 22 (runs/excerpts/run21_release.txt, run22_release.txt). Runs E1 to E3 are trials of the ECO script on run 22's layout, from the flow's own timing (E1 and E2 routed clean but missed the slew limit by up to 2.76 ns, E3 failed legalization), and runs 23 to 26 are release 1.2, the ECO on run 22's layout, judged by the ECO configuration (name ``iqi-eco``). Its figures were recorded by run 24 (runs/excerpts/run24_record.txt) as rows of their own in ``runs/signoff.csv``, beside release 1.1's, which stay as they were. The release bars were applied to the build of run 25 and passed (runs/excerpts/run25_release.txt). Runs S1 to S3 and 27 to 30 are release 1.3, the spare cells on run 25's layout, judged by the spare configuration (name ``iqi-spares``). S1 to S3 are trials of the plan and the ECO script, from the flow's own timing, with the count of spare and tie cells in the area column. The rows of ``iqi-spares`` in ``runs/signoff.csv`` were first copied from ``iqi-eco``'s, so that the record checks of runs 28 to 30 held release 1.3 to release 1.2's figures, and were then renewed with ``--record`` by run 31 on run 28's build, the same DEF as run 30 (runs/excerpts/run31_record.txt). Run 32 is ``make signoff-release-1.2`` in a clean clone at 2c75ea1, on release 1.2's own configuration: SIGNOFF PASS with 32 checks, every own check and the property check passing, in 51 minutes, with the ECO DEF 2fc415f4 (runs/excerpts/run32_signoff.txt). Run 33 is ``make signoff-release-1.3`` in a clean clone at 0b2204e, on release 1.3's own configuration, with the same DEF as run 30 (runs/excerpts/run33_signoff.txt). Runs R1 to R5 and 34 to 37 are release 1.4, the metal-only ID revision on run 33's layout, judged by the configuration ``signoff/iqi_1_4.toml`` (name ``iqi-1.4``). R1 to R5 are trials of the change's script, from the flow's own timing, with the cells that the change altered in the area column. R6 to R9 (router settings) and P1 to P3 (part of the change) ran a scratch copy of the script in scratch folders, without timing, and give the nets rerouted against run 33's DEF in the area column, counted by a scratch comparison of the DEFs' wiring, which gave 307 for R5 as the sign-off ``frozen`` check did. Their logs were not kept. The rows of ``iqi-1.4`` in ``runs/signoff.csv`` were first copied from ``iqi-spares``'s, so that the record checks of runs 34 to 36 held release 1.4 to release 1.3's figures, and were renewed with ``--record`` by run 38 on run 34's build, the same DEF as run 36, with the checks that give the recorded figures alone (runs/excerpts/run38_record.txt); the rows of the other names stayed as they were. Run 37 is ``make signoff-release-1.3`` again at the commit of run 36.
@@ -156,4 +157,4 @@ Runs 57 to 65, B1, P0 and L1 to L4 are release 4.0, the low-power revision of re
 
 Runs 66 to 77, D15 and M1 to M8 lay releases 2.0, 3.0 and 4.0 out again from release 1.4's copy with the mend of the link status and the register port (record 21). Runs 66, 67, 68, 69, 73 and 74 ran with ``--record`` on the checks that give the recorded figures, in working clones. The rows of ``iqi-92m`` were renewed by run 67 and those of ``iqi-4stage`` by run 68; run 66's rows were not kept, since its bench read the copy before the mend's test patch. The trials M1 to M8 ran release 4.0's make rules on the mended copy, with WNS and hold from the flow's or the recovery's own timing, and runs 69, 73 and 74 failed ``clocks``, so release 4.0's rows stayed run 63's and its build went back to its first copy and settings. Run 70 extracted release 1.4's sign-off parasitics on the working build for its Gray-bus table. Runs 71 and 72 are ``make signoff-92m`` and ``make signoff-4stage`` in clean clones, which passed, and run 75 the release bars on run 71's build. Run 76 is ``make signoff-lowpower`` in a clean clone at 9bb2548, on release 4.0's first copy and settings again, which passed with the property check and the fault on its own sources, and run 77 the release bars on run 72's build.
 
-Runs 78 to 82 are release 4.0 with the mend put into its first layout by an ECO (record 22). Run 78 is the ECO on the working build of run 76, with the sign-off command's checks of the layout, timing, equivalence and power (``--only``), the own checks, the hand-off, the view reading and the output comparison; its DRC column is the router's. Run 79 ran ``--record`` on the checks that give the recorded figures, on the same layout, and renewed the rows of ``iqi-lowpower``. Run 80 is ``make signoff-lowpower`` in a clean clone at 0d55c52, which rebuilt releases 1.1 to 1.4 and release 4.0's first layout to their digests, made the same ECO DEF as run 78 (73c8e9a8) and passed, with the property check and the fault on release 4.0's mended copy. Run 81 is the release bars on run 80's build, which passed. Run 82 is ``make signoff-lowpower`` again in a clean clone at 1d537c8, after the ECO scripts of releases 1.2 and 4.0 moved their shared start and end to files of their own; it rebuilt release 1.2's DEF (2fc415f4) and release 4.0's (73c8e9a8) to the same digests and passed.
+Runs 78 to 83 are release 4.0 with the mend put into its first layout by an ECO (record 22). Run 78 is the ECO on the working build of run 76, with the sign-off command's checks of the layout, timing, equivalence and power (``--only``), the own checks, the hand-off, the view reading and the output comparison; its DRC column is the router's. Run 79 ran ``--record`` on the checks that give the recorded figures, on the same layout, and renewed the rows of ``iqi-lowpower``. Run 80 is ``make signoff-lowpower`` in a clean clone at 0d55c52, which rebuilt releases 1.1 to 1.4 and release 4.0's first layout to their digests, made the same ECO DEF as run 78 (73c8e9a8) and passed, with the property check and the fault on release 4.0's mended copy. Run 81 is the release bars on run 80's build, which passed. Run 82 is ``make signoff-lowpower`` again in a clean clone at 1d537c8, after the ECO scripts of releases 1.2 and 4.0 moved their shared start and end to files of their own; it rebuilt release 1.2's DEF (2fc415f4) and release 4.0's (73c8e9a8) to the same digests and passed. Run 83 is the same make at 410808b, after both ECOs took one cone script and shared gate and sweep steps, with the same DEFs, and passed.

@@ -40,7 +40,7 @@ gates in their fan-in cones back to existing registers, 35 cells in all. The who
 is no guide, because synthesis of the patched copy chose other structures elsewhere (36,561 cells
 against 36,748 for release 1.1).
 
-The ECO copies these cones into release 1.1's final database (``cones.py``, ``layout.tcl``). The
+The ECO copies these cones into release 1.1's final database (``flow/cones.py``, ``layout.tcl``). The
 new registers are scan flip-flops, so the sign-off configuration's targets for the change were set
 from this count before the first sign-off run of the ECO layout:
 

@@ -49,9 +49,9 @@ Two faults were found in the RTL that releases 1.4 to 4.0 share (design review M
 
 **Release 3.0** is commit `a27b57e`, laid out again from the mended copy, and it is **signed off**. Run 72, `make signoff-4stage` in a clean clone at `a27b57e` with an empty build folder (76 minutes), rebuilt releases 1.1 to 1.4 to their digests, built the derivative's layout (DEF 5b691feb), its spares, antenna step and hand-off, and gave SIGNOFF PASS on `signoff/iqi_4stage.toml` (name `iqi-4stage`) with 32 checks passing, among them `frozen` (ports and pin order equal to release 1.4's), `goals`, `faults`, `rtl`, `equiv`, `gatesim`, DRC, LVS, timing in func and shift at three corners and `record` against the rows of run 68. The view reading, every own check and the property check on the mended copy passed in the same make. The release bars (`signoff run --release`, run 77) passed on the same build. Its outline follows the derivative's sizing rule from the mended netlist, whose cells take 511 um2 less, so the core is 2,659.26 um wide, 0.46 um narrower than the first delivery's. Against the first delivery's floorplan (rebuilt at `adf4003`), 166 pins moved 0.46 um west (the sample outputs on the east edge, the register port on the north edge, and the clock, reset and test ports on the south edge), the supply straps are 0.46 um shorter, and the other 369 pins keep their places. The chip must take the new abstract. A layout with the first delivery's core, whose die and pin shapes then equal the first delivery's, gave a core tree of 3.26 to 3.69 ns at the tree step that 471 delay buffers did not mend (trial D15). The ECO stage puts a buffer ahead of each core leaf more than 0.62 ns ahead of the latest, as release 2.0's does (157 leaves), and the antenna step buffered one SRAM pin.
 
-**Release 4.0** is commit `0d55c52`, the low-power revision of release 1.4 in release 1.4's outline and pins, with the mend put into its first layout by an ECO, and it is **signed off**. Run 80, `make signoff-lowpower` in a clean clone at `0d55c52` with an empty build folder (58 minutes), rebuilt releases 1.1 to 1.4 and release 4.0's first layout to their digests (the start, DEF 7ac3dfd2, checked before the ECO), synthesized release 4.0's mended copy, put its four new registers and the new cones of nine registers into the routed database with every start cell locked (96 cells in, 12 out, 154 nets routed again; DEF 73c8e9a8, the same as the working build's), and gave SIGNOFF PASS on `signoff/iqi_lowpower.toml` (name `iqi-lowpower`) with 32 checks passing, among them `frozen` (ports, pins, pin order and outline equal to release 1.4's), `goals`, `faults` (the lane-reset fault on the mended copy), `rtl`, `equiv` (the final netlist against the mended copy's synthesis), `gatesim` (the bench with the `window` and `resets` runs on the final netlist), DRC, LVS, timing in func and shift at three corners and `record` against the rows of run 79. In the same make the abstract comparison (outline, pins and obstructions equal to release 1.4's), the view reading, the output comparison with release 1.4's mended copy, every own check and the property check on the mended copy passed. The release bars (`signoff run --release`, run 81) passed on the same build, and run 82, the same make at `1d537c8`, where the ECO scripts of releases 1.2 and 4.0 source a shared start and end, rebuilt both DEFs to the same digests and passed. The clock trees, Gray buses, spares and the power recovery's sizes are the first layout's; the four new registers add four sinks to one core leaf and four flops to scan chain 3. The first layout (`4d770be`, runs 64 and 76) carries both faults.
+**Release 4.0** is commit `0d55c52`, the low-power revision of release 1.4 in release 1.4's outline and pins, with the mend put into its first layout by an ECO, and it is **signed off**. Run 80, `make signoff-lowpower` in a clean clone at `0d55c52` with an empty build folder (58 minutes), rebuilt releases 1.1 to 1.4 and release 4.0's first layout to their digests (the start, DEF 7ac3dfd2, checked before the ECO), synthesized release 4.0's mended copy, put its four new registers and the new cones of nine registers into the routed database with every start cell locked (96 cells in, 12 out, 154 nets routed again; DEF 73c8e9a8, the same as the working build's), and gave SIGNOFF PASS on `signoff/iqi_lowpower.toml` (name `iqi-lowpower`) with 32 checks passing, among them `frozen` (ports, pins, pin order and outline equal to release 1.4's), `goals`, `faults` (the lane-reset fault on the mended copy), `rtl`, `equiv` (the final netlist against the mended copy's synthesis), `gatesim` (the bench with the `window` and `resets` runs on the final netlist), DRC, LVS, timing in func and shift at three corners and `record` against the rows of run 79. In the same make the abstract comparison (outline, pins and obstructions equal to release 1.4's), the view reading, the output comparison with release 1.4's mended copy, every own check and the property check on the mended copy passed. The release bars (`signoff run --release`, run 81) passed on the same build, and run 82, the same make at `1d537c8`, where the ECO scripts of releases 1.2 and 4.0 source a shared start and end, rebuilt both DEFs to the same digests and passed, as did run 83 at `410808b`, where both ECOs take one cone script (`flow/cones.py`) and shared gate and sweep steps. The clock trees, Gray buses, spares and the power recovery's sizes are the first layout's; the four new registers add four sinks to one core leaf and four flops to scan chain 3. The first layout (`4d770be`, runs 64 and 76) carries both faults.
 
-**Release 1.4** is commit `a803b56`, and it is **signed off** as first delivered, with both faults: run 36, `make signoff` in a clean clone with an empty build folder, gave SIGNOFF PASS with 32 checks, and the release bars (`signoff run --release`) passed on the same build. Runs 71, 72, 76 and 80 rebuilt releases 1.1 to 1.4 to their digests (683474c8, 2fc415f4, 77593c0b, a3e3f9f5). Its layouts are a chain of changes: the lane-reset status change of release 1.2 as an ECO on release 1.1, the spares of release 1.3 and the ID revision of release 1.4 in metal alone (specification, section Metal-only change of release 1.4). `make signoff-release-1.3`, `signoff-release-1.2` and `signoff-release-1.1` sign the older ones off on their own configurations.
+**Release 1.4** is commit `a803b56`, and it is **signed off** as first delivered, with both faults: run 36, `make signoff` in a clean clone with an empty build folder, gave SIGNOFF PASS with 32 checks, and the release bars (`signoff run --release`) passed on the same build. Runs 71, 72, 76, 80, 82 and 83 rebuilt releases 1.1 to 1.4 to their digests (683474c8, 2fc415f4, 77593c0b, a3e3f9f5). Its layouts are a chain of changes: the lane-reset status change of release 1.2 as an ECO on release 1.1, the spares of release 1.3 and the ID revision of release 1.4 in metal alone (specification, section Metal-only change of release 1.4). `make signoff-release-1.3`, `signoff-release-1.2` and `signoff-release-1.1` sign the older ones off on their own configurations.
 
 The RTL was frozen at commit `9e7e1ac`, and changed once since, at commit `7a72bbb`, for the sign-off `rtl` check (runs/10_signoff_pass.rst). Every later change of function is a patch on a copy: release 1.2's status change, release 1.4's ID revision, the mend, the derivative's stage count and release 4.0's clock gates. The planned size of about 36,000 cells is corrected to the measured 40,400 placed cells at three noise stages, as the specification states.
 
