@@ -43,7 +43,7 @@ Release 1.4's figures come from run 36 in runs/runs.rst (commit `a803b56`, `make
 
 ## Status
 
-Two faults were found in the RTL that releases 1.4 to 4.0 share (design review MS1 and MS2): an overflow that stops the link while it is ARM or ARMED sets no OVERFLOW bit, and after a register reset abandons a HISTORY read that waits for the clearing pass, later transfers wait for the pass too, past the 32 `reg_clk` cycles of the interface document. The mend is a patch on release 1.4's patched copy (`mend/rtl.patch`, with the tests in `mend/tb.patch`). Releases 2.0 and 3.0 are built from the mended copy and were laid out again, and release 4.0, release 1.4's function in release 1.4's slot, took the mend by an ECO on its signed-off first layout (`mend/README.rst`), so the 76.8 MHz slot has a mended release. **Release 1.4 was not laid out again and carries both faults.** The ID register reads the same value with and without the mend, so software can't tell a mended release from the first layout of the same release by it. The local CI run (`.ci/run` with an empty environment and HOME, a fresh clone) passed in 859 s at `0d55c52` and in 1026 s at `3bbefd7`, with the property checks on the mended copy and on release 4.0's mended copy.
+Two faults were found in the RTL that releases 1.4 to 4.0 share (design review MS1 and MS2): an overflow that stops the link while it is ARM or ARMED sets no OVERFLOW bit, and after a register reset abandons a HISTORY read that waits for the clearing pass, later transfers wait for the pass too, past the 32 `reg_clk` cycles of the interface document. The mend is a patch on release 1.4's patched copy (`mend/rtl.patch`, with the tests in `mend/tb.patch`). Releases 2.0 and 3.0 are built from the mended copy and were laid out again, and release 4.0, release 1.4's function in release 1.4's slot, took the mend by an ECO on its signed-off first layout (`mend/README.rst`), so the 76.8 MHz slot has a mended release. **Release 1.4 was not laid out again and carries both faults.** The ID register reads the same value with and without the mend, so software can't tell a mended release from the first layout of the same release by it. The local CI run (`.ci/run` with an empty environment and HOME, a fresh clone) passed in 859 s at `0d55c52`, in 1026 s at `3bbefd7` and in 898 s at `26c933b`, with the property checks on the mended copy and on release 4.0's mended copy.
 
 **Release 2.0** is commit `a4cb5c1`, laid out again from the mended copy, and it is **signed off**. Run 71, `make signoff-92m` in a clean clone at `a4cb5c1` with an empty build folder (72 minutes), rebuilt releases 1.1 to 1.4 to their digests, found the pin table equal to release 1.4's, built the grade's layout to its new digest (DEF 1b990c30), its spares and hand-off, and gave SIGNOFF PASS on `signoff/iqi_92m.toml` (name `iqi-92m`) with 32 checks passing, among them `frozen` (ports, pins, pin order and outline equal to release 1.4's), `goals`, `faults` (with the lane-reset fault on the mended copy), `rtl`, `equiv`, `gatesim`, `mutants`, timing in func and shift at three corners and `record` against the rows of run 67. In the same make the abstract comparison (outline and pins equal to release 1.4's), the view reading, every own check and the property check on the mended copy passed. The release bars (`signoff run --release`, run 75) passed on the same build. The ECO stage put a buffer ahead of 11 early leaves of the core tree.
 
